@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+worked concrete cases through it. A second reading of the plan and the
+requirements added S1 to S4. Each finding below is fixed in the plan, and the
+last column names the bench run (``+test=`` of the top-level testbench), the
+sign-off check or the layout run that covers it. The runs are described in
+:doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Flops reset synchronously, but with no block in flight every gate is
+       closed, so gated flops never see an edge. ``m_axis_tvalid`` stays
+       unknown after reset, or stays high through a reset taken while
+       ``m_axis_tready`` is low and sends a beat of a discarded block.
+     - serious
+     - every gate forced open while its domain's synchronized reset is
+       asserted; the gate latency counts in the minimum reset length
+     - four-state reset run (no control output unknown after reset);
+       ``+test=core_reset`` (reset with ``m_axis_tready`` held low)
+   * - R2
+     - A memory-side reset alone clears the return FIFO write pointer while
+       the core read pointer stays at 24, so the core sees 104 beats waiting
+       and scatters stale data without an error flag. The plan also left out
+       the crossings of the FIFO storage, the error side bits and the reset
+       status.
+     - serious
+     - each reset synchronized into both domains; crossing logic on both
+       sides held in reset until the other side's pointer reads zero; every
+       crossing listed
+     - ``+test=mc_reset``, ``+test=reset_sweep``; sign-off crossings
+   * - R3
+     - Memory-side gates closed at idle have no legal wake-up: a ``core_clk``
+       enable into an ``mc_clk`` gate can clip a pulse, and a wake term
+       behind its own closed gate never sees the first line, so the first
+       block after idle deadlocks.
+     - serious
+     - gates driven only from their own domain; synchronizers, port
+       handshake registers and wake terms on the ungated clock
+     - ``+test=idle``; sign-off crossings
+   * - R4
+     - An address presented with ARREADY low when ``core_rst_n`` pulses can
+       not be withdrawn. Once taken, its beats arrive after the drain count
+       reached zero and are scattered as line 0 of the next block.
+     - serious
+     - a presented address is kept until ARREADY and counted as issued;
+       drained means no read in flight
+     - ``+test=core_reset`` (ARREADY low across the reset, next block
+       checked in full)
+   * - R5
+     - A line returned with an early RLAST shifts every later line by one
+       beat, and only the first block is flagged.
+     - serious
+     - exactly two beats written per line; a short line gets a zero beat in
+       error, a second beat without RLAST is in error
+     - ``+test=read_errors``
+   * - R6
+     - Bank conflicts in the scatter hold lines in the return FIFO. With
+       credits charged against the FIFO's 32 lines the AR side runs dry, and a
+       160-line block takes 450 to 500 cycles at 25 to 50 ns of latency.
+     - serious
+     - reads in flight cover the round trip whatever the FIFO holds; RREADY
+       low only when the FIFO is full; bank queues; 2.75 cycles a line;
+       throughput specified up to 40 ``mc_clk`` cycles of latency
+     - ``+test=workload`` (both conflict patterns at 40 cycles,
+       ``FIGURE block_interval_cycles`` against 448)
+   * - R7
+     - Gray pointers from ``core_clk`` step every 909 ps, but were bounded at
+       one ``mc_clk`` period, so their bits can skew by more than one step.
+       FIFO storage and error side bits had no bound.
+     - serious
+     - every crossing path bounded at 800 ps with ``set_max_delay`` and
+       ``set_false_path -hold``
+     - sign-off timing (constrained, exceptions); the crossing section of
+       the constraints against the crossing table of :doc:`specification`
+   * - R8
+     - A 30 um channel for about 4,000 flops, hold buffers and 2,084 macro
+       pins fills to about 72% while the rest of the core averages 29%.
+     - serious
+     - 45 um channel, its density held by the floorplan check, merge network
+       movable out of it
+     - floorplan check in CI; congestion per region at the first global
+       route
+   * - R9
+     - With a region's words split by halves between two macros, the merger
+       can hold the macro with the next line-list word for 32 cycles while
+       the AR side drains 11.6 addresses.
+     - minor
+     - region words alternate between the macros by word bit 0; 16-entry
+       address FIFO
+     - ``+test=workload``
+   * - S1
+     - A core reset alone reaches ``sge_mc_read`` with asynchronous assertion,
+       so it can change inside the setup window of its flops. The AR register
+       loads but the in-flight count misses its increment, drained is
+       reported one line early, and the next block takes two stale beats as
+       its first line. Simulation and STA both miss it.
+     - serious
+     - each reset enters the other domain through a reset synchronizer and
+       two more flops, so it asserts on a clock edge there
+     - ``+test=reset_sweep``; sign-off crossings (reset scheme); structure
+       read in :doc:`memory_side`
+   * - S2
+     - After a 160-line block the address FIFO pointers wrap to 0 and the
+       return write pointer sits at 64. A core reset alone then opens no
+       ``mc_clk`` gate, the write pointer never clears, and
+       ``s_axis_tready`` never rises.
+     - serious
+     - each domain's gates forced open while either reset is asserted there
+       and until its crossing logic has left reset
+     - ``+test=idle`` (160-line block, idle, core reset alone, next block)
+   * - S3
+     - Alternating blocks that sort a line used at all 64 bank-0 positions
+       last and then first hold the scatter for about 148 cycles, overflow
+       the return FIFO and take about 929 cycles for two blocks.
+     - serious
+     - bank queues hold {line register, offset, position}, 64 deep, with six
+       line registers for the data, and a short priority lane per bank for
+       groups that put one element in it
+     - ``+test=workload`` (alternating pair)
+   * - S4
+     - ``m_axis_tready`` and ``s_axis_tready`` have no boundary budget, so a
+       deep path from ``m_axis_tready`` would sign off and fail in the
+       system.
+     - serious
+     - ``m_axis_tready`` budgeted at 365 ps and ``s_axis_tready`` at 410 ps
+       in the constraints; both registered at the port with skid buffers
+     - sign-off timing (sdc, slack) and the port section of
+       :doc:`constraints`

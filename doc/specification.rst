@@ -1,0 +1,271 @@
+Winneba-SGE specification
+=========================
+
+Winneba-SGE is the sorting gather engine of one DDR5 subchannel. It takes
+blocks of up to 256 32-bit indices into a table of 8-byte elements, reads every
+distinct 64-byte line that a block touches once, in bank, row and column order,
+and returns the elements in the original index order. It is one flat hard
+block, ``sge``, in ASAP7, closed at 1.1 GHz at the SS corner (0.63 V, 100 C).
+What is seen at the ports is specified in :doc:`interface`. This document is
+the plan behind it.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   front_end
+   sorter
+   memory_side
+   return_path
+   constraints
+   floorplan
+   verification
+   design_review
+   integration
+
+Data flow
+---------
+
+A block flows west to east along the north half of the block and back east to
+west along the south half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - clock
+     - function
+   * - ``sge_ingress``
+     - core
+     - parses packets, keeps and checks the configuration, computes the key
+       permutation and its inverse, snapshots them for each block, checks
+       framing and pads each block to 256 entries
+   * - ``sge_addr_unit``
+     - core
+     - four lanes: byte address, line address, offset and sort key
+   * - ``sge_run_former``
+     - core
+     - ``RUN_WIDTH``-input sorting network, writes sorted runs to the run
+       buffers
+   * - ``sge_merger``
+     - core
+     - 4-wide two-way merger, log2(256 / ``RUN_WIDTH``) passes through the run
+       buffers
+   * - ``sge_dedup``
+     - core
+     - on the final pass: marks line boundaries, writes the map and the list
+       of distinct lines
+   * - ``sge_read_issue``
+     - core
+     - reads the line list, inverts each key to its line address, fills the
+       address FIFO
+   * - ``sge_ar_fifo``
+     - core to mc
+     - 16 line addresses in flops, Gray pointers
+   * - ``sge_mc_read``
+     - mc
+     - issues AR, takes R, writes two beats per line, counts reads in flight,
+       drives the ``mc_clk`` gates
+   * - ``sge_return_fifo``
+     - mc to core
+     - 64 beats of 256 bits in four two-clock register files, Gray pointers,
+       error side bits
+   * - ``sge_scatter``
+     - core
+     - joins two beats into a line, walks the map entries of the line, writes
+       each element to its position in the permutation buffer
+   * - ``sge_packer``
+     - core
+     - reads the permutation buffer in position order and sends the block
+   * - ``sge_block_ctrl``
+     - core
+     - tracks the two block slots, holds the block descriptors, drives the
+       ``core_clk`` unit gates
+
+The wrappers ``sge_run_ram``, ``sge_map_ram``, ``sge_return_ram`` and
+``sge_perm_ram`` hold the macros, ``sge_clock_gate`` the clock-gate cell, and
+``sge_sync`` and ``sge_reset_sync`` the synchronizers.
+
+Sort key
+--------
+
+The sort key is a permutation of the 34 line-address bits: the bank field, the
+row field and the column field from the most significant key bit down, then the
+remaining bits in their own order (:doc:`interface`, Addresses and the sort
+key). The permutation is a bijection, so equal keys mean the same line and the
+line address is recovered from the key by the inverse permutation.
+
+Both are held as tables of 34 six-bit selects. Key bit k is line-address bit
+``key_select[k]``, and line-address bit a is key bit ``addr_select[a]``. The
+ingress builds both tables from each valid configuration before it accepts the
+next block, and every block carries its own copy, so a configuration packet
+never changes a block already accepted.
+
+A run-buffer entry is 46 bits, {pad, key, offset, position}, four to a word
+(184 live bits of each 256-bit word). Positions beyond the received indices are
+padding, which sorts after every real key and is never read or sent. The
+merger compares {pair number, pad, key}, so the run pairs of one pass follow
+each other without bubbles. Entries with equal keys may leave in any order,
+because the output does not depend on it.
+
+Block sequencing and memories
+-----------------------------
+
+Two blocks are in flight at most, in slots 0 and 1, used alternately.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - memory
+     - instances
+     - kit macro
+     - use
+   * - run buffers
+     - 4
+     - ``fakeram7_64x256``
+     - four regions of 64 words; slot s owns regions s and 2 + s
+   * - map
+     - 2
+     - ``fakeram7_128x64``
+     - one per slot, 64 words of four 16-bit entries
+   * - return FIFO
+     - 4
+     - ``fakeregfile_64x64``
+     - 64 beats, one 64-bit slice of each beat per macro
+   * - permutation buffer
+     - 4
+     - ``fakeregfile_128x64``
+     - bank = position bits 1:0, address = {slot, position bits 7:2}
+
+Region r's word w lives in run buffer 2 x (r / 2) + (w mod 2), so the words of
+a region alternate between the two macros of a pair and no reader waits on one
+macro for long. Each merge pass reads one pair and writes the other, so one
+read and one write can proceed in every cycle. The merger has priority on each
+single port. The run former's writes and the read issue's line-list reads use
+the free cycles through short queues.
+
+A slot's run-buffer regions are taken at ingest and freed when the read issue
+has read the last line-list word of the block. Its map macro is written on the
+final pass and freed when the scatter has finished the block. Its permutation
+slot is written by the scatter and freed when the packer has sent the last
+beat. :doc:`front_end` gives the ownership of each resource in each phase.
+
+Throughput
+----------
+
+A line is two beats, so a block of 160 distinct lines holds the R channel for
+320 ``mc_clk`` cycles, which is 400 ns or 440 ``core_clk`` cycles. The target
+of 448 ``core_clk`` cycles a block leaves 8 cycles for every bubble on R.
+
+Two loops must not starve R. The AR side keeps enough reads in flight to cover
+the round trip (up to 40 cycles of latency, two beats, the FIFO write, the
+pointer synchronizers and the count update), and that count does not depend on
+the return FIFO's free space. RREADY falls only when the return FIFO is full,
+so the FIFO's 32 lines absorb the scatter's backlog. The scatter must average
+at most 440 / 160 = 2.75 ``core_clk`` cycles a line, and queues its work by
+bank so that bank conflicts hold the banks and not the FIFO
+(:doc:`return_path`).
+
+The sort side keeps ahead of that. With ``RUN_WIDTH`` 8 the merger makes five
+passes of 64 words at one word a cycle, 320 cycles, and each pass may add at
+most 8 cycles of drain, so sorting takes at most 360 cycles. A slot's regions
+are busy from ingest to the end of its read issue, so ingest (64 cycles) plus
+merge (360) plus read issue (440) must fit in two block intervals, 896 cycles.
+It fits with 32 cycles to spare. With ``RUN_WIDTH`` 4 a sixth pass brings one
+block to 512 cycles, which misses the target, so ``RUN_WIDTH`` is 8.
+
+Clocks and crossings
+--------------------
+
+``core_clk`` (909 ps) drives every unit and macro but the AR and R ports and
+the write side of the return FIFO, which run on ``mc_clk`` (1,250 ps). The two
+clocks are asynchronous. These are the crossings, and there are no others:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 14 48
+
+   * - crossing
+     - direction
+     - scheme
+   * - address FIFO pointers
+     - both
+     - Gray code, two-flop synchronizers
+   * - address FIFO storage (flops)
+     - core to mc
+     - held, read after the synchronized pointer shows it
+   * - return FIFO pointers
+     - both
+     - Gray code, two-flop synchronizers
+   * - return FIFO error side bits (flops)
+     - mc to core
+     - held, read after the synchronized pointer shows it
+   * - each reset into the other domain
+     - both
+     - asynchronous assertion, synchronized release, then two more stages
+   * - memory-side ready and drained status
+     - mc to core
+     - level, two-flop synchronizer
+
+The lines-lost event is not a crossing of its own. The core side takes it from
+the memory-side reset as that reset enters the core domain.
+
+Every crossing path is bounded at 800 ps, below the faster period, with
+``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. A Gray
+pointer from ``core_clk`` steps every 909 ps, so a bound of one ``mc_clk``
+period would let its bits skew by more than one step. :doc:`memory_side`
+details each crossing.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in each domain. Every flop but the reset synchronizers has a
+synchronous reset, since no ASAP7 scan flop has an asynchronous one. Each reset
+also enters the other domain through a reset synchronizer followed by two more
+flops, so that it asserts there on a clock edge. Logic that must survive the
+other domain's reset then never sees that reset change inside its setup window.
+
+The crossing logic on both sides is held in reset while either reset is
+asserted, and each side stays in reset until the other side's pointer reads
+zero through its synchronizer. Every clock gate of a domain is forced open
+while either reset is asserted in that domain and until its crossing logic has
+left reset, so that a synchronous reset reaches every flop, including the
+crossing logic of a domain whose own reset is not asserted.
+
+What each reset alone does is given in :doc:`interface`, Resets. The minimum
+length of either reset is 16 cycles of each clock. It covers, in the slower
+domain, two cycles of the release synchronizer, two further assertion stages,
+one cycle for the gate enable register and one for the gate's latch, and one
+edge of synchronous reset at every gated flop, seven cycles in all, with more
+than a factor of two to spare for the pointer handshake that follows. The
+drain after a core reset and the pointer handshake happen after release, with
+``s_axis_tready`` low, so they do not add to the minimum length.
+
+Clock gating and test
+---------------------
+
+Clock gates are instantiated through ``sge_clock_gate``, whose test enable is
+``scan_en``, at two levels: one gate per unit, placed at the unit, and one per
+pipeline stage or register bank behind it. ``sge_block_ctrl`` drives the
+``core_clk`` unit gates and ``sge_mc_read`` the ``mc_clk`` ones, each from its
+own domain only. The synchronizers, the port handshake registers and the wake
+terms stay on the ungated clock. With no block in flight every unit gate is
+closed, which keeps idle power within 15% of full load. At least 90% of the
+flops sit behind a gate.
+
+All flops but the reset synchronizers become scan flops after the floorplan.
+Sixteen chains are stitched by location after the first global placement. No
+chain crosses a clock domain, and none ends on a synchronizer's first stage.
+The shift mode runs both clocks at 10 ns with ``scan_en`` high.
+
+Floorplan
+---------
+
+:doc:`floorplan` derives the outline and places the macros. The outline is 1.5
+wide to 1 high, sized so that the synthesized cell area, with every flop
+counted as its scan twin, plus the macro area fills 52% of the core. Both
+streams sit on the west edge and the AXI read channels on the east edge.
+Signals route on M1 to M7, and M8 and M9 carry power only.
