@@ -1,0 +1,212 @@
+source [file dirname [info script]]/settings.tcl
+set results_dir $::env(RESULTS_DIR)
+file mkdir $results_dir
+
+foreach lib $::env(SS_LIB_FILES) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design sge
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SET_RC_TCL)
+source $::env(MARGINS_TCL)
+set setup_margin $stage_setup_margin(floorplan)
+read_sdc $::env(SDC_FILE)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+# Flops are counted as their scan twins, since the swap comes after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regsub {^DFF([HL])QN?x(\d)} [$master getName] {SDF\1x\2} twin_name]} {
+    set twin [$db findMaster $twin_name]
+    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(ceil($core_height * $core_aspect / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+
+puts [format "outline: cells %.0f um2 (scan), macros %.0f um2, core %.2f x %.2f um, %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site [$site getName] \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $::env(MAKE_TRACKS)
+
+# macros by role
+proc macros_of {master_name name_pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name && [string match $name_pattern [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "floorplan: expected $count $master_name instances matching $name_pattern, found [llength $found]"
+  }
+  return [lsort -dictionary $found]
+}
+
+# place_macro puts the pins on tracks, which can push a macro up to one track
+# pitch past the core edge that it is set flush with, so it steps back inside.
+proc place_at {name x y orientation} {
+  global core_margin
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set core [$block getCoreArea]
+  set pitch [expr {double([[[ord::get_db_tech] findLayer M4] getPitch]) / [$block getDbUnitsPerMicron]}]
+  set x [expr {$core_margin + $x}]
+  set y [expr {$core_margin + $y}]
+  for {set try 0} {$try < 4} {incr try} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set right [expr {[$box xMax] > [$core xMax]}]
+    set top [expr {[$box yMax] > [$core yMax]}]
+    if {!$right && !$top} break
+    set x [expr {$x - $right * $pitch}]
+    set y [expr {$y - $top * $pitch}]
+  }
+  $inst setPlacementStatus FIRM
+}
+
+set run_rams [macros_of fakeram7_64x256 *run* 4]
+set map_rams [macros_of fakeram7_128x64 *map* 2]
+set return_rams [macros_of fakeregfile_64x64 *return* 4]
+set perm_rams [macros_of fakeregfile_128x64 *perm* 4]
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# run buffers
+# Every fakeram pin sits on the master's west edge (M4), so the west pair is
+# mirrored to face the channel. The read data pins lie at the low end of that
+# edge, so the lower pair is also flipped in y to bring the read data of all
+# four macros together at the middle of the channel.
+lassign [macro_size [lindex $run_rams 0]] run_width run_height
+set channel_west [expr {$core_width / 2 - $merge_channel / 2}]
+set channel_east [expr {$core_width / 2 + $merge_channel / 2}]
+set cluster_top [expr {$core_height - $run_height}]
+set cluster_bottom [expr {$cluster_top - 2 * $macro_halo - $run_height}]
+place_at [lindex $run_rams 0] [expr {$channel_west - $run_width}] $cluster_top MY
+place_at [lindex $run_rams 1] [expr {$channel_west - $run_width}] $cluster_bottom R180
+place_at [lindex $run_rams 2] $channel_east $cluster_top R0
+place_at [lindex $run_rams 3] $channel_east $cluster_bottom MX
+
+# position and offset map
+# Stacked east of the cluster, pins toward the dedup and read issue logic.
+lassign [macro_size [lindex $map_rams 0]] map_width map_height
+set map_x [expr {$channel_east + $run_width + 2 * $macro_halo}]
+place_at [lindex $map_rams 0] $map_x [expr {$cluster_bottom + $map_height + 2 * $macro_halo}] MY
+place_at [lindex $map_rams 1] $map_x $cluster_bottom MY
+
+# return fifo
+# A row along the south edge by the R pins, leaving a strip at the east edge for
+# the mc_clk logic. Each gap holds the registers and hold buffers at one pin edge.
+set mc_strip 14.0
+set return_gap 10.0
+lassign [macro_size [lindex $return_rams 0]] return_width return_height
+set x [expr {$core_width - $mc_strip - $return_width}]
+foreach name [lreverse $return_rams] {
+  place_at $name $x 0 R0
+  set x [expr {$x - $return_width - $return_gap}]
+}
+
+# permutation buffer
+# A row along the south edge, east of the packer, pins toward the scatter.
+set packer_strip 20.0
+set perm_gap 12.0
+lassign [macro_size [lindex $perm_rams 0]] perm_width perm_height
+set x $packer_strip
+foreach name $perm_rams {
+  place_at $name $x 0 MY
+  set x [expr {$x + $perm_width + $perm_gap}]
+}
+
+# hold buffer room
+# Every macro input needs up to five hold buffers once the clock tree is in, so
+# the strip in front of each pin edge is kept half empty for them.
+set hold_buffer [$db findMaster $::env(HOLD_BUF_CELL)]
+set hold_area [expr {5.0 * [$hold_buffer getWidth] * [$hold_buffer getHeight] / $dbu / $dbu}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inputs 0
+  set low ""
+  set high ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr inputs
+    set box [$iterm getBBox]
+    set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+    set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+  }
+  set span [expr {double($high - $low) / $dbu}]
+  set depth [expr {$inputs * $hold_area / $span / 0.5}]
+  set box [$inst getBBox]
+  set x_west [expr {double([$box xMin]) / $dbu}]
+  set x_east [expr {double([$box xMax]) / $dbu}]
+  if {[$inst getOrient] in {MY R180}} {
+    set region [list $x_east [expr {double($low) / $dbu}] [expr {$x_east + $depth}] [expr {double($high) / $dbu}]]
+  } else {
+    set region [list [expr {$x_west - $depth}] [expr {double($low) / $dbu}] $x_west [expr {double($high) / $dbu}]]
+  }
+  create_blockage -region $region -max_density 50
+}
+
+# rows, halos and taps
+tapcell -distance $tap_distance \
+  -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+foreach {ports edge from to} $pin_plan {
+  set names {}
+  foreach pattern $ports {
+    foreach port [get_ports $pattern] {
+      lappend names [get_full_name $port]
+    }
+  }
+  if {$edge in {left right}} {
+    set length $die_height
+  } else {
+    set length $die_width
+  }
+  set_io_pin_constraint -pin_names $names \
+    -region $edge:[expr {$from * $length}]-[expr {$to * $length}]
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+write_db $results_dir/1_floorplan.odb
+write_def $results_dir/1_floorplan.def

@@ -1,0 +1,42 @@
+set_thread_count 8
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 1.08
+set macro_halo 2.0
+set merge_channel 45.0
+set tap_distance 25
+
+# pin edge of each macro, as seen from the logic that drives it
+set macro_pins_face {
+  fakeram7_64x256    channel
+  fakeram7_128x64    east
+  fakeregfile_64x64  west
+  fakeregfile_128x64 east
+}
+
+# ports by edge, as shares of the edge from its west or south end
+set pin_plan {
+  {s_axis_*}                  left   0.50 1.00
+  {m_axis_*}                  left   0.00 0.50
+  {m_axi_ar*}                 right  0.50 1.00
+  {m_axi_r*}                  right  0.00 0.50
+  {core_clk core_rst_n}       bottom 0.40 0.60
+  {mc_clk mc_rst_n}           bottom 0.85 1.00
+  {scan_en scan_in* scan_out*} bottom 0.00 1.00
+}
+
+# power grid
+set supply_layers {M8 M9}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan chains by clock, numbered in this order
+set scan_chains {core_clk 15 mc_clk 1}
+
+# placement
+set place_density 0.62
+set channel_density_limit 0.65
