@@ -197,17 +197,22 @@ The block control grants each step only when its resource is free:
    * - claim (first beat)
      - slot not in use
    * - merge start (``sort_start``)
-     - block ingested, 64 words written by the run former (``formed``),
-       map macro of the slot released by the scatter of the block two before
+     - block ingested, 64 words written by the run former (``formed``)
+   * - final merge pass
+     - map macro of the slot released by the scatter of the block two
+       before (``map_free``, held in the merger)
    * - read issue
      - ``sort_done`` seen for the block
    * - scatter
      - ``sort_done`` seen, permutation slot released by the packer
        (``pack_done``) of the block two before
 
-The merger has a single start handshake and writes the map only on its
-final pass, so the whole merge of a block waits for the map macro. This
-ties the merge of block k + 2 to the end of the scatter of block k.
+The map macro is written only on the final pass, so the block control
+gives the merger one ``map_free`` bit a slot instead of holding
+``sort_start``. The bit of slot s falls at the slot's ``sort_done`` and
+rises at its ``scat_done``, and the merger holds its final pass until the
+bit is high (Sorter, Final pass and the map). The earlier passes of block
+k + 2 therefore overlap the scatter of block k.
 
 Each slot holds a descriptor for the read issue and the scatter:
 
@@ -305,6 +310,5 @@ each slot, and the input and output registers of each map macro. The run
 buffers and the map wrapper run on the free-running clock with only these
 register-bank gates, because several units use them.
 
-The gathered stream is hidden while the core crossing logic is in reset:
-``m_axis_tvalid`` is held low and the packer sees ``m_axis_tready`` low, so
-the packer keeps its beat and presents it again afterwards.
+The top drives the packer's ``hold`` input from ``core_xing_rst``, which
+hides the gathered stream during either reset (Return path, Packer).

@@ -195,9 +195,9 @@ on beat N/4 - 1, and ``m_axis_tuser`` is {frame error, read error} on that
 beat and zero on every other.
 
 The outputs are driven from an output register, backed by one skid register.
-``m_axis_tready`` drives only the load terms of these two registers and a
-few control flip-flops (the expected beat, the block pointer and
-``pack_done``), so its 365 ps input budget is met without reaching the read
+``m_axis_tready``, masked by ``held`` (below), drives only the load terms
+of these two registers and a few control flip-flops (the expected beat, the
+block pointer and ``pack_done``), so its 365 ps input budget is met without reaching the read
 pipeline. Reads are issued one a cycle while the skid
 register is empty. A beat that arrives when both registers are full is
 dropped, and the read address goes back to that beat, because the buffer
@@ -210,6 +210,19 @@ and frees the slot for the scatter.
 A core reset clears both registers, so no beat of a discarded block is sent
 after the reset has reached the packer.
 
+The ``hold`` input, driven from ``core_xing_rst``, keeps the gathered stream
+quiet during either reset without a gate after the output register. Two
+flops follow the output register's state. ``out_valid`` marks a beat in the
+register, and ``port_valid`` drives ``m_axis_tvalid``. Both take the same
+next value, with ``hold`` masked into ``port_valid``, and ``held`` is a copy
+of ``hold`` from the same edge. While ``held`` is set the packer ignores
+``m_axis_tready``, so the beats in the output and skid registers stay there
+unchanged, later reads are dropped and read again as under back-pressure,
+and ``m_axis_tvalid`` rises with the same beat in the cycle after ``held``
+clears. A memory-side reset alone thus delays the beat in flight and never
+loses or repeats it. ``m_axis_tvalid`` falls at the second ``core_clk``
+edge after ``core_rst_n`` falls, and at the third after ``mc_rst_n`` falls.
+
 Clock gating
 ------------
 
@@ -221,8 +234,10 @@ packer's and 99% of the wrapper's sit behind these gates.
 
 The unit gate of the packer must stay open while ``scat_busy`` or
 ``pack_busy`` is high, because ``scat_done`` can come in any cycle while the
-scatter is busy. The unit gate of the scatter must open a cycle before
-``scat_valid`` rises and stay open while ``scat_busy`` is high.
+scatter is busy. ``pack_busy`` is also set in the cycle after ``hold``, so
+that ``held`` is cleared after the reset no longer forces the gate open. The
+unit gate of the scatter must open a cycle before ``scat_valid`` rises and
+stay open while ``scat_busy`` is high.
 
 Ports
 -----
@@ -286,6 +301,10 @@ Core-domain ports of the three units, beside ``clk`` (``wr_clk`` and
      - ``rd_en``, ``rd_addr[6:0]``, ``rd_valid``, ``rd_data[255:0]``
      - in, out
      - read port, three cycles
+   * - packer
+     - ``hold``
+     - in
+     - hides the gathered stream, from ``core_xing_rst``
    * - packer
      - ``scat_done_*``
      - in

@@ -163,6 +163,25 @@ stream cannot finish its 32 reads of a pass before the previous pass has
 passed the word that the next pass reads first. It is kept so that the
 order does not depend on that margin.
 
+Final pass and the map
+~~~~~~~~~~~~~~~~~~~~~~
+
+Only the final pass writes the map macro of the slot, and the scatter of the
+block two before may still be reading it. The merger therefore runs every
+earlier pass as soon as it has accepted ``sort_start_valid``, and holds the
+first output cycle of the final pass until ``map_free`` is high for its
+slot. The block control drives ``map_free``, one bit a slot, low from the
+slot's ``sort_done`` to its ``scat_done``.
+
+While the final pass waits, the lane heads hold its first entries and the
+read issue fills both prefetch queues and then stops, so no word is lost and
+the pass starts at full rate. The wait is the register ``final_held``, set
+when the pass number is the final one and ``map_free`` is low. It adds one
+flop input to the term that enables the select loop, and nothing to the
+comparison. Because the select loop is idle in the pass-change cycle, the
+register costs no cycle on entry. The final pass starts two cycles after the
+``scat_done`` that frees the map.
+
 Dedup
 -----
 
@@ -205,8 +224,9 @@ has no block (``sort_start_ready`` low otherwise).
 Cycle budget
 ------------
 
-A pass takes 64 output cycles and one pass-change cycle, because the
-queues already hold the next pass. A block takes 8 cycles from the
+The figures in this section leave out any wait for the map macro before the
+final pass. A pass takes 64 output cycles and one pass-change cycle, because
+the queues already hold the next pass. A block takes 8 cycles from the
 acceptance of ``sort_start_valid`` to the first output. Stream B's first
 word meets stream A's on one macro, so it arrives one cycle later. After the
 last output it takes 7 cycles to ``sort_done_valid``: three output

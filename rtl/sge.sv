@@ -231,6 +231,7 @@ module sge #(
   logic         sort_start_valid;
   logic         sort_start_ready;
   logic         sort_start_slot;
+  logic [1:0]   map_free;
   logic         read_a_valid;
   logic [1:0]   read_a_region;
   logic [5:0]   read_a_word;
@@ -266,6 +267,7 @@ module sge #(
     .sort_start_valid (sort_start_valid),
     .sort_start_ready (sort_start_ready),
     .sort_start_slot  (sort_start_slot),
+    .map_free         (map_free),
     .read_a_valid     (read_a_valid),
     .read_a_region    (read_a_region),
     .read_a_word      (read_a_word),
@@ -407,6 +409,7 @@ module sge #(
     .sort_start_valid      (sort_start_valid),
     .sort_start_ready      (sort_start_ready),
     .sort_start_slot       (sort_start_slot),
+    .map_free              (map_free),
     .sort_done_valid       (sort_done_valid),
     .sort_done_slot        (sort_done_slot),
     .sort_done_lines       (sort_done_lines),
@@ -624,18 +627,12 @@ module sge #(
     .rd_data  (perm_rd_data)
   );
 
-  // a memory-side reset alone must also stop the gathered stream, so the
-  // packer's beat is hidden and held while the crossing logic is in reset
-  logic packer_tvalid;
-  logic packer_tready;
-
-  assign m_axis_tvalid = packer_tvalid && !core_xing_rst;
-  assign packer_tready = m_axis_tready && !core_xing_rst;
-
+  // a memory-side reset alone must also stop the gathered stream
   sge_packer u_packer (
     .clk                  (packer_clk),
     .rst                  (core_rst),
     .scan_en              (scan_en),
+    .hold                 (core_xing_rst),
     .scat_done_valid      (scat_done_valid),
     .scat_done_slot       (scat_done_slot),
     .scat_done_beats      (scat_done_beats),
@@ -646,8 +643,8 @@ module sge #(
     .perm_rd_valid        (perm_rd_valid),
     .perm_rd_data         (perm_rd_data),
     .m_axis_tdata         (m_axis_tdata),
-    .m_axis_tvalid        (packer_tvalid),
-    .m_axis_tready        (packer_tready),
+    .m_axis_tvalid        (m_axis_tvalid),
+    .m_axis_tready        (m_axis_tready),
     .m_axis_tlast         (m_axis_tlast),
     .m_axis_tuser         (m_axis_tuser),
     .pack_done_valid      (pack_done_valid),

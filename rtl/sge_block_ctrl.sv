@@ -21,6 +21,7 @@ module sge_block_ctrl (
   output logic         sort_start_valid,
   input  logic         sort_start_ready,
   output logic         sort_start_slot,
+  output logic [1:0]   map_free,
   input  logic         sort_done_valid,
   input  logic         sort_done_slot,
   input  logic [8:0]   sort_done_lines,
@@ -96,7 +97,7 @@ module sge_block_ctrl (
   assign claim_slot = claim_pointer;
 
   assign sort_ready_now = in_use[sort_pointer] && ingested[sort_pointer] && formed[sort_pointer]
-                          && !sort_started[sort_pointer] && !map_busy[sort_pointer];
+                          && !sort_started[sort_pointer];
   assign issue_ready_now = in_use[issue_pointer] && sorted[issue_pointer] && !issue_taken[issue_pointer];
   assign scat_ready_now = in_use[scat_pointer] && sorted[scat_pointer] && !scat_taken[scat_pointer]
                           && !perm_busy[scat_pointer];
@@ -110,6 +111,7 @@ module sge_block_ctrl (
   assign scat_start = scat_valid && scat_ready;
 
   assign sort_start_slot = sort_pointer;
+  assign map_free = ~map_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,12 +165,12 @@ module sge_block_ctrl (
 
       if (sort_start) begin
         sort_started[sort_pointer] <= 1'b1;
-        map_busy[sort_pointer] <= 1'b1;
         sort_pointer <= !sort_pointer;
       end
 
       if (sort_done_valid) begin
         sorted[sort_done_slot] <= 1'b1;
+        map_busy[sort_done_slot] <= 1'b1;
       end
 
       if (issue_start) begin

@@ -8,6 +8,7 @@ module sge_merger #(
   input  logic         sort_start_valid,
   output logic         sort_start_ready,
   input  logic         sort_start_slot,
+  input  logic [1:0]   map_free,
 
   output logic         read_a_valid,
   output logic [1:0]   read_a_region,
@@ -102,6 +103,7 @@ module sge_merger #(
   logic [5:0] loop_count;
   logic       pass_change;
   logic       go;
+  logic       final_held;
   logic [2:0] written_pass;
   logic [5:0] written_count;
 
@@ -178,7 +180,7 @@ module sge_merger #(
     end
   end
 
-  assign go = active && (loop_pass != 3'(PASSES)) && !pass_change && all_heads_valid;
+  assign go = active && (loop_pass != 3'(PASSES)) && !pass_change && all_heads_valid && !final_held;
 
   for (genvar a = 0; a < 4; a++) begin : g_select
     assign smaller_a[a] = head[0][a][HEAD_BITS-1:COMPARE_LOW] <= head[1][3-a][HEAD_BITS-1:COMPARE_LOW];
@@ -203,6 +205,17 @@ module sge_merger #(
           loop_pass <= loop_pass + 3'd1;
         end
       end
+    end
+  end
+
+  // the final pass writes the map, so it waits with full queues until the
+  // slot's map macro is free. the flag is registered to keep it off the compare
+  // path, which costs nothing because go is low in the pass-change cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_held <= 1'b0;
+    end else begin
+      final_held <= (loop_pass == FINAL_PASS) && !map_free[slot];
     end
   end
 

@@ -2,6 +2,7 @@ module sge_packer (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         hold,
 
   input  logic         scat_done_valid,
   input  logic         scat_done_slot,
@@ -115,11 +116,23 @@ module sge_packer (
     end
   end
 
+  // port hold, the beat stays in the output register and is sent afterwards
+  logic held;
+  logic ready;
+  logic port_valid;
+
+  always_ff @(posedge clk) begin
+    held <= hold;
+  end
+
+  assign ready = m_axis_tready & !held;
+
   // arrival
   logic         arrive;
   logic [255:0] arrive_data;
   logic [1:0]   arrive_user;
   logic         advance;
+  logic         out_valid_next;
   logic         accept;
   logic         drop;
   logic         out_load;
@@ -131,11 +144,12 @@ module sge_packer (
   assign arrive_user = tag_last[2] ? head_status : 2'b00;
 
   // m_axis_tready reaches only these load terms
-  assign advance = !out_valid | m_axis_tready;
-  assign accept = arrive & (!skid_valid | m_axis_tready);
+  assign advance = !out_valid | ready;
+  assign out_valid_next = advance ? (skid_valid | arrive) : out_valid;
+  assign accept = arrive & (!skid_valid | ready);
   assign drop = arrive & !accept;
   assign out_load = advance & (skid_valid | arrive);
-  assign skid_load = arrive & (skid_valid ? m_axis_tready : !advance);
+  assign skid_load = arrive & (skid_valid ? ready : !advance);
   assign block_end = accept & tag_last[2];
 
   always_ff @(posedge clk) begin
@@ -213,29 +227,29 @@ module sge_packer (
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid       <= 1'b0;
+      port_valid      <= 1'b0;
       skid_valid      <= 1'b0;
       pack_done_valid <= 1'b0;
       pack_done_slot  <= 1'b0;
       pack_busy       <= 1'b0;
     end else begin
-      if (advance) begin
-        out_valid <= skid_valid | arrive;
-      end
+      out_valid <= out_valid_next;
+      port_valid <= out_valid_next & !hold;
       if (skid_valid) begin
-        skid_valid <= !m_axis_tready | arrive;
+        skid_valid <= !ready | arrive;
       end else begin
         skid_valid <= arrive & !advance;
       end
-      pack_done_valid <= out_valid & m_axis_tready & out_last;
-      if (out_valid & m_axis_tready & out_last) begin
+      pack_done_valid <= out_valid & ready & out_last;
+      if (out_valid & ready & out_last) begin
         pack_done_slot <= out_slot;
       end
-      pack_busy <= scat_done_valid | (|block_valid) | out_valid | skid_valid | pack_done_valid;
+      pack_busy <= scat_done_valid | (|block_valid) | out_valid | skid_valid | pack_done_valid | hold;
     end
   end
 
   assign m_axis_tdata = out_data;
-  assign m_axis_tvalid = out_valid;
+  assign m_axis_tvalid = port_valid;
   assign m_axis_tlast = out_last;
   assign m_axis_tuser = out_user;
 
