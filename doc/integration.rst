@@ -70,8 +70,9 @@ Every budget counts from the mean clock arrival at the block's registers.
      - ``mc_clk``
      - 625 ps each way
 
-Every stream and AXI port is registered inside the block, ``m_axis_tready``
-and ``s_axis_tready`` included.
+Every stream and AXI output is driven from a register, ``s_axis_tready``
+included, and every input is registered at the port. ``m_axis_tready`` reaches
+only the packer's output and skid registers and a few control flops.
 
 Power
 -----
