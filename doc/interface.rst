@@ -279,8 +279,9 @@ while the configuration tables of a new configuration are being computed, and
 while both block slots are in use. ``m_axis_tready`` may be held low for any
 time. The engine then holds the beat and, once its internal buffers fill,
 stops taking new blocks. ``m_axi_arready`` may be held low for any time.
-``m_axi_rready`` is low only while the return buffer is full (64 beats) or the
-memory side is in reset. Back-pressure never changes the data, the order of
+``m_axi_rready`` is low while the return buffer is full (64 beats), for one
+cycle when the zero beats that fill short lines use up its write slots, and
+from a memory-side reset until the memory side is ready again. Back-pressure never changes the data, the order of
 the reads or the status bits.
 
 Malformed input
@@ -343,10 +344,18 @@ of ``core_clk`` and 16 cycles of ``mc_clk`` (20 ns with both clocks at their
 functional periods, 160 ns in scan shift mode). That length covers the two-flop
 release synchronizer and the two further assertion stages in the other
 domain, the opening of every clock gate, and one edge of synchronous reset at
-every flop behind a gate. While either reset is asserted, and until the
-engine is ready again, ``s_axis_tready``, ``m_axis_tvalid``,
-``m_axi_arvalid`` (except as below) and ``m_axi_rready`` are low, so no port
-accepts a transfer while the logic behind it is in reset.
+every flop behind a gate.
+
+The logic resets synchronously, so a port reaches its reset value at the
+second edge of its own clock after its own domain's reset is asserted, and at
+the fifth edge after the other domain's reset is asserted. From then on, and
+until the engine is ready again, ``s_axis_tready`` and ``m_axis_tvalid`` are
+low while either reset is in progress, and ``m_axi_arvalid`` and
+``m_axi_rready`` are low while ``mc_rst_n`` is in progress, so no port
+accepts a transfer while the logic behind it is in reset. During a core reset
+alone the memory side is not in reset. It keeps ``m_axi_rready`` high to take
+and drop the beats of reads already issued, and ``m_axi_arvalid`` high only
+for an address it already presents.
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +365,8 @@ accepts a transfer while the logic behind it is in reset.
      - outcome
    * - ``core_rst_n`` alone
      - Every block in flight is discarded, and no further beat of it is sent.
-       The configuration returns to its reset value. The memory side stops
+       The configuration returns to its reset value, and a pending
+       invalid-configuration flag is cleared. The memory side stops
        taking addresses, keeps an address that it already presents until
        ``m_axi_arready`` and counts it as issued, and accepts and drops the
        beats of every issued read. ``s_axis_tready`` rises only after the

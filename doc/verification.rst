@@ -1,0 +1,266 @@
+Winneba-SGE verification
+========================
+
+The engine is verified at its ports by one self-checking testbench,
+``sge_tb``, written from the interface specification and not from the RTL.
+It drives the index stream, plays the memory behind the AXI4 read channel,
+and compares every read address and every output beat with a reference
+model. The same bench runs on the RTL and on the netlists.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``tb/sge_ref_model.sv``
+     - package ``sge_ref_model``: configuration decoding and validity, the
+       sort key, the memory contents, the block and the packet parser
+   * - ``tb/sge_tb_pkg.sv``
+     - the read fault kinds, the stimulus generator and the record that
+       the scoreboard keeps for each block
+   * - ``tb/sge_axi_slave.sv``
+     - AXI4 read slave on ``mc_clk``
+   * - ``tb/sge_protocol_checker.sv``
+     - handshake and reset rules on every port
+   * - ``tb/sge_tb.sv``
+     - clocks, resets, the stream driver and monitor, the scoreboard and
+       the runs
+
+``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default) and
+``mc_clk`` runs at 1.25 ns with an offset of 0.37 ns, so the two clocks
+sweep through every phase relation. The bench drives every input 100 ps
+after the clock edge and samples every output at the edge. Stimulus comes
+from a xorshift generator seeded by ``+seed`` (1 by default), so a run
+repeats exactly on any simulator. Nothing is read from or written to files.
+
+Both resets are low from time zero. The checks are armed once the resets
+have been held for 16 cycles of the slower clock, so a netlist that starts
+from random state is judged only after the reset has acted. A watchdog
+ends every run after 150 us of simulated time, and every wait in a run has
+its own time-out.
+
+Reference model
+---------------
+
+The model is a transaction-level description of the interface
+specification. ``model.accept`` takes each accepted input beat. It decodes
+configuration packets, keeps the configuration in force and the pending
+invalid-configuration flag, and follows the framing rules for short and long
+blocks, ``s_axis_tuser`` inside a block and multi-beat configuration
+packets. When a beat closes a block it returns a ``block`` object that
+holds the configuration snapshot, the index, line and offset of each
+position, the positions that were never sent, and the distinct lines in
+ascending order of sort key, which is the expected read order.
+
+The memory contents are a function of the byte address (a 64-bit mixing
+hash of the element address and a salt taken from the seed), held in a
+``memory`` class whose ``element`` method can be overridden. Given the
+outcome of each read (an error response, an early RLAST or a missing RLAST),
+the block returns every expected output beat and the expected
+``m_axis_tuser``. An early RLAST zeroes offsets 4 to 7 of that line.
+
+At start-up every run checks a few results of the model against values
+worked out by hand: sort keys for three address maps, the validity of field
+and block-length corner cases, the address wrap at 2\ :sup:`40` and the bit
+layout of a configuration packet.
+
+Read slave
+----------
+
+The slave accepts any number of reads and returns each as two beats after
+a fixed latency in ``mc_clk`` cycles from the address handshake, in issue
+order, with an optional random spread. ``ARREADY`` is high, random with a
+given percentage, or held low. ``RVALID`` can be given random gaps. A read
+can be given a fault, either by a plan keyed on its address or at random:
+SLVERR on the first beat, DECERR on the second, EXOKAY on the first, an
+early RLAST (the read ends after one beat) or a missing RLAST. The slave
+drops ``RVALID`` as soon as ``mc_rst_n`` falls, forgets every read in
+flight and accepts nothing while in reset, as the specification takes the
+AXI slave to be reset with the memory side. It logs every accepted address
+with its fault for the scoreboard.
+
+Scoreboard
+----------
+
+Every read address is compared, in order, with the next line of the oldest
+block that still has reads to issue. A block thus reads each of its
+distinct lines exactly once, in ascending key order, and before any read of
+a later block. Every output beat is compared with the model in full: data,
+``m_axis_tlast`` and ``m_axis_tuser``. At the last beat of each block the
+number of reads seen must equal its number of distinct lines. At the end of
+a run nothing may be left: no input, no block, no outstanding read.
+
+Resets are only partly deterministic, and the scoreboard checks what the
+specification fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - check
+   * - ``core_rst_n``
+     - The model returns to its reset configuration and every block in
+       flight is discarded, so any output beat before the next accepted
+       block fails. Reads that are still issued must continue the discarded
+       blocks' read order. When ``s_axis_tready`` first rises again, no read
+       may be outstanding at the slave and ``m_axi_arvalid`` must be low.
+   * - ``mc_rst_n``
+     - Every block not yet out is marked uncertain. A block that had issued
+       reads may issue no more, and each of its elements must be correct or
+       zero (zero for every line not read), with ``m_axis_tuser[0]`` set if
+       any element is lost. The first read after the reset must start one
+       of the uncertain blocks that had issued nothing, and only uncertain
+       blocks may be skipped. A block that then issues all its reads, and
+       every later block, is checked exactly.
+   * - both
+     - As for ``core_rst_n``, with the slave reset as well.
+
+Protocol checks
+---------------
+
+``sge_protocol_checker`` applies these rules at every edge once armed:
+
+* ``m_axis_tvalid`` and ``m_axi_arvalid`` stay high with stable payload
+  until the transfer, except across a reset (``m_axi_arvalid`` must also be
+  kept across a core reset).
+* Every read has ``ARLEN`` 1, ``ARSIZE`` 5, ``ARBURST`` INCR and a
+  line-aligned address.
+* While a reset is asserted, ``s_axis_tready``, ``m_axis_tvalid``,
+  ``m_axi_rready`` and ``m_axi_arvalid`` are low. A reset is asserted
+  asynchronously but reaches the port registers through synchronous resets,
+  so a port is judged from the third edge of its own clock after its own
+  reset falls, and from the fifth edge after the other domain's reset
+  falls. An edge in the same time step as the assertion is not counted.
+* After a core reset no new read address is presented until
+  ``s_axis_tready`` is high again. Only an address already presented may
+  stay.
+* The bench's own stream and read data beats obey the same stability rule.
+
+Runs
+----
+
+The runs below are the bench's plusargs entries. Each passes only with
+``BENCH PASS`` as its last line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - plusargs
+     - stimulus and checks
+   * - ``+test=workload``
+     - Sixteen 256-index blocks of 160 distinct lines each at 40 cycles of
+       read latency, with ``m_axi_arready`` and ``m_axis_tready`` high.
+       The blocks alternate the pair A and B (line X at every position
+       4k, line Y at 34 positions 4k + 1, 158 lines once, with Y first and
+       X last in key order in A and the reverse in B), and include both
+       bank-conflict patterns (eight lines whose elements all fall at
+       positions 4k, and one element at every position 4k). Fails if any
+       steady-state interval between block ends exceeds 560 cycles. Then
+       3,000 idle cycles with clocks running.
+   * - ``+test=lines``
+     - Reset configuration, 256 distinct lines, one element repeated 256
+       times, one line used 256 times, heavy duplication, N = 4 blocks with
+       a table base off the line grid and indices 0 and 2\ :sup:`32` - 1,
+       byte addresses wrapping at 2\ :sup:`40` with the bank field in the
+       top bits, and bank bursts (32 lines read in a row, the first eight
+       with every element in bank 0, the next eight in bank 1, and so on),
+       also with a throttled ``m_axis_tready``.
+   * - ``+test=config``
+     - Valid corner configurations (a field ending at bit 33, one field of
+       34 bits, empty fields at any position, ignored bits set, N = 4, 252
+       and 256), fourteen invalid ones (each field past bit 33, widths of
+       35 and 63, each pair of fields overlapping, N of 0, 2, 6, 257, 260
+       and 511), a multi-beat configuration, two invalid ones in a row, an
+       invalid one before a valid one, and configurations right behind a
+       block and while a block is in flight.
+   * - ``+test=malformed``
+     - Short blocks (closed at the first and at a middle beat), long blocks
+       with a ``s_axis_tuser`` beat and a configuration-like beat among the
+       dropped ones, ``s_axis_tuser`` inside a block and on its last beat,
+       multi-beat configuration packets, each followed by normal blocks.
+   * - ``+test=read_errors``
+     - SLVERR, DECERR and EXOKAY responses, early RLAST on the first, a
+       middle and the last read of a block, missing RLAST, and mixtures on
+       consecutive reads, each flagged block followed by clean blocks that
+       must have ``m_axis_tuser[0]`` clear.
+   * - ``+test=backpressure``
+     - ``m_axis_tready`` low for 5,000 cycles with eight blocks queued (the
+       engine must stop taking input), then drained with a throttled
+       ``m_axis_tready`` and ``RVALID`` gaps. Eighteen blocks of four and
+       eight indices behind a held stream. Random ``m_axis_tready``,
+       ``s_axis_tvalid`` gaps, random ``m_axi_arready`` and ``RVALID`` gaps
+       with a spread latency. ``m_axi_arready`` low for 3,000 cycles with
+       six blocks waiting, and a 2,500-cycle gap inside a block packet.
+   * - ``+test=idle``
+     - 4,000 idle cycles, then a block. A block of 160 lines, 3,000 idle
+       cycles, ``core_rst_n`` alone, then a block that must complete. An
+       ``mc_rst_n`` alone at idle, then a block.
+   * - ``+test=reset_alone``
+     - Each reset alone at its minimum length in mid-traffic, with the next
+       beat presented from the first cycle after it ends. ``mc_rst_n`` and
+       ``core_rst_n`` each while ``m_axis_tready`` is held low with a beat
+       waiting. ``m_axi_arready`` held low across a core reset, then a
+       block checked in full. ``core_rst_n`` 0 to 5 cycles after a
+       configuration is taken, then a block under the reset configuration.
+       Both resets together in mid-traffic.
+   * - ``+test=reset_sweep +reset=core``
+     - Three blocks in flight and a ``core_rst_n`` pulse of minimum length
+       at ten offsets 0.6 ns apart after each of three events: the first
+       address handshake, the first data handshake, and the first read of
+       the second block while the first is still returning (blocks of 256
+       indices and 160 lines). Every other offset throttles
+       ``m_axis_tready`` to 30%. A block is checked in full after each
+       reset.
+   * - ``+test=reset_sweep +reset=mc``
+     - The same with ``mc_rst_n``.
+   * - ``+test=reset_sweep +reset=both``
+     - The same with both resets together.
+   * - ``+test=random +seed=1``
+     - Forty random steps: configurations (valid and invalid), blocks of
+       random length, locality and duplication, malformed packets, random
+       back-pressure, latency and read faults, and a reset between packets
+       every ten steps.
+
+Figures
+-------
+
+The workload run prints these lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - meaning
+   * - ``block_interval_cycles``
+     - mean ``core_clk`` cycles between successive block ends, leaving out
+       the first two blocks (the specification's limit is 448)
+   * - ``load_start_ns``, ``load_end_ns``
+     - from the end of block 2 to the end of block 13, with every unit busy
+   * - ``idle_start_ns``, ``idle_end_ns``
+     - 3,000 cycles with clocks running and no block in flight, starting
+       500 cycles after the last block
+
+What is not checked
+-------------------
+
+* The rule that ``m_axi_rready`` falls only while the return buffer is
+  full. The bench cannot see the buffer, so a design that drops
+  ``m_axi_rready`` early is caught only by the workload's interval.
+* Which blocks an ``mc_rst_n`` completes with zeros, and whether a block
+  with every line received before it sets ``m_axis_tuser[0]``. Both depend
+  on the cycle at which the reset arrives.
+* Whether the pending invalid-configuration flag survives a core reset.
+  The specification does not say, so no run asserts a core reset between
+  an invalid configuration and the next block.
+* How many blocks the engine holds while ``m_axis_tready`` is low, and how
+  soon ``s_axis_tready`` rises after a reset or a configuration.
+* Scan. ``scan_en`` and ``scan_in`` are held at zero.
+* The exact cycle at which a port goes quiet after a reset is asserted,
+  within the allowance given above.
