@@ -168,13 +168,23 @@ at most 440 / 160 = 2.75 ``core_clk`` cycles a line, and queues its work by
 bank so that bank conflicts hold the banks and not the FIFO
 (:doc:`return_path`).
 
-The sort side keeps ahead of that. With ``RUN_WIDTH`` 8 the merger makes five
-passes of 64 words at one word a cycle, 320 cycles, and each pass may add at
-most 8 cycles of drain, so sorting takes at most 360 cycles. A slot's regions
-are busy from ingest to the end of its read issue, so ingest (64 cycles) plus
-merge (360) plus read issue (440) must fit in two block intervals, 896 cycles.
-It fits with 32 cycles to spare. With ``RUN_WIDTH`` 4 a sixth pass brings one
-block to 512 cycles, which misses the target, so ``RUN_WIDTH`` is 8.
+The sort side keeps ahead of that. The merger makes log2(256 / ``RUN_WIDTH``)
+passes of 64 words at one word a cycle, and each pass costs one more cycle
+(:doc:`sorter`). With ``RUN_WIDTH`` 8 that is five passes and at most 342
+cycles from the start of the sort to the last map word; with ``RUN_WIDTH`` 4 it
+is six passes and at most 408 cycles. Both fit within one block interval, so
+the merger is never the bottleneck. A slot's run-buffer regions are busy from
+ingest to the last line-list word that the read issue takes. The read issue
+reads the list only as fast as the 16-entry address FIFO drains, so that is
+about 16 lines before the end of the block's reads, and the regions are free
+again before the next block of the same slot starts ingest.
+
+``RUN_WIDTH`` is 4. The requirements accept 4 to 8 and ask for the width that
+comes nearest the planned 48,000 instances while keeping 448 cycles. With the
+merger above, both widths keep it: the workload run measured 437.7 cycles a
+block at 8 and 437.8 at 4, and the first synthesis gave 65,155 cells at 8 and
+61,086 at 4. The estimate of 512 cycles at width 4 in the requirements assumed
+a merger that adds a drain of several cycles to every pass.
 
 Clocks and crossings
 --------------------

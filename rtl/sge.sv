@@ -1,5 +1,5 @@
 module sge #(
-  parameter int RUN_WIDTH = 8
+  parameter int RUN_WIDTH = 4
 ) (
   input  logic         core_clk,
   input  logic         mc_clk,
