@@ -113,17 +113,32 @@ Select loop
 Each stream is kept in four lanes, and lane a holds the stream entries
 whose index is a modulo 4. The eight lane heads are therefore always the
 next four entries of A and the next four of B. Head a of A is compared with
-head 3-a of B in four parallel comparators. The smaller of each pair is
+head 3-a of B, for the four pairs in parallel. The smaller of each pair is
 taken, and the four taken entries are the four smallest of the eight. This
 is the first level of a bitonic merge of the two windows, and because the
 stream indices of the two windows always add up to a multiple of 4, lane a
 of A meets lane 3-a of B whatever the merge has consumed. A lane whose head
 is taken loads its next entry from its prefetch queue.
 
-The loop is therefore one comparison. It runs from the head registers
-through the comparator and the take term to the enable of the lane's clock
-gate. The gate replaces the head multiplexer, so no select signal fans out
-to the 51 head bits (52 with ``RUN_WIDTH`` 4). The heads hold ``{end, pair, entry}``.
+Each pair has a select register that holds the result of comparing its two
+heads, and the comparison is made one cycle ahead. Three comparators of the
+pair work on the heads that the next edge can leave: the next entry of lane
+a of A against the present head of lane 3-a of B, the present head of A
+against the next entry of B, and the two next entries. The load enables of
+the two lanes choose one result at the edge, and the register keeps its
+value when neither lane loads. Every lane loads during reset, so the
+register matches its heads from the first reset edge on.
+
+The loop therefore makes one decision a cycle with no comparator in it. It
+runs from the select register through the take term to the enable of the
+lane's clock gate, and through the choice of the next result back to the
+select register. The gate replaces the head multiplexer, so no select signal
+fans out to the 51 head bits (52 with ``RUN_WIDTH`` 4). A second copy of the
+select register drives the 46 selects of the first output register, which
+keeps that load off the loop. The heads hold ``{end, pair, entry}``, and the
+select registers run on the unit clock. The comparators sit on feed-forward
+paths, the longest of which starts at a lane's read pointer and passes the
+queue multiplexer.
 
 The four taken entries form a cyclic rotation of a bitonic sequence. Two
 feed-forward levels of compare-exchange (pairs 0-2 and 1-3, then 0-1 and
@@ -210,8 +225,9 @@ response. Inside the units, every register bank has its own
 ``sge_clock_gate``: each pipeline stage, each queue word, each lane of the
 merger, and the input and output registers of each macro. Every gate enable
 includes ``rst``, so that a synchronous reset reaches every flop. About 99%
-of the sorter flops are behind these gates. Only the valid bits, counters
-and handshake registers stay on the unit clock.
+of the sorter flops are behind these gates. Only the valid bits, counters,
+handshake registers and the eight select registers of the merge loop stay on
+the unit clock.
 
 The run former and the merger each have a registered ``busy`` output that
 is high from the cycle after a transfer is accepted until the unit is

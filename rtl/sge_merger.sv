@@ -151,9 +151,12 @@ module sge_merger #(
   logic [INDEX_BITS:0]  read_pointer [2][4];
   logic [5:0]           lane_count [2][4];
   logic [HEAD_BITS-1:0] head [2][4];
+  logic [HEAD_BITS-1:0] head_next [2][4];
+  logic                 head_load [2][4];
   logic                 head_valid [2][4];
   logic                 take [2][4];
   logic                 smaller_a [4];
+  logic                 smaller_copy [4];
 
   logic        read_valid_q [2];
   logic [1:0]  read_region_q [2];
@@ -182,8 +185,43 @@ module sge_merger #(
 
   assign go = active && (loop_pass != 3'(PASSES)) && !pass_change && all_heads_valid && !final_held;
 
+  // each pair is compared a cycle ahead for every way that it can load, and
+  // the lane loads pick the result, so no comparator is in the loop. the flops
+  // need no reset because every lane loads in reset. the copy drives the
+  // stage 1 selects to keep their load off the loop.
   for (genvar a = 0; a < 4; a++) begin : g_select
-    assign smaller_a[a] = head[0][a][HEAD_BITS-1:COMPARE_LOW] <= head[1][3-a][HEAD_BITS-1:COMPARE_LOW];
+    logic [HEAD_BITS-1:COMPARE_LOW] first;
+    logic [HEAD_BITS-1:COMPARE_LOW] first_next;
+    logic [HEAD_BITS-1:COMPARE_LOW] second;
+    logic [HEAD_BITS-1:COMPARE_LOW] second_next;
+    logic                           smaller_next;
+    logic                           smaller_q;
+    logic                           copy_q;
+
+    assign first = head[0][a][HEAD_BITS-1:COMPARE_LOW];
+    assign first_next = head_next[0][a][HEAD_BITS-1:COMPARE_LOW];
+    assign second = head[1][3-a][HEAD_BITS-1:COMPARE_LOW];
+    assign second_next = head_next[1][3-a][HEAD_BITS-1:COMPARE_LOW];
+
+    always_comb begin
+      if (head_load[0][a] && head_load[1][3-a]) begin
+        smaller_next = first_next <= second_next;
+      end else if (head_load[0][a]) begin
+        smaller_next = first_next <= second;
+      end else if (head_load[1][3-a]) begin
+        smaller_next = first <= second_next;
+      end else begin
+        smaller_next = smaller_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      smaller_q <= smaller_next;
+      copy_q <= smaller_next;
+    end
+
+    assign smaller_a[a] = smaller_q;
+    assign smaller_copy[a] = copy_q;
     assign take[0][a] = go && smaller_a[a];
     assign take[1][3-a] = go && !smaller_a[a];
   end
@@ -246,10 +284,12 @@ module sge_merger #(
       // the lane gate takes the load, so the loop ends at one enable pin
       // instead of fanning out to every head mux
       assign load = take[s][a] || (active && !head_valid[s][a]) || pass_change;
+      assign head_load[s][a] = load || start || rst;
+      assign head_next[s][a] = next_head;
 
       sge_clock_gate u_gate_lane (
         .clk         (clk),
-        .enable      (load || start || rst),
+        .enable      (head_load[s][a]),
         .test_enable (scan_en),
         .gated_clk   (gated_lane)
       );
@@ -390,7 +430,7 @@ module sge_merger #(
 
   always_ff @(posedge gated_1) begin
     for (int a = 0; a < 4; a++) begin
-      stage_1[a] <= smaller_a[a] ? head[0][a][45:0] : head[1][3-a][45:0];
+      stage_1[a] <= smaller_copy[a] ? head[0][a][45:0] : head[1][3-a][45:0];
     end
     stage_1_pass <= loop_pass;
     stage_1_index <= loop_count;
