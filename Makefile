@@ -1,0 +1,148 @@
+BUILD ?= build
+DESIGN ?= design.json
+NUM_CORES ?= 8
+# top parameters other than the RTL's defaults, as NAME VALUE pairs
+TOP_PARAMS ?=
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+FLOW ?= flow
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: help tech synth floorplan place equivalence early bench floorplan-check ci signoff clean FORCE
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+json = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN) $(1))
+TOP := $(call json,top)
+RTL := $(call json,files)
+
+# Some tools refuse a path through a link, and build may be one.
+BUILD_REAL := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+TECH_DIR := $(BUILD_REAL)/tech
+SYNTH_DIR := $(BUILD_REAL)/synth
+LAYOUT_DIR := $(BUILD_REAL)/layout
+EQ_DIR := $(BUILD_REAL)/equivalence
+SIGNOFF_DIR := $(BUILD_REAL)/signoff
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED := $(LAYOUT_DIR)/6_place
+MARGINS_TCL := flow/tech/margins.tcl
+
+# A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage
+# reruns when the content of its inputs changes and not when their dates do.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+help:
+	@echo "make synth | floorplan | place | equivalence | early | bench | ci | signoff  (results in $(BUILD))"
+
+# technology set-up
+TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl
+
+$(TECH_DIR)/inputs.sha: FORCE
+	@$(call stamp,$(TECH_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
+
+# The set-up reaches every stage through its environment (tech.sh), under the flow's usual names.
+$(TECH_DIR)/tech.sh: $(TECH_DIR)/inputs.sha
+	@echo "tech: flow/tech/kit.tcl into $(TECH_DIR)"
+	@tclsh flow/tech/kit.tcl $(TECH_DIR)
+
+tech: $(TECH_DIR)/tech.sh
+
+# synthesis
+SYNTH_INPUTS := $(DESIGN) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(MARGINS_TCL) $(TECH_DIR)/tech.sh
+
+$(SYNTH_DIR)/inputs.sha: $(TECH_DIR)/tech.sh FORCE
+	@$(call stamp,$(SYNTH_INPUTS),$(TOP) $(TOP_PARAMS) $(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(run_synthesis)
+
+synth: $(SYNTH_NETLIST)
+
+# layout stages, each from the database of the one before
+LAYOUT_INPUTS := $(FLOW)/settings.tcl $(FLOW)/stage_check.tcl $(MARGINS_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_DIR)/tech.sh tools/tools.mk
+
+define layout_stage
+$(LAYOUT_DIR)/$(1).sha: $(3) FORCE
+	@test -f $(2) || { echo "make: $(2) is not written yet"; exit 1; }
+	@$$(call stamp,$(2) $(3) $(LAYOUT_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).sha
+	$$(call run_layout,$(2),,$(LAYOUT_DIR)/$(1).log)
+	$(if $(4),$$(call run_layout,$(FLOW)/stage_check.tcl,$(LAYOUT_DIR)/$(1).odb,$(LAYOUT_DIR)/$(1).check.log,$(4)))
+endef
+
+# The last argument names the checks of flow/stage_check.tcl that the stage must pass.
+$(eval $(call layout_stage,1_floorplan,$(FLOW)/floorplan.tcl,$(SYNTH_NETLIST),))
+$(eval $(call layout_stage,2_scan_swap,$(FLOW)/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb,))
+$(eval $(call layout_stage,3_pdn,$(FLOW)/pdn.tcl,$(LAYOUT_DIR)/2_scan_swap.odb,macros supplies))
+$(eval $(call layout_stage,4_global_place,$(FLOW)/global_place.tcl,$(LAYOUT_DIR)/3_pdn.odb,))
+$(eval $(call layout_stage,5_scan_stitch,$(FLOW)/scan_stitch.tcl,$(LAYOUT_DIR)/4_global_place.odb,))
+$(eval $(call layout_stage,6_place,$(FLOW)/place.tcl,$(LAYOUT_DIR)/5_scan_stitch.odb,constraints macros supplies))
+
+floorplan: $(LAYOUT_DIR)/3_pdn.odb
+
+place: $(PLACED).odb
+
+# placed netlist and equivalence
+$(PLACED).v: $(PLACED).odb
+	$(call run_layout,$(FLOW)/write_netlist.tcl,$(PLACED).odb,$(PLACED).netlist.log)
+
+$(BUILD_REAL)/equivalence.sha: $(PLACED).v FORCE
+	@$(call stamp,$(PLACED).v $(RTL) $(EQUIVALENCE_FILES) $(TECH_DIR)/tech.sh,$(TOP_PARAMS) $(TOOL_VERSIONS))
+
+$(EQ_DIR)/passed: $(BUILD_REAL)/equivalence.sha
+	$(call run_equivalence,$(PLACED).v)
+	cp $< $@
+
+equivalence: $(EQ_DIR)/passed
+
+# sign-off: constraints and taps on the placed layout, and the testbench on the RTL
+early: $(PLACED).odb
+	signoff run signoff/sge.toml -j $(NUM_CORES) --early $(PLACED).def --out $(SIGNOFF_DIR)/early
+
+bench:
+	signoff run signoff/sge.toml -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+FLOORPLAN_CHECK ?= checks/floorplan.tcl
+floorplan-check: $(PLACED).odb
+	@test -f $(FLOORPLAN_CHECK) || { echo "floorplan-check: $(FLOORPLAN_CHECK) is not written yet"; exit 1; }
+	$(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).odb,$(LAYOUT_DIR)/floorplan_check.log)
+
+# Every step runs, so that one report shows all that fails.
+CI_STEPS := bench synth place equivalence early floorplan-check
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "ci: $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the chain to GDS and the whole sign-off, outside CI
+FINAL := $(LAYOUT_DIR)/10_finish
+$(eval $(call layout_stage,7_cts,$(FLOW)/cts.tcl,$(PLACED).odb,))
+$(eval $(call layout_stage,8_route,$(FLOW)/route.tcl,$(LAYOUT_DIR)/7_cts.odb,))
+$(eval $(call layout_stage,9_eco,$(FLOW)/eco.tcl,$(LAYOUT_DIR)/8_route.odb,))
+$(eval $(call layout_stage,10_finish,$(FLOW)/finish.tcl,$(LAYOUT_DIR)/9_eco.odb,constraints macros supplies))
+
+$(FINAL).gds.sha: $(FINAL).odb FORCE
+	@test -f $(FLOW)/gds.py || { echo "make: $(FLOW)/gds.py is not written yet"; exit 1; }
+	@$(call stamp,$(FINAL).def $(FLOW)/gds.py $(TECH_DIR)/tech.sh,)
+
+$(FINAL).gds: $(FINAL).gds.sha
+	@echo "gds: $(FLOW)/gds.py, log $(FINAL).gds.log"
+	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
+	  || { tail -20 $(FINAL).gds.log; exit 1; }
+
+signoff: $(FINAL).gds
+	signoff run signoff/sge.toml -j $(NUM_CORES)
+
+clean:
+	rm -rf $(BUILD_REAL)/tech $(BUILD_REAL)/synth $(BUILD_REAL)/layout $(BUILD_REAL)/equivalence $(BUILD_REAL)/signoff
