@@ -114,7 +114,7 @@ module sge_addr_unit (
   always_ff @(posedge key_clk) begin
     for (int l = 0; l < 4; l++) begin
       for (int k = 0; k < 34; k++) begin
-        ent_data[46*l + 11 + k] <= high_line[l][key_select[6*k +: 6]];
+        ent_data[46*l + 11 + k] <= 1'(64'(high_line[l]) >> key_select[6*k +: 6]);
       end
       ent_data[46*l + 45] <= high_pad;
       ent_data[46*l + 8 +: 3] <= high_offset[l];

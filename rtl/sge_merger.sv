@@ -148,6 +148,8 @@ module sge_merger #(
   logic [INDEX_BITS:0]  write_pointer [2];
   logic [183:0]         buffer_data [2][DEPTH];
   logic [PAIR_BITS-1:0] buffer_pair [2][DEPTH];
+  logic [183:0]         view_data [2][2**INDEX_BITS];
+  logic [PAIR_BITS-1:0] view_pair [2][2**INDEX_BITS];
   logic [INDEX_BITS:0]  read_pointer [2][4];
   logic [5:0]           lane_count [2][4];
   logic [HEAD_BITS-1:0] head [2][4];
@@ -279,7 +281,7 @@ module sge_merger #(
       assign available = read_pointer[s][a] != write_pointer[s];
       assign use_sentinel = exhausted && !pass_change;
       assign consume = available && !use_sentinel;
-      assign next_head = use_sentinel ? SENTINEL : {1'b0, buffer_pair[s][index], buffer_data[s][index][46*a +: 46]};
+      assign next_head = use_sentinel ? SENTINEL : {1'b0, view_pair[s][index], view_data[s][index][46*a +: 46]};
 
       // the lane gate takes the load, so the loop ends at one enable pin
       // instead of fanning out to every head mux
@@ -344,6 +346,12 @@ module sge_merger #(
 
       assign buffer_data[s][d] = data_q;
       assign buffer_pair[s][d] = pair_q;
+    end
+
+    // the pointer never takes the unused index; it reads as word 0
+    for (genvar d = 0; d < 2**INDEX_BITS; d++) begin : g_view
+      assign view_data[s][d] = buffer_data[s][d < DEPTH ? d : 0];
+      assign view_pair[s][d] = buffer_pair[s][d < DEPTH ? d : 0];
     end
 
     always_ff @(posedge clk) begin

@@ -263,7 +263,7 @@ module sge_read_issue (
 
   always_comb begin
     for (int i = 0; i < 34; i++) begin
-      line[i] = key[inverse[6*i +: 6]];
+      line[i] = 1'(64'(key) >> inverse[6*i +: 6]);
     end
   end
 
