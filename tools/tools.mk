@@ -41,3 +41,6 @@ define run_equivalence
 	@source $(TECH_DIR)/tech.sh && tclsh tools/eqcheck_job.tcl $(EQ_DIR) $(1) $(SYNTH_DIR)/stages $(TOP) $(NUM_CORES)
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status
 endef
+
+# simulator, four states and no timing, on a file list: $(call simulate,FILES,TOP)
+simulate = poppy sim -nospecify --threads $(NUM_CORES) -f $(1) --top $(2)
