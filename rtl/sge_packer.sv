@@ -203,17 +203,27 @@ module sge_packer (
     .gated_clk   (skid_clk)
   );
 
+  // tlast and tuser are reset so that no control output is unknown after reset
   always_ff @(posedge out_clk) begin
     if (skid_valid) begin
       out_data <= skid_data;
-      out_last <= skid_last;
-      out_user <= skid_user;
       out_slot <= skid_slot;
     end else begin
       out_data <= arrive_data;
+      out_slot <= head_slot;
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
+    if (rst) begin
+      out_last <= 1'b0;
+      out_user <= 2'b00;
+    end else if (skid_valid) begin
+      out_last <= skid_last;
+      out_user <= skid_user;
+    end else begin
       out_last <= tag_last[2];
       out_user <= arrive_user;
-      out_slot <= head_slot;
     end
   end
 
