@@ -113,7 +113,7 @@ floorplan-check: $(PLACED).odb
 	$(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).odb,$(LAYOUT_DIR)/floorplan_check.log)
 
 # Every step runs, so that one report shows all that fails.
-CI_STEPS := bench synth place equivalence early floorplan-check
+CI_STEPS := bench synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -146,3 +146,25 @@ signoff: $(FINAL).gds
 
 clean:
 	rm -rf $(BUILD_REAL)/tech $(BUILD_REAL)/synth $(BUILD_REAL)/layout $(BUILD_REAL)/equivalence $(BUILD_REAL)/signoff
+
+# project checks beside sign-off
+.PHONY: check-scan check-xprop check-slvt check-gating
+CHECK_DIR := $(BUILD_REAL)/checks
+SCAN_NETLIST ?= $(PLACED).v
+XPROP_SOURCES ?= $(RTL)
+SLVT_NETLIST ?= $(PLACED).v
+GATING_NETLIST ?= $(SYNTH_NETLIST)
+
+check-scan: $(SCAN_NETLIST)
+	@FLOW_HOME=$(FLOW_HOME) SIMULATE='$(call simulate,$(CHECK_DIR)/scan/files.f,scan_shift_tb)' \
+	  tclsh checks/scan_shift.tcl $< $(CHECK_DIR)/scan
+
+check-xprop: $(XPROP_SOURCES)
+	@FLOW_HOME=$(FLOW_HOME) SIMULATE='$(call simulate,$(CHECK_DIR)/xprop/files.f,reset_x_tb)' \
+	  tclsh checks/reset_x.tcl $(CHECK_DIR)/xprop $^
+
+check-slvt: $(SLVT_NETLIST)
+	@tclsh checks/slvt_share.tcl $<
+
+check-gating: $(GATING_NETLIST)
+	@tclsh checks/clock_gating.tcl $<

@@ -1,0 +1,140 @@
+set here [file dirname [file normalize [info script]]]
+source $here/netlist.tcl
+source $here/simulation.tcl
+
+if {[llength $argv] != 2} {
+  puts stderr "usage: SIMULATE=COMMAND tclsh checks/scan_shift.tcl NETLIST FOLDER"
+  exit 2
+}
+lassign $argv netlist folder
+set netlist [file normalize $netlist]
+file mkdir $folder
+
+if {[catch {read_netlist $netlist} cells]} {
+  puts stderr "check-scan: $cells"
+  exit 2
+}
+
+# Scan loads of a net: the SI pins and scan_out ports that it reaches through
+# buffers, inverters and assignments, each with the inversions on the way.
+proc scan_loads {net inversions depth} {
+  global net_pins cell pin_net assign_loads
+  set found {}
+  if {$depth > 50} {
+    return $found
+  }
+  if {[regexp {^scan_out\[\d+\]$} $net]} {
+    lappend found [list port $net $inversions]
+  }
+  if {[info exists assign_loads($net)]} {
+    foreach target $assign_loads($net) {
+      lappend found {*}[scan_loads $target $inversions [expr {$depth + 1}]]
+    }
+  }
+  if {![info exists net_pins($net)]} {
+    return $found
+  }
+  foreach pair $net_pins($net) {
+    lassign $pair inst pin
+    set master $cell($inst)
+    if {$pin eq "SI" && [string match SDF* $master]} {
+      lappend found [list flop $inst $inversions]
+    } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master] && [info exists pin_net($inst,Y)]} {
+      set inverting [regexp {^(INV|CKINV)} $master]
+      lappend found {*}[scan_loads $pin_net($inst,Y) [expr {$inversions + $inverting}] [expr {$depth + 1}]]
+    }
+  }
+  return $found
+}
+
+if {![info exists port_width(scan_in)] || ![info exists port_width(scan_out)] ||
+    $port_width(scan_in) != $port_width(scan_out)} {
+  puts stderr "check-scan: the netlist has no scan_in and scan_out ports of one width"
+  exit 1
+}
+
+# chains from the netlist
+# Every scan flop has only QN, so each one inverts, and so does every
+# inverter between two of them.
+set lengths {}
+set inverts {}
+set on_chains 0
+for {set chain 0} {$chain < $port_width(scan_in)} {incr chain} {
+  set net "scan_in\[$chain\]"
+  set flops 0
+  set inversions 0
+  while {1} {
+    set loads [scan_loads $net 0 0]
+    if {[llength $loads] != 1} {
+      puts stderr "check-scan: chain $chain has [llength $loads] scan loads after $flops flops, on $net"
+      exit 1
+    }
+    lassign [lindex $loads 0] kind name path_inversions
+    incr inversions $path_inversions
+    if {$kind eq "port"} {
+      if {$name ne "scan_out\[$chain\]"} {
+        puts stderr "check-scan: chain $chain ends on $name"
+        exit 1
+      }
+      break
+    }
+    incr flops
+    incr inversions
+    if {$flops > $cells} {
+      puts stderr "check-scan: chain $chain loops"
+      exit 1
+    }
+    if {![info exists pin_net($name,QN)]} {
+      puts stderr "check-scan: chain $chain stops at $name, whose QN is open"
+      exit 1
+    }
+    set net $pin_net($name,QN)
+  }
+  if {$flops == 0} {
+    puts stderr "check-scan: chain $chain holds no flop"
+    exit 1
+  }
+  lappend lengths $flops
+  lappend inverts [expr {$inversions % 2}]
+  incr on_chains $flops
+}
+set chains [llength $lengths]
+if {$chains == 0} {
+  puts stderr "check-scan: the netlist has no scan chain"
+  exit 1
+}
+set scan_flops 0
+foreach inst [array names cell] {
+  if {[string match SDF* $cell($inst)]} {
+    incr scan_flops
+  }
+}
+if {$on_chains != $scan_flops} {
+  puts stderr "check-scan: $on_chains of $scan_flops scan flops on the $chains chains"
+  exit 1
+}
+puts "scan chains: $chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength [lsearch -all $inverts 1]] inverting"
+
+# chain table and sources for the bench
+set package [open $folder/scan_chains_pkg.sv w]
+puts $package "package scan_chains_pkg;"
+puts $package "  localparam int chain_count = $chains;"
+puts $package "  localparam int chain_length \[chain_count\] = '{[join $lengths {, }]};"
+puts $package "  localparam bit chain_inverts \[chain_count\] = '{[join $inverts {, }]};"
+puts $package "endpackage"
+close $package
+
+if {[catch {write_cell_models $folder/cells.v} message]} {
+  puts stderr "check-scan: $message"
+  exit 2
+}
+set files [open $folder/files.f w]
+puts $files [join [concat $folder/cells.v [lsort [glob $here/../models/*.sv]] $netlist \
+  $folder/scan_chains_pkg.sv [file normalize $here/../tests/scan_shift_tb.sv]] \n]
+close $files
+
+# shift
+if {[catch {run_simulation $folder/simulation.log scan_chains_passed "SCAN PASS"} message]} {
+  puts stderr "check-scan: $message"
+  exit 1
+}
