@@ -14,6 +14,12 @@ set setup_margin $stage_setup_margin(place)
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# port buffers
+# Every switching port gets a buffer of its own beside its pin, so that the
+# port's load and drive do not reach the logic. The scan ports are in the
+# netlist only since stitching, so this comes after it.
+buffer_ports -inputs -outputs
+
 # repair
 # scan_en is held by case analysis in the functional constraints, so its net
 # gets its buffer tree only when case ports are named.

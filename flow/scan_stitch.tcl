@@ -197,6 +197,34 @@ proc place_free_pin {bterm x} {
   lappend taken [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
 }
 
+# a net with no load loses its driver, and so on back along a chain of
+# single-input cells
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      odb::dbNet_destroy $net
+      return
+    }
+    if {[llength $iterms] != 1 || ![[lindex $iterms 0] isOutputSignal]} {
+      return
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {[llength $inputs] != 1} {
+      return
+    }
+    set net [lindex $inputs 0]
+  }
+}
+
 set stitched 0
 foreach {chain clock order} $chains {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -215,17 +243,12 @@ foreach {chain clock order} $chains {
     incr stitched
   }
 
-  # The RTL ties scan_out low, so the tie cell goes with its old net.
+  # The RTL ties scan_out low. The tie cell and any port buffer behind it are
+  # removed with their nets, or the old net keeps the port's name and a driver.
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
-    set others [$old getITerms]
-    if {[llength $others] == 1 && [string match TIE* [[[[lindex $others 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $others 0] getInst]
-    }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
-      odb::dbNet_destroy $old
-    }
+    remove_dead_drivers $old
   }
   $scan_out connect $net
 
