@@ -353,9 +353,10 @@ until the engine is ready again, ``s_axis_tready`` and ``m_axis_tvalid`` are
 low while either reset is in progress, and ``m_axi_arvalid`` and
 ``m_axi_rready`` are low while ``mc_rst_n`` is in progress, so no port
 accepts a transfer while the logic behind it is in reset. During a core reset
-alone the memory side is not in reset. It keeps ``m_axi_rready`` high to take
-and drop the beats of reads already issued, and ``m_axi_arvalid`` high only
-for an address it already presents.
+alone, ``m_axi_rready`` is low too while the reset is in progress, and
+``m_axi_arvalid`` stays high only for an address already presented. Once the
+core reset ends, the memory side takes and drops the beats of every read
+already issued before ``s_axis_tready`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +369,10 @@ for an address it already presents.
        The configuration returns to its reset value, and a pending
        invalid-configuration flag is cleared. The memory side stops
        taking addresses, keeps an address that it already presents until
-       ``m_axi_arready`` and counts it as issued, and accepts and drops the
-       beats of every issued read. ``s_axis_tready`` rises only after the
-       last of those beats has been taken.
+       ``m_axi_arready`` and counts it as issued, and, once the reset ends,
+       accepts and drops the beats of every issued read.
+       ``s_axis_tready`` rises only after the last of those beats has been
+       taken.
    * - ``mc_rst_n`` alone
      - The memory side and the AXI slave are taken to be reset, so every read
        in flight is lost. Every block past its last merge pass (that is, with

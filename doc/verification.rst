@@ -71,17 +71,20 @@ layout of a configuration packet.
 Read slave
 ----------
 
-The slave accepts any number of reads and returns each as two beats after
-a fixed latency in ``mc_clk`` cycles from the address handshake, in issue
+The slave accepts any number of reads and returns each as two beats after a
+fixed latency in ``mc_clk`` cycles from the address handshake, in issue
 order, with an optional random spread. ``ARREADY`` is high, random with a
 given percentage, or held low. ``RVALID`` can be given random gaps. A read
 can be given a fault, either by a plan keyed on its address or at random:
 SLVERR on the first beat, DECERR on the second, EXOKAY on the first, an
-early RLAST (the read ends after one beat) or a missing RLAST. The slave
-drops ``RVALID`` as soon as ``mc_rst_n`` falls, forgets every read in
-flight and accepts nothing while in reset, as the specification takes the
-AXI slave to be reset with the memory side. It logs every accepted address
-with its fault for the scoreboard.
+early RLAST (the read ends after one beat) or a missing RLAST. A second plan
+keyed on the address delays the second beat of a read by a given number of
+cycles. The slave drops ``RVALID`` as soon as ``mc_rst_n`` falls, forgets
+every read in flight and accepts nothing while in reset, as the
+specification takes the AXI slave to be reset with the memory side. It logs
+every accepted address with its fault for the scoreboard, and counts the
+beats that the engine must store, which is two for a read with an early
+RLAST and one for every other beat taken.
 
 Scoreboard
 ----------
@@ -93,6 +96,18 @@ a later block. Every output beat is compared with the model in full: data,
 ``m_axis_tlast`` and ``m_axis_tuser``. At the last beat of each block the
 number of reads seen must equal its number of distinct lines. At the end of
 a run nothing may be left: no input, no block, no outstanding read.
+
+``m_axi_rready`` may be low outside a reset only while the return buffer is
+full, or for one cycle for each zero beat that fills a short line. The
+bench bounds the buffer from the ports. It counts the beats that the slave
+says the engine has stored since the buffer was last emptied, which is when
+``m_axi_rready`` first rises after a core reset, and takes off the beats of
+every read of a block whose last output beat has been sent, because they
+have all left the buffer by then. A block end counts only 40 ns after it,
+to allow for the pointer crossing and the ready register. Once
+``m_axi_rready`` has risen after the last reset, every cycle in which it is
+low while this bound is below 64 beats must be excused by a zero fill not
+yet used for another cycle.
 
 Resets are only partly deterministic, and the scoreboard checks what the
 specification fixes:
@@ -110,13 +125,17 @@ specification fixes:
        blocks' read order. When ``s_axis_tready`` first rises again, no read
        may be outstanding at the slave and ``m_axi_arvalid`` must be low.
    * - ``mc_rst_n``
-     - Every block not yet out is marked uncertain. A block that had issued
-       reads may issue no more, and each of its elements must be correct or
-       zero (zero for every line not read), with ``m_axis_tuser[0]`` set if
-       any element is lost. The first read after the reset must start one
+     - Every block not yet out is marked uncertain. A block that had
+       issued reads may issue no more, and each of its elements must be
+       correct or zero (zero for every line not read), with
+       ``m_axis_tuser[0]`` set if any element is lost. A line counts as
+       received only whole, so the elements of one line are either all
+       correct or all zero. The first read after the reset must start one
        of the uncertain blocks that had issued nothing, and only uncertain
        blocks may be skipped. A block that then issues all its reads, and
-       every later block, is checked exactly.
+       every later block, is checked exactly. A block whose last beat is
+       taken after ``mc_rst_n`` falls cannot have passed its last merge
+       pass, so it is never marked and is checked exactly.
    * - both
      - As for ``core_rst_n``, with the slave reset as well.
 
@@ -178,7 +197,11 @@ The runs below are the bench's plusargs entries. Each passes only with
        35 and 63, each pair of fields overlapping, N of 0, 2, 6, 257, 260
        and 511), a multi-beat configuration, two invalid ones in a row, an
        invalid one before a valid one, and configurations right behind a
-       block and while a block is in flight.
+       block and while a block is in flight. Then one field of s bits at
+       bit 0, which rotates the key by s, under a random table base with a
+       32-line block each time: the bank field for every s from 1 to 33 and
+       the row and column fields for every third s, so that each key bit is
+       taken from each line bit.
    * - ``+test=malformed``
      - Short blocks (closed at the first and at a middle beat), long blocks
        with a ``s_axis_tuser`` beat and a configuration-like beat among the
@@ -196,19 +219,32 @@ The runs below are the bench's plusargs entries. Each passes only with
        eight indices behind a held stream. Random ``m_axis_tready``,
        ``s_axis_tvalid`` gaps, random ``m_axi_arready`` and ``RVALID`` gaps
        with a spread latency. ``m_axi_arready`` low for 3,000 cycles with
-       six blocks waiting, and a 2,500-cycle gap inside a block packet.
+       six blocks waiting. Two one-line blocks held at the gathered stream
+       with a 120-line block behind them, whose lines fill the return buffer
+       while little else counts against it. A 2,500-cycle gap inside a block
+       packet.
    * - ``+test=idle``
      - 4,000 idle cycles, then a block. A block of 160 lines, 3,000 idle
        cycles, ``core_rst_n`` alone, then a block that must complete. An
        ``mc_rst_n`` alone at idle, then a block.
    * - ``+test=reset_alone``
-     - Each reset alone at its minimum length in mid-traffic, with the next
-       beat presented from the first cycle after it ends. ``mc_rst_n`` and
-       ``core_rst_n`` each while ``m_axis_tready`` is held low with a beat
-       waiting. ``m_axi_arready`` held low across a core reset, then a
-       block checked in full. ``core_rst_n`` 0 to 5 cycles after a
-       configuration is taken, then a block under the reset configuration.
-       Both resets together in mid-traffic.
+     - Each reset alone at its minimum length in mid-traffic, with the
+       next beat presented from the first cycle after it ends.
+       ``mc_rst_n`` and ``core_rst_n`` each while ``m_axis_tready`` is
+       held low with a beat waiting. ``mc_rst_n`` while the third of three
+       held blocks has all its reads issued but waits for the scatter slot
+       of the first, twice so that the block takes each slot. A four-index
+       block presented as ``mc_rst_n`` falls, so that it is taken after
+       the assertion, with the reset held for 1,500 ns while the block is
+       sorted. It must come out exact. Six blocks in which the slave holds
+       back the second beat of read k (k from 0 to 5) for 200 cycles and
+       ``mc_rst_n`` falls in that gap, between the two beats of the line.
+       The k lines read before it have all their elements at positions 4m
+       (one permutation bank), and the cut line has all eight offsets.
+       ``m_axi_arready`` held low across a core reset, then a block
+       checked in full. ``core_rst_n`` 0 to 5 cycles after a configuration
+       is taken, then a block under the reset configuration. Both resets
+       together in mid-traffic.
    * - ``+test=reset_sweep +reset=core``
      - Three blocks in flight and a ``core_rst_n`` pulse of minimum length
        at ten offsets 0.6 ns apart after each of three events: the first
@@ -250,9 +286,17 @@ The workload run prints these lines.
 What is not checked
 -------------------
 
-* The rule that ``m_axi_rready`` falls only while the return buffer is
-  full. The bench cannot see the buffer, so a design that drops
-  ``m_axi_rready`` early is caught only by the workload's interval.
+* The exact fill level at which ``m_axi_rready`` falls. The bound above
+  counts the beats in the port registers, the reads of blocks held at the
+  gathered stream and lines already scattered but not yet sent, so in the
+  best case it is about ten beats above the true level. A design that
+  drops ``m_axi_rready`` a few beats early is caught only by the workload's
+  interval.
+* How long after a reset ends the ports become ready again. The
+  specification gives no latency, so the depth of the release synchronizers
+  is not checked.
+* Clock gate enables that only hold a gate open for longer. They change
+  power and no port.
 * Which blocks an ``mc_rst_n`` completes with zeros, and whether a block
   with every line received before it sets ``m_axis_tuser[0]``. Both depend
   on the cycle at which the reset arrives.

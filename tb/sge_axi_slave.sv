@@ -25,6 +25,8 @@ module sge_axi_slave (
     logic [39:0] address;
     read_fault_t fault;
     longint      due;
+    longint      serial;
+    int          gap;
   } read_t;
 
   // knobs, set by the testbench
@@ -33,6 +35,7 @@ module sge_axi_slave (
   int          arready_percent = 100;
   bit          arready_hold = 0;
   int          rvalid_percent = 100;
+  int          gap_plan[logic [39:0]];
   int          fault_percent = 0;
   read_fault_t fault_plan[logic [39:0]];
   memory       mem;
@@ -42,8 +45,13 @@ module sge_axi_slave (
   read_t       reads[$];
   read_log_t   accepted[$];
   int          beat = 0;
+  longint      second_due = 0;
   longint      cycle = 0;
   longint      faults_total = 0;
+  longint      serial_next = 0;
+  longint      beats_stored = 0;
+  longint      fills_stored = 0;
+  int          stored_of[longint];
 
   logic         arready_next = 1'b0;
   logic         rvalid_next = 1'b0;
@@ -110,6 +118,12 @@ module sge_axi_slave (
       if (arvalid && arready) begin
         r.address = araddr;
         r.fault = pick_fault(araddr);
+        r.serial = serial_next++;
+        r.gap = 0;
+        if (gap_plan.exists(araddr)) begin
+          r.gap = gap_plan[araddr];
+          gap_plan.delete(araddr);
+        end
         r.due = cycle + latency - 1;
         if (latency_spread > 0)
           r.due += random.below(latency_spread + 1);
@@ -118,24 +132,36 @@ module sge_axi_slave (
         if (r.fault != FAULT_NONE)
           faults_total++;
         reads.push_back(r);
-        accepted.push_back('{araddr, r.fault});
+        accepted.push_back('{araddr, r.fault, r.serial});
       end
 
       // data handshake
       if (rvalid && rready) begin
         last_beat = beat == 1 || reads[0].fault == FAULT_EARLY_LAST;
+
+        // the engine stores a zero beat in place of the missing second beat
+        if (!stored_of.exists(reads[0].serial))
+          stored_of[reads[0].serial] = 0;
+        stored_of[reads[0].serial]++;
+        beats_stored++;
+        if (reads[0].fault == FAULT_EARLY_LAST) begin
+          stored_of[reads[0].serial]++;
+          beats_stored++;
+          fills_stored++;
+        end
         if (last_beat) begin
           void'(reads.pop_front());
           beat = 0;
         end else begin
           beat = 1;
+          second_due = cycle + reads[0].gap;
         end
         rvalid_next = 1'b0;
       end
 
       if (!(rvalid && !rready)) begin
         rvalid_next = 1'b0;
-        if (reads.size() > 0 && reads[0].due <= cycle && random.percent(rvalid_percent))
+        if (reads.size() > 0 && reads[0].due <= cycle && (beat == 0 || second_due <= cycle) && random.percent(rvalid_percent))
           present_beat();
       end
 

@@ -147,6 +147,21 @@ module sge_tb;
   int     core_resets = 0;
   int     mc_resets = 0;
 
+  // return buffer bound
+  localparam int  BUFFER_BEATS = 64;
+  localparam real RELEASE_LAG_NS = 40.0;
+
+  bit      ready_wait = 1;
+  bit      buffer_cleared = 1;
+  longint  stored_before = 0;
+  longint  fills_before = 0;
+  longint  stored_base = 0;
+  longint  fills_base = 0;
+  longint  released = 0;
+  longint  excused = 0;
+  realtime release_time[$];
+  longint  release_beats[$];
+
   function automatic int total_errors();
     return errors + protocol.errors;
   endfunction
@@ -269,6 +284,8 @@ module sge_tb;
     logic [63:0] seen;
     bit          allowed;
     bit          mismatch;
+    int          state;
+    int          r;
     if (outputs.size() == 0) begin
       fail({$sformatf("output beat %h with no block in flight", data[63:0]),
             drain_pending ? " (a block discarded by a core reset leaked)" : ""});
@@ -288,6 +305,16 @@ module sge_tb;
         allowed = seen == 64'd0 || (rec.blk.present[p] && rec.issued[rec.blk.read_of[p]] && seen == expected);
         if (seen == 64'd0 && expected != 64'd0)
           rec.lost = 1;
+
+        // a line is received whole or not at all, so its elements are all data or all zero
+        if (allowed && rec.blk.present[p] && expected != 64'd0) begin
+          state = seen == 64'd0 ? 2 : 1;
+          r = rec.blk.read_of[p];
+          if (rec.line_state[r] != 0 && rec.line_state[r] != state)
+            fail($sformatf("%s after a memory-side reset: line %h has both zero and data elements, position %0d is %s",
+                           describe(rec), rec.blk.lines[r], p, state == 2 ? "zero" : "data"));
+          rec.line_state[r] = state;
+        end
       end
       if (!allowed && !mismatch) begin
         mismatch = 1;
@@ -322,6 +349,7 @@ module sge_tb;
     end
     block_end_cycle.push_back(core_cycle);
     block_end_ns.push_back($realtime);
+    note_release(rec);
     void'(outputs.pop_front());
   endfunction
 
@@ -370,6 +398,7 @@ module sge_tb;
     rec.issued[rec.reads_seen] = 1;
     rec.blk.results[rec.reads_seen] = fault_result(request.fault);
     rec.reads_seen++;
+    rec.serials.push_back(request.serial);
     if (rec.reads_seen == rec.blk.lines.size())
       void'(reads.pop_front());
   endfunction
@@ -410,6 +439,67 @@ module sge_tb;
       reads = kept;
       discard_reads = 0;
       read_search = 1;
+    end
+  end
+
+  // m_axi_rready against the return buffer bound
+
+  // every beat that a sent block's reads brought in has left the buffer
+  function automatic void note_release(record rec);
+    longint beats;
+    beats = 0;
+    foreach (rec.serials[i]) begin
+      if (slave.stored_of.exists(rec.serials[i])) begin
+        beats += slave.stored_of[rec.serials[i]];
+        slave.stored_of.delete(rec.serials[i]);
+      end
+    end
+    release_time.push_back($realtime);
+    release_beats.push_back(beats);
+  endfunction
+
+  // sampled between edges, because a beat may be taken on the edge that starts the count
+  always @(negedge mc_clk) begin
+    stored_before = slave.beats_stored;
+    fills_before = slave.fills_stored;
+  end
+
+  // A core reset discards every block and the beats that it held, so the count starts again when
+  // the port is ready. The beats held across a memory-side reset stay counted until their blocks
+  // have been sent.
+  always @(posedge mc_clk) begin
+    longint held;
+    if (!core_rst_n)
+      buffer_cleared = 1;
+    if (!core_rst_n || !mc_rst_n) begin
+      ready_wait = 1;
+    end else if (ready_wait) begin
+      if (m_axi_rready) begin
+        ready_wait = 0;
+        if (buffer_cleared) begin
+          buffer_cleared = 0;
+          stored_base = stored_before;
+          fills_base = fills_before;
+          released = 0;
+          excused = 0;
+          release_time.delete();
+          release_beats.delete();
+        end
+      end
+    end else if (armed && !m_axi_rready) begin
+
+      // a block end counts 40 ns late, to cover the pointer crossing and the ready register
+      while (release_time.size() > 0 && release_time[0] <= $realtime - RELEASE_LAG_NS) begin
+        released += release_beats.pop_front();
+        void'(release_time.pop_front());
+      end
+      held = slave.beats_stored - stored_base - released;
+      if (held < BUFFER_BEATS) begin
+        if (excused < slave.fills_stored - fills_base)
+          excused++;
+        else
+          fail($sformatf("m_axi_rready low with at most %0d beats in the return buffer", held));
+      end
     end
   end
 
@@ -536,6 +626,7 @@ module sge_tb;
     slave.arready_percent = 100;
     slave.arready_hold = 0;
     slave.rvalid_percent = 100;
+    slave.gap_plan.delete();
     slave.fault_percent = 0;
     output_ready_percent = 100;
     output_hold = 0;
@@ -625,6 +716,36 @@ module sge_tb;
       end
       if (mc_cycle - start > limit_cycles) begin
         fail($sformatf("timeout waiting for read event %0d", channel));
+        return;
+      end
+    end
+  endtask
+
+  // wait until the block at this place in the output queue has issued every read
+  task automatic wait_all_reads(int place, int limit_cycles = 20000);
+    longint start;
+    start = mc_cycle;
+    forever begin
+      @(posedge mc_clk);
+      if (outputs.size() > place) begin
+        if (outputs[place].reads_seen == outputs[place].blk.lines.size())
+          return;
+      end
+      if (mc_cycle - start > limit_cycles) begin
+        fail($sformatf("timeout waiting for the reads of block %0d in flight", place));
+        return;
+      end
+    end
+  endtask
+
+  // wait until the slave has handed over this many beats in all
+  task automatic wait_beats(longint total, int limit_cycles = 20000);
+    longint start;
+    start = mc_cycle;
+    while (slave.beats_stored < total) begin
+      @(posedge mc_clk);
+      if (mc_cycle - start > limit_cycles) begin
+        fail($sformatf("timeout waiting for read data beat %0d", total));
         return;
       end
     end
@@ -990,6 +1111,25 @@ module sge_tb;
     send_random_block(c, 3);
     send_random_block(c, 12);
     wait_quiet();
+
+    // One field of s bits at bit 0 rotates the key by s, so over every s each key bit takes every
+    // line bit. The bank field takes every shift, the row and column fields every third.
+    for (int field = 0; field < 3; field++) begin
+      for (int shift = 1; shift < 34; shift += field == 0 ? 1 : 3) begin
+        c = make_config({random.next32(), random.next32()}, 0, 0, 0, 0, 0, 0, 32);
+        case (field)
+          0: c.bank_width = shift;
+          1: c.row_width = shift;
+          default: c.col_width = shift;
+        endcase
+        c.bank_pos = field == 0 ? 0 : random.range(0, 63);
+        c.row_pos = field == 1 ? 0 : random.range(0, 63);
+        c.col_pos = field == 2 ? 0 : random.range(0, 63);
+        send_config(c);
+        send_random_block(c, 32);
+      end
+    end
+    wait_quiet();
   endtask
 
   // beats of a block packet, with tlast and tuser on the named beats (-1 for none)
@@ -1183,6 +1323,22 @@ module sge_tb;
     slave.arready_hold = 0;
     wait_quiet();
 
+    // Two one-line blocks wait at the held gathered stream, so the lines of the third stay in the
+    // return buffer and almost nothing else counts against it when m_axi_rready falls.
+    output_hold = 1;
+    c.block_len = 4;
+    send_config(c);
+    for (int k = 0; k < 2; k++) begin
+      random_indices(indices, 4, 1);
+      send_indices(indices);
+    end
+    c.block_len = 256;
+    send_config(c);
+    send_random_block(c, 120);
+    wait_mc(1500);
+    output_hold = 0;
+    wait_quiet();
+
     // a long gap inside a block packet
     random_indices(indices, 256, 150);
     add_indices(beats, indices);
@@ -1224,6 +1380,8 @@ module sge_tb;
   task automatic test_reset_alone();
     config_t     c;
     logic [31:0] indices[$];
+    logic [28:0] group;
+    longint      stored;
     input_beat_t beats[$];
     c = make_config(40'h0c_0000_0000, 5, 3, 8, 16, 0, 5, 128);
 
@@ -1263,6 +1421,67 @@ module sge_tb;
     wait_core(100);
     output_hold = 0;
     wait_quiet();
+
+    // The third block has all its reads issued but cannot enter the scatter, whose slot the held
+    // first block still occupies. Its lines are lost to the reset, so it must come out flagged.
+    // Three blocks a round, so the two rounds use both slots for it.
+    for (int round = 0; round < 2; round++) begin
+      output_hold = 1;
+      for (int k = 0; k < 3; k++)
+        send_random_block(c, 40);
+      wait_all_reads(2);
+      wait_mc(50);
+      reset_pulse(0, 1);
+      wait_core(100);
+      output_hold = 0;
+      wait_quiet();
+    end
+
+    // A block whose only beat is taken after mc_rst_n falls had not reached its last merge pass,
+    // so it must come out exact even though it is sorted while the reset is still held.
+    c.block_len = 4;
+    send_config(c);
+    wait_quiet();
+    wait_core(100);
+    send_random_block(c, 4);
+    reset_pulse(0, 1, 1500.0);
+    wait_quiet();
+
+    // The second beat of read k comes 200 cycles late, so the reset falls while the scatter holds
+    // the first half of that line. The k lines read before it have all their elements at positions
+    // 4m, in one permutation bank, so they still hold their line registers and the half line takes
+    // the next one. The half line has all eight offsets, so both of its halves are seen.
+    send_config(make_config('0, 0, 0, 0, 0, 0, 0, 256));
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] slots[256];
+      bit          taken[256];
+      logic [28:0] others[$];
+      group = random.next32() & 29'h0fff_ffff;
+      others.delete();
+      foreach (slots[p]) begin
+        taken[p] = p % 4 == 0 && p < 32 * k;
+        if (taken[p])
+          slots[p] = {group + 29'(p / 32), 3'((p % 32) / 4)};
+        else if (p % 4 == 1 && p < 32) begin
+          slots[p] = {group + 29'(k), 3'(p / 4)};
+          taken[p] = 1;
+        end
+      end
+      for (int g = 0; g < 24; g++)
+        others.push_back(group + 29'(k + 1 + g));
+      fill_free(slots, taken, others);
+      to_queue(slots, indices);
+      slave.gap_plan[{5'd0, group + 29'(k), 6'd0}] = 200;
+      stored = slave.beats_stored;
+      send_indices(indices);
+      wait_beats(stored + 2 * k + 1);
+      wait_mc(40);
+      reset_pulse(0, 1);
+      slave_defaults();
+      wait_quiet();
+    end
+    c.block_len = 128;
+    send_config(c);
 
     // core reset while the gathered stream is held, after which nothing of the old blocks may follow
     output_hold = 1;

@@ -16,6 +16,7 @@ package sge_tb_pkg;
   typedef struct {
     logic [39:0] address;
     read_fault_t fault;
+    longint      serial;
   } read_log_t;
 
   typedef struct {
@@ -73,7 +74,9 @@ package sge_tb_pkg;
     block blk;
     int   beats_seen;
     int   reads_seen;
+    longint serials[$];
     bit   issued[];
+    int   line_state[];
     bit   uncertain;
     bit   frozen;
     bit   discarded;
@@ -86,6 +89,9 @@ package sge_tb_pkg;
       issued = new[blk.lines.size()];
       foreach (issued[r])
         issued[r] = 0;
+      line_state = new[blk.lines.size()];
+      foreach (line_state[r])
+        line_state[r] = 0;
       uncertain = 0;
       frozen = 0;
       discarded = 0;
