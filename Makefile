@@ -105,7 +105,7 @@ early: $(PLACED).odb
 	signoff run signoff/sge.toml -j $(NUM_CORES) --early $(PLACED).def --out $(SIGNOFF_DIR)/early
 
 bench:
-	signoff run signoff/sge.toml -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	signoff run signoff/sge.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
 FLOORPLAN_CHECK ?= checks/floorplan.tcl
 floorplan-check: $(PLACED).odb
