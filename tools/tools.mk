@@ -18,12 +18,17 @@ define run_synthesis
 	@cat $(SYNTH_DIR)/reports/synth_figures.txt
 endef
 
+# options that only the place-and-route tool has: a skew bound for its tree
+# builder, and buffer trees on nets held by case analysis (scan_en) in repair
+CTS_ARGS := -max_skew 70
+REPAIR_DESIGN_ARGS := -case_ports
+
 # a layout script of flow/, in $(LAYOUT_DIR), with its log beside the results; for a check, its database and checks
 define run_layout
 	@echo "layout: laypnr $(1), log $(3)"
 	@cd $(CURDIR) && source $(TECH_DIR)/tech.sh && env RESULTS_DIR=$(LAYOUT_DIR) REPORTS_DIR=$(LAYOUT_DIR)/reports \
 	  NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MARGINS_TCL=$(MARGINS_TCL) \
-	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(2) STAGE_CHECKS='$(4)' \
+	  FLOW_HOME=$(FLOW_HOME) STAGE_DB=$(2) STAGE_CHECKS='$(4)' CTS_ARGS='$(CTS_ARGS)' REPAIR_DESIGN_ARGS='$(REPAIR_DESIGN_ARGS)' \
 	  laypnr -exit -no_init -no_splash -threads $(NUM_CORES) $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@if grep -E '$(PNR_STOP)' $(3); then echo "layout: constraints name what is not there"; exit 1; fi
 endef
