@@ -63,7 +63,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(SYNTH_NETLIST)
 
 # layout stages, each from the database of the one before
-LAYOUT_INPUTS := $(FLOW)/settings.tcl $(FLOW)/stage_check.tcl $(MARGINS_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_DIR)/tech.sh tools/tools.mk
+LAYOUT_INPUTS := $(FLOW)/settings.tcl $(FLOW)/common.tcl $(FLOW)/stage_check.tcl $(MARGINS_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_DIR)/tech.sh tools/tools.mk
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: $(3) FORCE
@@ -141,8 +141,21 @@ $(FINAL).gds: $(FINAL).gds.sha
 	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
+# the whole sign-off, then the project's checks on the final netlist
 signoff: $(FINAL).gds
 	signoff run signoff/sge.toml -j $(NUM_CORES)
+	$(MAKE) --no-print-directory check-xprop check-scan check-slvt check-gating \
+	  SCAN_NETLIST=$(FINAL).v SLVT_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v
+
+$(FINAL).v: $(FINAL).odb
+
+# pictures of the placed and the routed layout, drawn by OpenROAD
+.PHONY: pictures
+pictures: $(PLACED).odb $(FINAL).odb
+	source $(TECH_DIR)/tech.sh && DEF=$(PLACED).def PICTURE_DIR=$(BUILD_REAL)/pictures/place \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture.tcl > $(BUILD_REAL)/pictures.log 2>&1
+	source $(TECH_DIR)/tech.sh && DEF=$(FINAL).def PICTURE_DIR=$(BUILD_REAL)/pictures/route \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_route.tcl >> $(BUILD_REAL)/pictures.log 2>&1
 
 clean:
 	rm -rf $(BUILD_REAL)/tech $(BUILD_REAL)/synth $(BUILD_REAL)/layout $(BUILD_REAL)/equivalence $(BUILD_REAL)/signoff

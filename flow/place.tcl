@@ -22,9 +22,10 @@ buffer_ports -inputs -outputs
 
 # repair
 # scan_en is held by case analysis in the functional constraints, so its net
-# gets its buffer tree only when case ports are named.
+# gets its buffer tree only through the repair options that REPAIR_DESIGN_ARGS
+# gives.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 repair_timing -setup
 
 # legalize

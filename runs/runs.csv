@@ -4,3 +4,6 @@ place-2,"65,191 cells, 24,480 flops",6_place,62.9,174.0,0,-9.5,0,,"22,903",place
 place-3,"65,191 cells, 24,480 flops",6_place,63.6,175.1,0,-9.6,0,,"22,903",place-3.rst
 place-4,"65,155 cells, 24,483 flops",6_place,47.9,302.7,0,-9.4,0,,"22,869",
 place-5,"61,396 cells, 23,385 flops, RUN_WIDTH 4",6_place,66.7,74.1,0,,0,,"22,357",place-5.rst
+route-1,"65,155 cells, 24,483 flops",10_finish (GDS),61.1,339.9,0,5.1,"152 tracks into the 25% reserve, 0 past the tracks",0,"23,559",route-1.rst
+route-2,"65,155 cells, 24,483 flops",10_finish (GDS),52.0,333.3,0,7.1,"132 tracks into the 25% reserve, 0 past the tracks",0,"23,542",route-2.rst
+route-3,"61,396 cells, 23,385 flops, RUN_WIDTH 4",10_finish (GDS),59.5,224.9,0,2.8,"144 tracks into the 25% reserve, 0 past the tracks",0,"22,953",route-3.rst
