@@ -152,9 +152,11 @@ foreach entry $macro_clocks {
     continue
   }
 
-  set name macro_clock_[incr hung]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set buffer_net [odb::dbNet_create $block $name]
+  # The buffer and its net get different names, since a netlist gives both
+  # one name space.
+  incr hung
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$hung]
+  set buffer_net [odb::dbNet_create $block macro_clock_$hung]
   $buffer_net setSigType CLOCK
   [output_of $buffer] connect $buffer_net
   $iterm connect $buffer_net
@@ -216,9 +218,9 @@ set buffered {}
 foreach bterm [bare_ports] {
   set net [$bterm getNet]
   set iterms [$net getITerms]
-  set name port_buffer_[llength $buffered]
-  set buffer [odb::dbInst_create $block $port_buffer $name]
-  set inner [odb::dbNet_create $block $name]
+  set number [llength $buffered]
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$number]
+  set inner [odb::dbNet_create $block port_net_$number]
   foreach iterm $iterms {
     $iterm connect $inner
   }
