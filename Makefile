@@ -152,6 +152,7 @@ $(FINAL).v: $(FINAL).odb
 # pictures of the placed and the routed layout, drawn by OpenROAD
 .PHONY: pictures
 pictures: $(PLACED).odb $(FINAL).odb
+	mkdir -p $(BUILD_REAL)/pictures/place $(BUILD_REAL)/pictures/route
 	source $(TECH_DIR)/tech.sh && DEF=$(PLACED).def PICTURE_DIR=$(BUILD_REAL)/pictures/place \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture.tcl > $(BUILD_REAL)/pictures.log 2>&1
 	source $(TECH_DIR)/tech.sh && DEF=$(FINAL).def PICTURE_DIR=$(BUILD_REAL)/pictures/route \
