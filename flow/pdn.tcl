@@ -13,12 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M6 and M7 carry no straps and stay for signals, so the mesh reaches the M5
 # straps through stacked vias. The signoff deck wants 45 nm between V6 cuts where
 # the LEF allows 34, and V8 arrays break the GDS check unless spread, hence the
-# cut pitches.
+# cut pitches. The M6 pads of those stacks are as tall as the M8 strap is wide,
+# and the deck allows M6 no more than 640 nm across, so M8 straps are 576 nm
+# wide at twice the density of the M9 ones.
 define_pdn_grid -name core -voltage_domains CORE -pins [lindex $supply_layers end]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.576 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
