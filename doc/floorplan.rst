@@ -235,8 +235,8 @@ carry no straps, so the mesh reaches the M5 straps through stacked vias.
        supply pins
    * - M8
      - horizontal
-     - 1.6
-     - 10
+     - 0.576
+     - 5
      - mesh
    * - M9
      - vertical
@@ -246,7 +246,12 @@ carry no straps, so the mesh reaches the M5 straps through stacked vias.
 
 The vias between M5 and M8 have a cut pitch of 0.078 um, because the sign-off
 deck wants 45 nm between V6 cuts where the LEF allows 34. The M8 to M9 vias
-have a cut pitch of 0.114 um. At placement, with the macro powers of the
+have a cut pitch of 0.114 um. The M6 pads of the M5 to M8 via stacks are as
+tall as an M8 strap is wide, and the deck allows M6 no more than 640 nm
+across (M6.W.2), so the M8 straps are 576 nm wide and twice as dense as the M9
+ones. Sign-off's ir check on the routed layout, with the workload's
+activity, reads a drop of 1.10% on VDD and 0.95% on VSS. At placement, with
+1.6 um M8 straps at a 10 um pitch, with the macro powers of the
 limits (4 mW a run buffer, 2 mW a map or permutation macro, 1.5 mW a return
 FIFO macro), default activity (81 mW in all) and the M9 straps as sources, the
 static drop is 0.83% on VDD and 0.93% on VSS. A mesh at a 20 um pitch dropped
