@@ -49,3 +49,16 @@ endef
 
 # simulator, four states and no timing, on a file list: $(call simulate,FILES,TOP)
 simulate = poppy sim -nospecify --threads $(NUM_CORES) -f $(1) --top $(2)
+
+# the place-and-route tool on a script of checks/, with the lists of tech.sh and NAME=VALUE pairs in its environment:
+# $(call run_check,SCRIPT,LOG,NAME=VALUE ...). Its messages go to the log and the script's own lines to standard error.
+# A check that starts the tool itself takes its command from layout_tool.
+layout_tool = laypnr -exit -no_init -no_splash -threads $(NUM_CORES)
+run_check = source $(TECH_DIR)/tech.sh && env $(3) $(layout_tool) $(1) > $(2) \
+  || { status=$$?; grep -h '^Error' $(2); echo "log: $(2)"; exit $$status; }
+
+# the simulator from a random start state, as sign-off's gate simulation starts, with the switching activity of one
+# instance written as SAIF from a time on: $(call simulate_activity,FILES,TOP,INSTANCE). The check puts the file and
+# the time in ps in place of SAIF_FILE and FROM_PS.
+simulate_activity = poppy sim -nospecify --threads $(NUM_CORES) -initreg random:1 -f $(1) --top $(2) \
+  --activity SAIF_FILE --activity-scope $(3) --activity-from FROM_PS
