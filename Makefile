@@ -144,7 +144,8 @@ $(FINAL).gds: $(FINAL).gds.sha
 # the whole sign-off, then the project's checks on the final netlist
 signoff: $(FINAL).gds
 	signoff run signoff/sge.toml -j $(NUM_CORES)
-	$(MAKE) --no-print-directory check-xprop check-scan check-slvt check-gating \
+	$(MAKE) --no-print-directory -k check-xprop check-scan check-slvt check-gating \
+	  check-skew check-clock-slew check-idle-power check-correlation check-margins \
 	  SCAN_NETLIST=$(FINAL).v SLVT_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v
 
 $(FINAL).v: $(FINAL).odb
@@ -182,3 +183,41 @@ check-slvt: $(SLVT_NETLIST)
 
 check-gating: $(GATING_NETLIST)
 	@tclsh checks/clock_gating.tcl $<
+
+# post-route checks beside sign-off, on the final layout and its extracted parasitics by default
+.PHONY: check-skew check-clock-slew check-idle-power check-correlation check-margins
+ROUTED ?= $(FINAL)
+ROUTED_SPEF ?= $(ROUTED).spef
+SKEW_SDC ?= $(FUNC_SDC)
+SLEW_SDC ?= $(wildcard constraints/*.sdc)
+POWER_NETLIST ?= $(ROUTED).v
+# bench files in place of those of design.json, for the power check
+POWER_BENCH ?=
+CORRELATION_RC ?= $(TECH_DIR)/rc.tcl
+CORRELATION_ESTIMATE ?= placement
+MARGIN_STAGES ?= synthesis=$(SYNTH_NETLIST) floorplan=$(LAYOUT_DIR)/3_pdn.odb place=$(PLACED).odb \
+  cts=$(LAYOUT_DIR)/7_cts.odb grt=$(LAYOUT_DIR)/8_route.odb
+
+check-skew: $(ROUTED).odb $(TECH_DIR)/tech.sh
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_check,checks/clock_skew.tcl,$(CHECK_DIR)/skew.log,LAYOUT=$< SPEF=$(ROUTED_SPEF) SDC=$(SKEW_SDC))
+
+check-clock-slew: $(ROUTED).odb $(TECH_DIR)/tech.sh
+	@test -n "$(SLEW_SDC)" || { echo "check-clock-slew: SLEW_SDC names no constraints"; exit 2; }
+	@mkdir -p $(CHECK_DIR)
+	@for sdc in $(SLEW_SDC); do \
+	  $(call run_check,checks/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$$(basename $$sdc .sdc).log,LAYOUT=$< SPEF=$(ROUTED_SPEF) SDC=$$sdc); \
+	done
+
+check-idle-power: $(POWER_NETLIST) $(ROUTED).odb $(TECH_DIR)/tech.sh
+	@FLOW_HOME=$(FLOW_HOME) POWER_BENCH='$(POWER_BENCH)' SIMULATE_ACTIVITY='$(call simulate_activity,$(CHECK_DIR)/power/files.f,power_window_tb,power_window_tb.bench.dut)' \
+	  tclsh checks/power_windows.tcl $(POWER_NETLIST) $(CHECK_DIR)/power
+	@$(call run_check,checks/idle_power.tcl,$(CHECK_DIR)/power/power.log,LAYOUT=$(ROUTED).odb SPEF=$(ROUTED_SPEF) SDC=$(FUNC_SDC) ACTIVITY=$(CHECK_DIR)/power)
+
+check-correlation: $(ROUTED).odb $(TECH_DIR)/tech.sh
+	@mkdir -p $(CHECK_DIR)
+	@$(call run_check,checks/rc_correlation.tcl,$(CHECK_DIR)/correlation.log,LAYOUT=$< SPEF=$(ROUTED_SPEF) SDC=$(FUNC_SDC) RC=$(CORRELATION_RC) ESTIMATE=$(CORRELATION_ESTIMATE))
+
+check-margins: $(ROUTED).odb $(TECH_DIR)/tech.sh
+	@source $(TECH_DIR)/tech.sh && TOP=$(TOP) LAYOUT_TOOL='$(layout_tool)' tclsh checks/stage_margins.tcl $(MARGINS_TCL) \
+	  $(CHECK_DIR)/margins $(FUNC_SDC) $(ROUTED_SPEF) $(MARGIN_STAGES) final=$<

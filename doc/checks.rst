@@ -181,3 +181,255 @@ the first line that matches a pattern into a copy.
    * - ``check-gating``
      - ``tests/cases/ungated.v``
      - ``gated_flop_percent 33.3``
+
+Post-route checks
+-----------------
+
+Five more targets are judged on the routed layout: skew within each clock
+domain, slew on the clock paths where the SDC limits it, standard-cell power
+with the engine idle against full load, the agreement of the flow's wire
+estimate with extraction, and the setup margin of each stage. They read the
+final database and its extracted SPEF (``ROUTED``, by default
+``build/layout/10_finish``) and fail on a miss, and also when an input is
+missing, a report line cannot be read or a tool fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 29 24 20 10
+
+   * - make target
+     - scripts
+     - reads (make variable, default)
+     - figure
+     - passes at
+   * - ``check-skew``
+     - ``checks/clock_skew.tcl``
+     - ``ROUTED``, ``SKEW_SDC``, ``constraints/func.sdc``
+     - ``skew_ps CLOCK CORNER``
+     - 80 or less
+   * - ``check-clock-slew``
+     - ``checks/clock_slew.tcl``
+     - ``ROUTED``, ``SLEW_SDC``, ``constraints/*.sdc``
+     - ``clock_slew_ps MODE CLOCK CORNER``
+     - the SDC's limit
+   * - ``check-idle-power``
+     - ``checks/power_windows.tcl``, ``checks/idle_power.tcl``,
+       ``tests/power_window_tb.sv``
+     - ``POWER_NETLIST``, ``layout/10_finish.v``, and ``ROUTED``
+     - ``idle_power_percent``
+     - 15 or less
+   * - ``check-correlation``
+     - ``checks/rc_correlation.tcl``
+     - ``ROUTED``, ``CORRELATION_RC``, ``tech/rc.tcl``
+     - ``correlation_within_5_percent``
+     - 900 of 1000
+   * - ``check-margins``
+     - ``checks/stage_margins.tcl``, ``checks/stage_slack.tcl``
+     - ``MARGIN_STAGES``, the stage databases, and ``ROUTED``
+     - ``margin_ps STAGE CLOCK``
+     - loss at most the margin
+
+The timing scripts run in the place-and-route tool named in ``tools/``, one
+session each, with the Liberty files of ``tech.sh``. They also run in
+OpenROAD on the DEF with the LEFs, in about ten times the time, except for
+the global-route stage of ``check-margins`` (see below). Each reads the SPEF
+before the SDC, because the SDC takes the port budgets from the tree's mean
+arrival, which needs the wires. The tool's messages go to a log in ``build/checks`` and the
+script's own lines to standard error. The helpers that every session uses
+are in ``checks/timer.tcl``.
+
+Clock skew
+~~~~~~~~~~
+
+Every edge-triggered register and every clock pin of a macro (``clk``,
+``wclk`` and ``rclk``) is a sink of the clock that reaches it, and clock gates
+are not. The arrival of the rising edge at each sink is taken midway between
+early and late, as the stage reports and sign-off take it, with propagated
+clocks and the extracted wires. The skew of a domain is its latest sink less
+its earliest, at SS, TT and FF. A register on a falling edge stops the check,
+since none is expected.
+
+Not covered: the shift mode.
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The check reads each SDC of ``SLEW_SDC`` and the files that it sources for
+``set_max_transition`` on clocks, with ``-clock_path`` or without a path kind.
+Where there is none, it says so and passes that mode without reading the
+layout. Otherwise it follows each clock from its port through every cell that
+the timer counts in the clock network (buffers, inverters, gates, muxes) to
+the clock pins, and reads the rising and falling slew at every pin at SS, TT
+and FF. A ``set_max_transition`` that it cannot read, such as one whose value
+is a variable, stops the check. Neither SDC sets such a limit now.
+
+Idle power
+~~~~~~~~~~
+
+The workload run of the testbench prints the bounds of a window at full load
+(``load_start_ns``, ``load_end_ns``) and of one with the clocks running and
+no block in flight (``idle_start_ns``, ``idle_end_ns``). Sign-off's own power
+check counts activity over a single window, so the check simulates the final
+netlist three times: the whole run, which must pass and gives the bounds, and
+once for each window, with switching activity written as SAIF from the
+window's start. ``tests/power_window_tb.sv`` holds the bench and ends the run
+at the window's end. The netlist starts from a random state, as in sign-off's
+gate simulation, and runs without delays, so glitches are not counted.
+
+The activity of each net goes to all its pins, counted per period of the
+fastest clock in the same file, so that no time unit has to agree between the
+simulator and the timer. At least 95% of the pins must get an activity. Power
+is read at TT, as sign-off reads it, with the extracted wires, and the
+standard cells' share is the total less the macros. Nets that are unknown for
+part of a window (RAM words never written) count by their known time.
+
+RC correlation
+~~~~~~~~~~~~~~
+
+The 1,000 worst setup paths of the extracted layout, one for each endpoint,
+are timed again on the flow's own estimate (``tech/rc.tcl``) of the same
+placement, by endpoint. Each path is compared by its data path delay, the data
+arrival less the arrival at the startpoint, so that clock latency and port
+delays stay out. A path agrees where the estimate is within 5% of the
+extracted delay. ``CORRELATION_ESTIMATE`` chooses the placement estimate
+(default) or the global-route estimate. Since both sides share the final
+netlist, the check judges the wire values alone and not the netlist changes
+between stages.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage of ``flow/tech/margins.tcl`` is timed again at SS on its own
+database and estimate, without its margin: synthesis on its netlist without
+wires, the floorplan on ``3_pdn`` without wires, placement and the clock tree
+on the placement estimate (ideal clocks before the tree), and the global route
+on the global routes that ``8_route`` keeps. OpenROAD reads the DEF, which
+holds no global routes, so it cannot time that stage and the check fails
+there. The loss of a stage is its worst setup slack
+less that of the final extracted layout, for each clock, and the margin must
+be at least the loss.
+
+Synthesis and the floorplan are timed before any repair, so their slack lies
+hundreds of picoseconds below the final one and their losses only show that
+the later stages recover. A stage's slack here can differ from its own report
+where the stage read its SDC before its wires, since the port budgets then
+count from another register.
+
+Results on the route-3 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - figures
+   * - ``check-skew``
+     - core_clk 63.0 ps at SS, 41.1 at TT, 33.2 at FF; mc_clk 15.5, 14.4
+       and 15.9 ps. At SS the read clocks of the permutation RAMs are the
+       earliest sinks (284.3 ps), 16 ps before the earliest register.
+   * - ``check-clock-slew``
+     - no clock-path limit in ``func.sdc`` or ``shift.sdc``
+   * - ``check-idle-power``
+     - 4.1%: 21.05 mW under load (1,901 to 6,275 ns) and 0.87 mW idle
+       (7,530 to 10,257 ns), standard cells at TT
+   * - ``check-correlation``
+     - 953 of 1000 on the placement estimate (median +1.2%, 90% of paths
+       below +2.5%); 958 on the global-route estimate
+   * - ``check-margins``
+     - see below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - stage
+     - margin (ps)
+     - core_clk slack (ps)
+     - core_clk loss (ps)
+     - mc_clk slack (ps)
+     - mc_clk loss (ps)
+   * - synthesis
+     - 65
+     - -352.7
+     - -425.6
+     - 177.0
+     - -48.6
+   * - floorplan
+     - 90
+     - -407.6
+     - -480.5
+     - 158.0
+     - -67.6
+   * - place
+     - 40
+     - 106.7
+     - 33.7
+     - 114.1
+     - -111.5
+   * - cts
+     - 20
+     - 40.2
+     - -32.7
+     - 192.9
+     - -32.7
+   * - grt
+     - 10
+     - 57.3
+     - -15.6
+     - 208.7
+     - -16.9
+   * - final, extracted
+     -
+     - 72.9
+     -
+     - 225.6
+     -
+
+Placement is the only stage that loses slack to the final layout, 33.7 ps of
+its 40 ps margin on core_clk. The final core_clk slack here (72.9 ps) is
+above the finish stage's own report (59.5 ps), which reads the SDC before the
+extracted wires.
+
+Bad inputs of the post-route checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - check
+     - input
+     - result
+   * - ``check-skew``
+     - the SPEF with the first wire resistance into a ``CLK`` pin set to
+       900 kohm, which delays the permutation RAM's read data gate:
+       ``tclsh tests/corrupt.tcl build/layout/10_finish.spef
+       build/bad/10_finish.spef '^(\d+ \*\d+:\d+ \*\d+:CLK )[1-9]\d*\.\d+$'
+       '\1900000'``, then ``make check-skew
+       ROUTED_SPEF=build/bad/10_finish.spef``
+     - ``skew_ps core_clk SS 1207.3``
+   * - ``check-clock-slew``
+     - ``make check-clock-slew SLEW_SDC=tests/cases/clock_slew_limit.sdc``,
+       a limit of 20 ps on both clocks
+     - ``clock_slew_ps clock_slew_limit core_clk SS 81.6 limit 20.0``,
+       25,994 pins over
+   * - ``check-idle-power``
+     - the testbench with the idle window opened at the start of the load
+       window: ``tclsh tests/corrupt.tcl tb/sge_tb.sv build/bad/sge_tb.sv
+       'idle_start = \$realtime;' 'idle_start = block_end_ns[2];'``, named
+       with the other bench files in ``POWER_BENCH``
+     - ``idle_power_percent 60.1``
+   * - ``check-correlation``
+     - ``tech/rc.tcl`` with the signal wire capacitance doubled:
+       ``tclsh tests/corrupt.tcl build/tech/rc.tcl build/bad/rc.tcl
+       '(set_wire_rc -signal -resistance \S+ -capacitance )\S+'
+       '\13.5E-01'``, then ``make check-correlation
+       CORRELATION_RC=build/bad/rc.tcl``
+     - ``correlation_within_5_percent 6 of 1000``
+   * - ``check-margins``
+     - ``flow/tech/margins.tcl`` with the placement margin at 20 ps:
+       ``tclsh tests/corrupt.tcl flow/tech/margins.tcl build/bad/margins.tcl
+       '^(set stage_setup_margin\(place\) )\d+$' '\120'``, then ``make
+       check-margins MARGINS_TCL=build/bad/margins.tcl``
+     - ``margin_ps place core_clk 20 loss_ps 33.7 short``
