@@ -279,3 +279,12 @@ wide to 1 high, sized so that the synthesized cell area, with every flop
 counted as its scan twin, plus the macro area fills 52% of the core. Both
 streams sit on the west edge and the AXI read channels on the east edge.
 Signals route on M1 to M7, and M8 and M9 carry power only.
+
+RTL freeze
+----------
+
+The RTL is frozen. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason. The outline is
+frozen with it: a die of 252.072 by 168.750 um (42,537 um2) and a core of
+249.91 by 166.59 um (41,633 um2), which the synthesized cell area with scan
+flops (12,637 um2) and the macros (9,007 um2) fill to 52.0%.
