@@ -221,3 +221,17 @@ check-correlation: $(ROUTED).odb $(TECH_DIR)/tech.sh
 check-margins: $(ROUTED).odb $(TECH_DIR)/tech.sh
 	@source $(TECH_DIR)/tech.sh && TOP=$(TOP) LAYOUT_TOOL='$(layout_tool)' tclsh checks/stage_margins.tcl $(MARGINS_TCL) \
 	  $(CHECK_DIR)/margins $(FUNC_SDC) $(ROUTED_SPEF) $(MARGIN_STAGES) final=$<
+
+# hand-off views: timing models at SS, TT and FF, abstract, netlist, parasitics,
+# constraints and GDS, in build/handoff
+HANDOFF_DIR := $(BUILD_REAL)/handoff
+.PHONY: handoff
+handoff: $(FINAL).gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in SS TT FF; do \
+	  $(call run_check,$(FLOW)/handoff.tcl,$(HANDOFF_DIR)/$$corner.log,RESULTS_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner SDC_FILE=$(FUNC_SDC)) || exit 1; \
+	done
+	cp $(FUNC_SDC) $(HANDOFF_DIR)/sge_func.sdc
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/sge_shift.sdc
+	cp $(FINAL).gds $(HANDOFF_DIR)/sge.gds
+	ls $(HANDOFF_DIR)

@@ -10,7 +10,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view from the repository into
-``build/handoff/``.
+``build/handoff/``, from the routed layout of ``make``. The figures of
+:doc:`specification` and the README come from that layout.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +23,15 @@ Hand-off views
      - layout, streamed with the kit's layer map, cells kept as instances
    * - ``sge.lef``
      - abstract: outline, pins, obstructions on M1 to M7, supply pins on M9
-   * - ``sge_<corner>.lib``
-     - timing model at SS, TT and FF, each written in a session with only
-       that corner loaded
+   * - ``sge_ss.lib``, ``sge_tt.lib``, ``sge_ff.lib``
+     - timing models, each written in a session with only that corner
+       loaded, from the constraints with an ideal drive on every input so
+       that no driving cell is counted into the arcs
    * - ``sge.v``
      - final netlist
-   * - ``sge_<corner>.spef``
-     - extracted parasitics
+   * - ``sge.spef``
+     - extracted parasitics (ASAP7 has one set of RC rules for every
+       corner)
    * - ``sge_func.sdc``, ``sge_shift.sdc``
      - the block's constraints by mode
 
