@@ -40,6 +40,16 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
 
 [[timing.port]]
+name = "s_axis_tready"
+modes = ["func"]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["func"]
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
 name = "s_axis_*"
 modes = ["func"]
 input_ns = [0.0, 0.365]
@@ -58,3 +68,8 @@ output_ns = [0.0, 0.625]
 [[goal]]
 figure = "bench_block_interval_cycles"
 max = 448
+
+[[goal]]
+figure = "die_area_um2"
+min = 42530
+max = 42545

@@ -14,8 +14,7 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# Port budgets that the specification's limits leave open: drivers and loads, the ready signals against the data
-# direction, the scan ports, and every port in shift.
+# Port budgets that the specification's limits leave open: drivers and loads, the scan ports, and every port in shift.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -23,12 +22,12 @@ load_ff = 5
 
 [[timing.port]]
 name = "m_axis_tready"
-modes = ["func", "shift"]
+modes = ["shift"]
 input_ns = [0.0, 0.365]
 
 [[timing.port]]
 name = "s_axis_tready"
-modes = ["func", "shift"]
+modes = ["shift"]
 output_ns = [0.0, 0.410]
 
 [[timing.port]]
