@@ -6,18 +6,20 @@ the north half and back east to west along the south half. The four run
 buffers form a cluster at the top centre around the merge channel, the return
 FIFO and the permutation buffer sit in a band along the south edge, and both
 streams enter and leave on the west edge while the AXI read channels sit on the
-east edge. The layout scripts in ``flow/`` build it by query from the
-synthesized netlist, so every size below is recomputed at each synthesis.
-``flow/settings.tcl`` holds the settings that the scripts and the floorplan
-check share.
+east edge. The outline is fixed, and the layout scripts in ``flow/`` find the
+macros in the synthesized netlist by name and place them from the outline and
+their sizes. ``flow/settings.tcl`` holds the settings that the scripts and the
+floorplan check share.
 
 Outline
 -------
 
-The core is sized so that the synthesized cell area, with every flop counted
-as its scan twin, plus the macro area fills 52% of it. The figures below come
-from one synthesis of the full RTL (``RUN_WIDTH`` 8, 65,191 cells), the one of
-run place-3.
+The outline was fixed at RTL freeze, and ``flow/floorplan.tcl`` sets the die
+and core from the figures below, so a new synthesis does not move them. They
+come from the synthesis at RTL freeze (``RUN_WIDTH`` 4, 61,396 cells), which
+is the netlist of runs place-5 to route-4. The core is 1.5 times as wide as it
+is high and sized so that the synthesized cell area, with every flop counted
+as its scan twin, plus the macro area fills 52% of it.
 
 .. list-table::
    :header-rows: 1
@@ -27,30 +29,35 @@ run place-3.
      - value
      - source
    * - synthesized cell area
-     - 11,494 um2
+     - 10,933 um2
      - netlist
    * - the same with flops as scan flops (SDFHx*)
-     - 13,278 um2
-     - netlist, 24,472 flops
+     - 12,637 um2
+     - netlist, 23,385 flops
    * - macro area
      - 9,007 um2
      - LEF outlines, table below
    * - core area at 52%
-     - 42,855 um2
-     - (13,278 + 9,007) / 0.52
+     - 41,623 um2
+     - (12,637 + 9,007) / 0.52
    * - core height
-     - 169.29 um
-     - 627 rows of 0.27 um, from (42,855 / 1.5)\ :sup:`1/2` = 169.0 um
+     - 166.59 um
+     - 617 rows of 0.27 um, from (41,623 / 1.5)\ :sup:`1/2` = 166.58 um
    * - core width
-     - 253.96 um
-     - 4,703 sites of 0.054 um, 1.5 times the height
+     - 249.912 um
+     - 4,628 sites of 0.054 um, from 1.5 times the height (249.89 um)
+   * - core area
+     - 41,633 um2
+     - 249.912 x 166.59 um
    * - die
-     - 256.12 x 171.45 um
+     - 252.072 x 168.750 um
      - core plus 1.08 um (four rows) on each side
 
-Rows and sites are rounded up, so the netlist fills 51.8% of the core. Tap
-cells, the scan stitching and repair come on top; after placement the cells and
-macros cover 52.8% of the core.
+Rows and sites are rounded up, so the netlist fills 52.0% of the core. Tap
+cells, the scan stitching and repair come on top, and after placement the
+cells and macros cover 53.3% of the core (route-4). The floorplan check still
+reads the synthesized netlist, so a netlist that no longer fills the fixed
+core to 52% fails it.
 
 .. list-table::
    :header-rows: 1
@@ -101,20 +108,20 @@ rows.
      - orientation
      - reason
    * - run buffers 0 and 1
-     - x 71.23, north edge down
+     - x 69.21, north edge down
      - MY, R180
      - west pair, pins east into the channel
    * - run buffers 2 and 3
-     - x 149.48, north edge down
+     - x 147.46, north edge down
      - R0, MX
      - east pair, pins west into the channel
    * - map 0 and 1
-     - x 186.73, y 71.74 and 97.32
+     - x 184.71, y 69.00 and 94.63
      - MY
      - stacked east of the cluster, pins east toward the dedup and read issue
        logic, which writes them, and the scatter's map walk below them
    * - return FIFO 0 to 3
-     - y 0, x 176.52 to 231.60
+     - y 0, x 172.47 to 227.55
      - R0
      - a row by the R pins, pins west toward the scatter
    * - permutation banks 0 to 3
@@ -129,11 +136,14 @@ in y. The read data pins (``rd_out``) sit at the low end of each master's edge,
 so the flip brings the read data of all four macros into a band of about 30 um
 at the middle of the channel, where the merger's queues sit, and the write
 data and address pins to the ends. The ingress, address unit and run former
-take the 71 um west of the cluster by the index stream pins. The dedup, read
-issue and address FIFO take the region east of it, and the ``mc_clk`` logic
-lies along the east edge.
+take the 69 um west of the cluster by the index stream pins, and the
+``mc_clk`` logic lies along the east edge. The dedup, read issue and address
+FIFO were planned for the region east of the cluster, but nothing holds them
+there. In route-4 the median of their registers lies 58 to 79 um from the
+west edge of the die, by the west pair, and the scatter fills the region east
+of the cluster (median 204 um).
 
-The south band under the cluster is 69.7 um tall. From east to west it holds a
+The south band under the cluster is 69.0 um tall. From east to west it holds a
 14 um strip for the ``mc_clk`` logic by the R pins, the return FIFO row with
 10 um between macros, the scatter, the permutation row with 12 um between
 banks, and a 20 um strip for the packer by the gathered stream pins. Each gap
@@ -146,10 +156,10 @@ The channel between the two pairs is 45 um wide. It holds the registers at the
 2,084 run buffer pins, their hold buffers, the merger and its queues (about
 4,000 flops). At the 30 um of the first plan that content filled the channel
 to 72% while the rest of the core averaged 29%. At 45 um the same content
-fills about 48%, and the placed design reaches 54.8% in the channel rows. The
-floorplan check holds the channel below 65% at placement, which leaves about
-seven points for the clock tree and repair before the 72% that would not
-route. If global routing overflows in the channel, the merge network moves out
+fills about 48%, and the placed design of route-4 reaches 53.5% in the channel
+rows. The floorplan check holds the channel below 65% at placement, which
+leaves about seven points for the clock tree and repair before the 72% that
+would not route. If global routing overflows in the channel, the merge network moves out
 of it.
 
 Hold buffer room
@@ -282,7 +292,7 @@ and inverters to its port, and each chain stays within one clock.
      - order
    * - 0 to 14
      - ``core_clk``
-     - 1,512 or 1,513
+     - 1,439 or 1,440
      - vertical strips of equal count, west to east
    * - 15
      - ``mc_clk``

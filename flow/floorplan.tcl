@@ -22,40 +22,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# Flops are counted as their scan twins, since the swap comes after the floorplan.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    continue
-  }
-  if {[regsub {^DFF([HL])QN?x(\d)} [$master getName] {SDF\1x\2} twin_name]} {
-    set twin [$db findMaster $twin_name]
-    set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-  }
-  set cell_area [expr {$cell_area + $area}]
-}
+# The outline was fixed at RTL freeze, so it no longer follows the netlist.
+# Its core must stay on whole sites and rows, or the rows come out short.
+set die_width 252.072
+set die_height 168.750
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $core_aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_height * $core_aspect / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-
-puts [format "outline: cells %.0f um2 (scan), macros %.0f um2, core %.2f x %.2f um, %.1f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set sites [expr {$core_width * $dbu / [$site getWidth]}]
+set rows [expr {$core_height * $dbu / [$site getHeight]}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of sites and rows"
+}
+puts [format "outline: die %.3f x %.3f um, core %d sites by %d rows" \
+  $die_width $die_height [expr {round($sites)}] [expr {round($rows)}]]
 
 initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
