@@ -30,6 +30,7 @@ proc data_paths {text} {
   for {set i 0} {$i < [llength $starts] - 1} {incr i} {
     set path [string range $text [lindex $starts $i] [expr {[lindex $starts [expr {$i + 1}]] - 1}]]
     set start ""
+    set first ""
     set end ""
     set arrival ""
     set slack ""
@@ -38,6 +39,9 @@ proc data_paths {text} {
         if {$start eq ""} {
           set start $time
         }
+        if {$first eq "" && [regexp {\s\(\S+\)\s*$} $line]} {
+          set first $pin
+        }
         set end $pin
       } elseif {[regexp {^\s+(-?[0-9.]+)\s+data arrival time} $line -> time]} {
         set arrival $time
@@ -45,10 +49,10 @@ proc data_paths {text} {
       }
     }
     regexp {\n\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path -> slack
-    if {$start eq "" || $arrival eq "" || $slack eq ""} {
+    if {$start eq "" || $first eq "" || $arrival eq "" || $slack eq ""} {
       error "cannot read the path [string range $path 0 200]"
     }
-    lappend found [list $end [expr {$arrival - $start}] $slack]
+    lappend found [list $end [expr {$arrival - $start}] $slack $first]
   }
   return $found
 }
@@ -76,7 +80,7 @@ estimate_parasitics -$estimate
 set within 0
 set ratios {}
 foreach entry $worst {
-  lassign $entry endpoint extracted
+  lassign $entry endpoint extracted - startpoint
   set target [get_pins -quiet $endpoint]
   if {![llength $target]} {
     set target [get_ports -quiet $endpoint]
@@ -84,7 +88,16 @@ foreach entry $worst {
   if {[llength $target] != 1} {
     stop check-correlation "cannot find the endpoint $endpoint"
   }
-  with_output_to_variable text [list report_checks -path_delay max -to $target -format full -digits 3]
+  # An end that a crossing also reaches has a path in two groups, so the
+  # estimate is asked for the path from the same start.
+  set origin [get_pins -quiet $startpoint]
+  if {![llength $origin]} {
+    set origin [get_ports -quiet $startpoint]
+  }
+  if {[llength $origin] != 1} {
+    stop check-correlation "cannot find the startpoint $startpoint"
+  }
+  with_output_to_variable text [list report_checks -path_delay max -from $origin -to $target -format full -digits 3]
   if {[catch {data_paths $text} again] || [llength $again] != 1} {
     stop check-correlation "no estimated path to $endpoint"
   }
