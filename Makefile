@@ -39,7 +39,7 @@ help:
 	@echo "make synth | floorplan | place | equivalence | early | bench | ci | signoff  (results in $(BUILD))"
 
 # technology set-up
-TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl
+TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl
 
 $(TECH_DIR)/inputs.sha: FORCE
 	@$(call stamp,$(TECH_INPUTS),$(FLOW_HOME) $(PDK_ROOT))
@@ -50,6 +50,17 @@ $(TECH_DIR)/tech.sh: $(TECH_DIR)/inputs.sha
 	@tclsh flow/tech/kit.tcl $(TECH_DIR)
 
 tech: $(TECH_DIR)/tech.sh
+
+# wire values per layer fitted to a routed, extracted layout, into flow/tech/rc_fitted.tcl
+FIT_LAYOUT ?= $(FINAL).odb
+FIT_SPEF ?= $(basename $(FIT_LAYOUT)).spef
+FIT_RUN ?=
+.PHONY: fit-rc
+fit-rc: $(TECH_DIR)/tech.sh
+	@test -n "$(FIT_RUN)" || { echo "fit-rc: FIT_RUN names no run"; exit 2; }
+	@mkdir -p $(BUILD_REAL)/checks
+	@$(call run_check,flow/tech/fit_rc.tcl,$(BUILD_REAL)/checks/fit_rc.log,LAYOUT=$(FIT_LAYOUT) SPEF=$(FIT_SPEF) \
+	  RUN=$(FIT_RUN) OUTPUT=$(CURDIR)/flow/tech/rc_fitted.tcl)
 
 # synthesis
 SYNTH_INPUTS := $(DESIGN) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(MARGINS_TCL) $(TECH_DIR)/tech.sh

@@ -162,93 +162,18 @@ congestion), the flops without a scan twin of the same polarity
 everywhere; and, in synthesis only, the scan flops, the latches and the
 ``HB`` delay cells, which hold repair may use in layout.
 
-Wire values before routing are the platform's correlated set, with three
-changes: M1 takes the capacitance of M3, whose pitch and width it shares, in
-place of the platform's placeholder; M8 and M9, which carry power only, take
-their resistance from the extraction rules; and clock wires are estimated on
-M5.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 40
-
-   * - layer
-     - ohm/um
-     - fF/um
-     - source
-   * - M1
-     - 70.4
-     - 0.154
-     - platform, capacitance of M3
-   * - M2
-     - 46.2
-     - 0.185
-     - platform
-   * - M3
-     - 36.3
-     - 0.154
-     - platform
-   * - M4
-     - 20.3
-     - 0.189
-     - platform
-   * - M5
-     - 19.3
-     - 0.172
-     - platform; clock wires
-   * - M6
-     - 11.9
-     - 0.176
-     - platform
-   * - M7
-     - 12.5
-     - 0.147
-     - platform
-   * - M8, M9
-     - 8.4, 8.9
-     -
-     - extraction rules, power only
-   * - signal wires
-     - 32.3
-     - 0.173
-     - platform mean
+Wire values before routing are fitted per layer to the extracted layout of
+route-4, and the flow document (:doc:`flow`) gives them with the fit and the
+correlation figures.
 
 Stage margins
 -------------
 
-Each stage repairs against a setup uncertainty raised by its margin, which is
-the loss of worst slack expected from that stage to extracted timing after
-routing. The figures in ``flow/tech/margins.tcl`` are starting values. The
-correlation of the first routed layout replaces them, and this table then
-gives the measured loss beside each.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 70
-
-   * - stage
-     - margin
-     - what it covers
-   * - synthesis
-     - 65 ps
-     - 45 ps (5% of the core period) for the wire and tree estimate of
-       synthesis, and 20 ps for the scan flops, which come in later
-   * - floorplan
-     - 90 ps
-     - nothing is placed, so wires (about a tenth of a path at this die size)
-       and the tree are still missing
-   * - placement
-     - 40 ps
-     - ideal clocks: local skew after the tree (up to 30 ps between near
-       registers) and the hold cells still to come
-   * - clock tree
-     - 20 ps
-     - routing detours beyond the placement estimate, and hold cells at the
-       macro pins
-   * - global route
-     - 10 ps
-     - detailed routing; on ASAP7, setup after detailed routing has read 20
-       to 45 ps better than at global route
+Each stage repairs against a setup uncertainty raised by its margin, which
+covers the loss of worst slack measured from that stage to the extracted
+layout. The margins are 20 ps for synthesis and the floorplan, 65 ps for
+placement, 25 ps for the clock tree and 20 ps for the global route, and the
+flow document (:doc:`flow`) derives them from route-5.
 
 Hold repair keeps 5 ps beyond the 8 ps hold uncertainty from the clock tree
 on, because repair sees several corners in one session while sign-off times

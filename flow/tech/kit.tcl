@@ -116,30 +116,53 @@ puts $channel [join $report \n]
 close $channel
 
 # wire values before routing
+# The fitted file decides every layer, via and wire kind that it names. The
+# platform's set and the extraction rules fill in the rest.
 source $here/rc.tcl
-set setrc [need $platform/setRC.tcl]
-set channel [open $setrc]
-set lines [split [read $channel] \n]
-close $channel
 array set layer_resistance {}
 array set layer_capacitance {}
 array set via_resistance {}
-foreach line $lines {
-  if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
-    set layer_resistance($layer) $r
-    set layer_capacitance($layer) $c
-  } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via r]} {
-    set via_resistance($via) $r
-  } elseif {[regexp {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> r c]} {
-    set signal_rc [list $r $c]
+array set wire_rc {}
+
+proc read_rc {path} {
+  global layer_resistance layer_capacitance via_resistance wire_rc
+  set layers {}
+  set channel [open $path]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+      set layer_resistance($layer) $r
+      set layer_capacitance($layer) $c
+      lappend layers $layer
+    } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via r]} {
+      set via_resistance($via) $r
+    } elseif {[regexp {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind r c]} {
+      set wire_rc($kind) [list $r $c]
+    }
   }
+  return $layers
 }
-if {![info exists signal_rc] || [array size layer_resistance] < 7} {
+
+set setrc [need $platform/setRC.tcl]
+read_rc $setrc
+if {![info exists wire_rc(signal)] || [array size layer_resistance] < 7} {
   puts stderr "kit: $setrc no longer has the expected set_layer_rc and set_wire_rc lines"
   exit 1
 }
+array unset wire_rc
+set fitted [need $here/$fitted_rc]
+set fitted_layers [read_rc $fitted]
+foreach kind {signal clock} {
+  if {![info exists wire_rc($kind)]} {
+    puts stderr "kit: $fitted has no $kind wire values"
+    exit 1
+  }
+}
 lassign $capacitance_like layer model
-set layer_capacitance($layer) $layer_capacitance($model)
+if {$layer ni $fitted_layers} {
+  set layer_capacitance($layer) $layer_capacitance($model)
+}
 set rules [need $platform/rcx_patterns.rules]
 set channel [open $rules]
 set text [read $channel]
@@ -160,8 +183,9 @@ foreach layer [lsort -dictionary [array names layer_resistance]] {
 foreach via [lsort -dictionary [array names via_resistance]] {
   puts $channel "set_layer_rc -via $via -resistance $via_resistance($via)"
 }
-puts $channel "set_wire_rc -signal -resistance [lindex $signal_rc 0] -capacitance [lindex $signal_rc 1]"
-puts $channel "set_wire_rc -clock -layer $clock_layer"
+foreach kind {signal clock} {
+  puts $channel "set_wire_rc -$kind -resistance [lindex $wire_rc($kind) 0] -capacitance [lindex $wire_rc($kind) 1]"
+}
 close $channel
 
 # variables of the stages

@@ -1,21 +1,21 @@
-# Setup margin of each stage in ps: the loss expected from that stage to extracted timing after routing.
-# The stage adds it to the setup uncertainty of every clock (variable setup_margin, read by the SDC).
-# These are starting values until the correlation of the first routed layout replaces them.
+# Setup margin of each stage in ps, added by the stage to the setup uncertainty of every clock (variable setup_margin,
+# read by the SDC). Each is the worst loss of setup slack over both clocks from that stage to the extracted layout
+# of route-5, at least 0, plus 20 ps, rounded up to 5 ps. The 20 ps is the largest change of one stage's loss
+# between route-4 and route-5 (clock tree stage), since a margin must hold for the next layout and not only for the
+# one it was measured on.
 
-# 45 ps (5% of the core period) for the wire and tree estimate of synthesis, 20 ps for the scan flops
-set stage_setup_margin(synthesis) 65
+# synthesis and floorplan are timed with no wires and unbuffered high-fanout nets, and read far worse than routed
+set stage_setup_margin(synthesis) 20
+set stage_setup_margin(floorplan) 20
 
-# the scan flops are in, but no cell is placed, so wires and the tree are still missing
-set stage_setup_margin(floorplan) 90
+# ideal clocks: 43.2 ps lost on core_clk once the tree, its skew and the hold cells are in
+set stage_setup_margin(place) 65
 
-# ideal clocks: local skew after the tree (up to 30 ps on near registers) and the hold cells still to come
-set stage_setup_margin(place) 40
+# 1.8 ps lost on core_clk
+set stage_setup_margin(cts) 25
 
-# wire detours of routing beyond the placement estimate, and hold cells at the macro pins
-set stage_setup_margin(cts) 20
-
-# ASAP7 setup after detailed routing has read 20 to 45 ps better than at global route
-set stage_setup_margin(grt) 10
+# global routes read worse than extracted wires on both clocks
+set stage_setup_margin(grt) 20
 
 # Hold margin in ps, beyond the SDC's 8 ps uncertainty, for repair with several corners in one session.
 set stage_hold_margin(cts) 5

@@ -1,11 +1,10 @@
-# Wire values before routing start from the platform's correlated set (setRC.tcl), with the changes below.
-# The correlation of the first routed layout replaces them.
+# Wire values before routing are fitted to an extracted layout of this block by fit_rc.tcl (make fit-rc)
+# and kept in the generated file below.
+set fitted_rc rc_fitted.tcl
 
-# M1 has the pitch and width of M3, and the platform's placeholder capacitance would make M1 wires free
+# Signals route on M2 and up, so M1 carries no routed wire to fit. It keeps the platform's resistance and takes
+# the capacitance of M3, whose pitch and width it shares, since the platform's placeholder would make M1 wires free.
 set capacitance_like {M1 M3}
 
 # power only, without resistance in the platform, which stops the drop analysis
 set resistance_from_rules {M8 M9}
-
-# The tree is built on M5 and above, at 19 ohm/um, where the platform's estimate for clock wires is 51.
-set clock_layer M5
