@@ -19,6 +19,7 @@ the plan behind it.
    return_path
    constraints
    floorplan
+   flow
    verification
    design_review
    integration
@@ -182,9 +183,153 @@ again before the next block of the same slot starts ingest.
 ``RUN_WIDTH`` is 4. The requirements accept 4 to 8 and ask for the width that
 comes nearest the planned 48,000 instances while keeping 448 cycles. With the
 merger above, both widths keep it: the workload run measured 437.7 cycles a
-block at 8 and 437.8 at 4, and the first synthesis gave 65,155 cells at 8 and
-61,086 at 4. The estimate of 512 cycles at width 4 in the requirements assumed
-a merger that adds a drain of several cycles to every pass.
+block at 8 and 437.8 at 4, and synthesis gave 65,155 cells at 8 and 61,396
+at 4 (Size, below). The estimate of 512 cycles at width 4 in the requirements
+assumed a merger that adds a drain of several cycles to every pass.
+
+Size
+----
+
+The requirements plan about 48,000 instances. The measured size replaces that
+figure: synthesis of the frozen RTL at ``RUN_WIDTH`` 4, the lowest accepted
+width, gives 61,396 cells, of which 23,385 are flops and 14 are macros, with
+10,933 um2 of standard cells. This is the netlist of runs place-5 to route-4.
+``RUN_WIDTH`` 8 gave 65,155 cells, so no accepted width comes nearer the plan.
+No logic was added or removed to reach a size.
+
+The flat netlist keeps the path only in the names of registers and
+instantiated cells. The counts below therefore come from a second synthesis of
+the same RTL and constraints with every module kept but optimised across its
+borders (``tools/unit_cells.tcl``), whose cells are the same, master by
+master, as those of the flat netlist. The top level holds the four unit clock
+gates and the cells that the grouping leaves between units, most of them
+inverters (1,578).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 12 16 16
+
+   * - instance
+     - cells
+     - flops
+     - macros
+     - cell area (um2)
+     - share of cells
+   * - ``u_scatter``
+     - 19,760
+     - 7,949
+     - 0
+     - 3,843
+     - 32.2%
+   * - ``u_merger`` without ``u_merger.u_dedup``
+     - 9,219
+     - 3,829
+     - 0
+     - 1,718
+     - 15.0%
+   * - ``u_return_fifo``
+     - 4,604
+     - 1,991
+     - 4
+     - 836
+     - 7.5%
+   * - ``u_addr_unit``
+     - 4,405
+     - 487
+     - 0
+     - 608
+     - 7.2%
+   * - ``u_run_ram``
+     - 3,983
+     - 1,531
+     - 4
+     - 669
+     - 6.5%
+   * - ``u_ingress``
+     - 2,934
+     - 1,019
+     - 0
+     - 483
+     - 4.8%
+   * - ``u_read_issue``
+     - 2,824
+     - 608
+     - 0
+     - 427
+     - 4.6%
+   * - ``u_run_former``
+     - 2,778
+     - 1,356
+     - 0
+     - 520
+     - 4.5%
+   * - ``u_merger.u_dedup``
+     - 2,157
+     - 781
+     - 0
+     - 361
+     - 3.5%
+   * - ``u_mc_read``
+     - 2,125
+     - 1,383
+     - 0
+     - 478
+     - 3.5%
+   * - top level
+     - 1,966
+     - 0
+     - 0
+     - 113
+     - 3.2%
+   * - ``u_packer``
+     - 1,561
+     - 611
+     - 0
+     - 259
+     - 2.5%
+   * - ``u_perm_ram``
+     - 1,153
+     - 554
+     - 4
+     - 189
+     - 1.9%
+   * - ``u_ar_fifo``
+     - 725
+     - 584
+     - 0
+     - 184
+     - 1.2%
+   * - ``u_block_ctrl``
+     - 681
+     - 483
+     - 0
+     - 160
+     - 1.1%
+   * - ``u_map_ram``
+     - 476
+     - 197
+     - 2
+     - 76
+     - 0.8%
+   * - ``u_reset_ctrl``
+     - 45
+     - 22
+     - 0
+     - 9
+     - 0.1%
+   * - total
+     - 61,396
+     - 23,385
+     - 14
+     - 10,933
+     - 100%
+
+The 13,400 cells above the plan are not in one unit, but half of the block is
+in two. The scatter holds 19,760 cells. Its 7,949 flops are mostly the six
+512-bit line registers (3,072) and the queues and write registers of the four
+banks (3,952). The merger and the dedup inside it hold 11,376 cells, and 3,150
+of the merger's 3,829 flops are in its two streams, mostly the seven-word
+prefetch queues.
 
 Clocks and crossings
 --------------------
