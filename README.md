@@ -84,7 +84,9 @@ share and gated-flop share). It ends with a line `N passed, N failed`.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
 `make bench`, `make pictures`, `make handoff` (Liberty at SS, TT and FF, LEF,
-netlist, SPEF, SDC and GDS in `build/handoff/`), and `make signoff`, which builds the layout to
+netlist, SPEF, SDC and GDS in `build/handoff/`, each model held to the block's
+own timing by `make check-liberty`, and the figures of
+[doc/integration.rst](doc/integration.rst) by `make integration-figures`), and `make signoff`, which builds the layout to
 GDS, runs the whole sign-off (about 25 minutes and 12 GB on 8 cores) and then
 the project's checks on the final layout. Results go to `build/`, which each stage
 rebuilds only when the content of its inputs changes.
