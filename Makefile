@@ -169,6 +169,11 @@ pictures: $(PLACED).odb $(FINAL).odb
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture.tcl > $(BUILD_REAL)/pictures.log 2>&1
 	source $(TECH_DIR)/tech.sh && DEF=$(FINAL).def PICTURE_DIR=$(BUILD_REAL)/pictures/route \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_route.tcl >> $(BUILD_REAL)/pictures.log 2>&1
+# The window exits with 0 even after an error, so the rule looks for the picture.
+	rm -f $(BUILD_REAL)/pictures/route/macros.png
+	source $(TECH_DIR)/tech.sh && DEF=$(FINAL).def PICTURE_DIR=$(BUILD_REAL)/pictures/route \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_macros.tcl >> $(BUILD_REAL)/pictures.log 2>&1
+	@test -s $(BUILD_REAL)/pictures/route/macros.png || { grep '^picture:' $(BUILD_REAL)/pictures.log; exit 1; }
 
 clean:
 	rm -rf $(BUILD_REAL)/tech $(BUILD_REAL)/synth $(BUILD_REAL)/layout $(BUILD_REAL)/equivalence $(BUILD_REAL)/signoff
