@@ -152,12 +152,14 @@ $(FINAL).gds: $(FINAL).gds.sha
 	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
-# the whole sign-off, then the project's checks on the final netlist
+# the whole sign-off, then the project's checks on the final netlist; SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(FINAL).gds
-	signoff run signoff/sge.toml -j $(NUM_CORES)
+	@status=0; signoff run signoff/sge.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) --no-print-directory -k check-xprop check-scan check-slvt check-gating \
 	  check-skew check-clock-slew check-idle-power check-correlation check-margins \
-	  SCAN_NETLIST=$(FINAL).v SLVT_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v
+	  SCAN_NETLIST=$(FINAL).v SLVT_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v || status=1; \
+	echo "signoff: own checks and sign-off command ended with status $$status"; exit $$status
 
 $(FINAL).v: $(FINAL).odb
 
