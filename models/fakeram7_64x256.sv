@@ -21,4 +21,21 @@ module fakeram7_64x256 (
     end
   end
 
+  // run buffer rules: enable, read of a written word
+  bit written [64];
+
+  always @(posedge clk) begin
+    if (sge_macro_check::armed) begin
+      if (sge_macro_check::core_own_quiet)
+        foreach (written[a])
+          written[a] = 0;
+      if (ce_in && sge_macro_check::core_own_quiet)
+        $error("%m: enabled in reset");
+      if (ce_in && !we_in && !written[addr_in])
+        $error("%m: read of word %0d, not written since reset", addr_in);
+      if (ce_in && we_in)
+        written[addr_in] = 1;
+    end
+  end
+
 endmodule

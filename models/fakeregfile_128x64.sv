@@ -26,4 +26,38 @@ module fakeregfile_128x64 (
     end
   end
 
+  // permutation buffer rules: enables, clocks in reset and at idle
+  longint write_open_edges = 0;
+  longint read_open_edges = 0;
+
+  always @(posedge wclk) begin
+    if (sge_macro_check::armed) begin
+      if (sge_macro_check::core_any_open)
+        write_open_edges++;
+      else if (write_open_edges != sge_macro_check::core_any_open_edges) begin
+        $error("%m: write clock missed %0d edges of core_clk in reset", sge_macro_check::core_any_open_edges - write_open_edges);
+        write_open_edges = sge_macro_check::core_any_open_edges;
+      end
+      if (sge_macro_check::core_idle)
+        $error("%m: write clock running with no block in flight");
+      if (wen_in && sge_macro_check::core_own_quiet)
+        $error("%m: write enabled in reset");
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (sge_macro_check::armed) begin
+      if (sge_macro_check::core_any_open)
+        read_open_edges++;
+      else if (read_open_edges != sge_macro_check::core_any_open_edges) begin
+        $error("%m: read clock missed %0d edges of core_clk in reset", sge_macro_check::core_any_open_edges - read_open_edges);
+        read_open_edges = sge_macro_check::core_any_open_edges;
+      end
+      if (sge_macro_check::core_idle)
+        $error("%m: read clock running with no block in flight");
+      if (ren_in && sge_macro_check::core_own_quiet)
+        $error("%m: read enabled in reset");
+    end
+  end
+
 endmodule

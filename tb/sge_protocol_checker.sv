@@ -91,6 +91,109 @@ module sge_protocol_checker (
     return count;
   endfunction
 
+  // reset windows of the macro checks
+  localparam int WINDOW_START = 4;
+  localparam int QUIET_END = 4;
+  localparam int OPEN_END = 3;
+
+  int core_asserted_core = 0;
+  int core_released_core = 1000;
+  int mc_asserted_core = 0;
+  int mc_released_core = 1000;
+  int core_asserted_mc = 0;
+  int core_released_mc = 1000;
+  int mc_asserted_mc = 0;
+  int mc_released_mc = 1000;
+
+  realtime core_release_time = 0.0;
+  realtime mc_release_time = 0.0;
+
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
+
+  always @(posedge mc_rst_n)
+    mc_release_time = $realtime;
+
+  always @(negedge core_rst_n) begin
+    core_asserted_core = 0;
+    core_asserted_mc = 0;
+  end
+
+  always @(negedge mc_rst_n) begin
+    mc_asserted_core = 0;
+    mc_asserted_mc = 0;
+  end
+
+  function automatic int edges_released(logic reset_n, realtime since, int count);
+    if (!reset_n)
+      return 0;
+    if ($realtime > since && count < 1000)
+      return count + 1;
+    return count;
+  endfunction
+
+  // the next edge lies from edge WINDOW_START after an assertion to edge last after the release
+  function automatic bit in_window(logic reset_n, int asserted, int released, int last);
+    if (!reset_n)
+      return asserted + 1 >= WINDOW_START;
+    return asserted >= WINDOW_START - 1 && released + 1 <= last;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      core_released_core = edges_released(core_rst_n, core_release_time, core_released_core);
+    end else begin
+      core_asserted_core = edges_after(core_rst_n, core_reset_time, core_asserted_core);
+      core_released_core = 0;
+    end
+    if (mc_rst_n) begin
+      mc_released_core = edges_released(mc_rst_n, mc_release_time, mc_released_core);
+    end else begin
+      mc_asserted_core = edges_after(mc_rst_n, mc_reset_time, mc_asserted_core);
+      mc_released_core = 0;
+    end
+    if (armed && sge_macro_check::core_own_open)
+      sge_macro_check::core_own_open_edges++;
+    if (armed && sge_macro_check::core_any_open)
+      sge_macro_check::core_any_open_edges++;
+  end
+
+  always @(negedge core_clk) begin
+    bit own_quiet;
+    bit other_quiet;
+    own_quiet = in_window(core_rst_n, core_asserted_core, core_released_core, QUIET_END);
+    other_quiet = in_window(mc_rst_n, mc_asserted_core, mc_released_core, QUIET_END);
+    sge_macro_check::core_own_quiet = own_quiet;
+    sge_macro_check::core_any_quiet = own_quiet || other_quiet;
+    sge_macro_check::core_own_open = in_window(core_rst_n, core_asserted_core, core_released_core, OPEN_END);
+    sge_macro_check::core_any_open = sge_macro_check::core_own_open
+                                  || in_window(mc_rst_n, mc_asserted_core, mc_released_core, OPEN_END);
+  end
+
+  always @(posedge mc_clk) begin
+    if (core_rst_n) begin
+      core_released_mc = edges_released(core_rst_n, core_release_time, core_released_mc);
+    end else begin
+      core_asserted_mc = edges_after(core_rst_n, core_reset_time, core_asserted_mc);
+      core_released_mc = 0;
+    end
+    if (mc_rst_n) begin
+      mc_released_mc = edges_released(mc_rst_n, mc_release_time, mc_released_mc);
+    end else begin
+      mc_asserted_mc = edges_after(mc_rst_n, mc_reset_time, mc_asserted_mc);
+      mc_released_mc = 0;
+    end
+    if (armed && sge_macro_check::mc_any_open)
+      sge_macro_check::mc_any_open_edges++;
+  end
+
+  always @(negedge mc_clk) begin
+    sge_macro_check::mc_any_quiet = in_window(core_rst_n, core_asserted_mc, core_released_mc, QUIET_END)
+                                 || in_window(mc_rst_n, mc_asserted_mc, mc_released_mc, QUIET_END);
+    sge_macro_check::mc_any_open = in_window(core_rst_n, core_asserted_mc, core_released_mc, OPEN_END)
+                                || in_window(mc_rst_n, mc_asserted_mc, mc_released_mc, OPEN_END);
+  end
+
   // core ports
   always @(posedge core_clk) begin
     bit quiet;

@@ -44,8 +44,14 @@ module sge_tb;
     end
   end
 
-  always @(posedge core_clk)
+  realtime core_edge_log[$];
+
+  always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_log.push_back($realtime);
+    if (core_edge_log.size() > 256)
+      void'(core_edge_log.pop_front());
+  end
 
   always @(posedge mc_clk)
     mc_cycle++;
@@ -501,6 +507,164 @@ module sge_tb;
           fail($sformatf("m_axi_rready low with at most %0d beats in the return buffer", held));
       end
     end
+  end
+
+  // idle windows of the macro checks: no block in flight and nothing on any port for 100 mc_clk cycles
+  localparam real IDLE_SETTLE_NS = 100.0 * MC_PERIOD;
+
+  realtime last_activity = 0.0;
+
+  always @(posedge core_clk)
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready) || !core_rst_n || !mc_rst_n)
+      last_activity = $realtime;
+
+  always @(posedge mc_clk)
+    if ((m_axi_arvalid && m_axi_arready) || (m_axi_rvalid && m_axi_rready) || m_axi_arvalid)
+      last_activity = $realtime;
+
+  function automatic bit engine_idle();
+    return armed && core_rst_n && mc_rst_n && outputs.size() == 0 && input_queue.size() == 0 && !drive_tvalid
+           && slave.outstanding() == 0 && $realtime - last_activity >= IDLE_SETTLE_NS;
+  endfunction
+
+  always @(negedge core_clk)
+    sge_macro_check::core_idle = engine_idle();
+
+  always @(negedge mc_clk)
+    sge_macro_check::mc_idle = engine_idle();
+
+  // ready rise after a reset, counted in edges after the release
+  localparam int RREADY_AFTER_MC = 6;
+  localparam int RREADY_AFTER_CORE = 7;
+  localparam int CLEAR_AFTER_MC = 5;
+  localparam int CLEAR_AFTER_CORE = 4;
+  localparam int POINTER_LAG = 4;
+  localparam int TREADY_AFTER_CORE = 5;
+  localparam int TREADY_AFTER_MC = 4;
+
+  bit     beat_since_reset = 1;
+  realtime last_config_time = 0.0;
+
+  bit pointers_zero = 0;
+
+  // no line or beat crossed since the pointers were last cleared
+  always @(negedge core_rst_n or negedge mc_rst_n) begin
+    pointers_zero = !beat_since_reset && outputs.size() == 0 && reads.size() == 0;
+    beat_since_reset = 0;
+  end
+
+  always @(posedge core_clk)
+    if (armed && s_axis_tvalid && s_axis_tready) begin
+      beat_since_reset = 1;
+      if (s_axis_tuser)
+        last_config_time = $realtime;
+    end
+
+  // Edges are counted from the release, and an edge in the same time step does not count.
+  task automatic check_ready_rise(bit core, bit memory_side);
+    realtime release_at;
+    realtime clear_time;
+    realtime drained_time;
+    realtime mc_edges[$];
+    int      expected;
+    int      late;
+    int      rise;
+    int      count;
+    int      tready_rise;
+    int      tready_expected;
+    int      last_beat;
+    int      serial;
+    bit      known_zero;
+    bit      exact_tready;
+    release_at = $realtime;
+    serial = core_resets + mc_resets;
+    known_zero = pointers_zero;
+    exact_tready = core || (outputs.size() <= 1 && release_at - last_config_time > 200.0);
+    expected = core ? RREADY_AFTER_CORE : RREADY_AFTER_MC;
+
+    // m_axi_rready, against the pointer clear on the core side
+    last_beat = 0;
+    fork
+      begin
+        count = 0;
+        while (count < (core && !memory_side ? CLEAR_AFTER_CORE : CLEAR_AFTER_MC)) begin
+          @(posedge core_clk);
+          if ($realtime > release_at)
+            count++;
+        end
+        clear_time = $realtime;
+      end
+      begin
+        rise = -1;
+        while (rise < 0 && core_rst_n && mc_rst_n) begin
+          @(posedge mc_clk);
+          if ($realtime > release_at) begin
+            mc_edges.push_back($realtime);
+            if (m_axi_rvalid && m_axi_rready)
+              last_beat = mc_edges.size();
+            if (m_axi_rready)
+              rise = mc_edges.size() - 1;
+          end
+        end
+      end
+    join
+    if (!core_rst_n || !mc_rst_n || serial != core_resets + mc_resets)
+      return;
+    late = expected;
+    count = 0;
+    foreach (mc_edges[i])
+      if (mc_edges[i] > clear_time) begin
+        count++;
+        if (count == POINTER_LAG && i + 1 > late)
+          late = i + 1;
+      end
+    if (count < POINTER_LAG)
+      late = mc_edges.size() + POINTER_LAG - count;
+    if (rise != expected && (known_zero || rise != late))
+      fail($sformatf("m_axi_rready rose at mc_clk edge %0d after the release, not %0d%s", rise, expected,
+                     known_zero ? "" : $sformatf(" or %0d", late)));
+
+    // the memory side is ready once the beats of every read issued before the reset are in
+    count = rise + 1;
+    drained_time = mc_edges[rise - 1];
+    while (slave.outstanding() != 0 || m_axi_arvalid) begin
+      @(posedge mc_clk);
+      count++;
+      if (!core_rst_n || !mc_rst_n)
+        return;
+      if (m_axi_rvalid && m_axi_rready)
+        last_beat = count;
+    end
+    while (count < last_beat + 2) begin
+      @(posedge mc_clk);
+      count++;
+    end
+    if (last_beat + 2 > rise)
+      drained_time = $realtime;
+
+    // s_axis_tready, counted from the memory side's ready
+    tready_expected = core ? TREADY_AFTER_CORE : TREADY_AFTER_MC;
+    @(posedge core_clk iff (s_axis_tready || !core_rst_n || !mc_rst_n));
+    tready_rise = 0;
+    foreach (core_edge_log[i])
+      if (core_edge_log[i] > drained_time && core_edge_log[i] < $realtime)
+        tready_rise++;
+    if (!core_rst_n || !mc_rst_n || serial != core_resets + mc_resets)
+      return;
+    if (exact_tready ? tready_rise != tready_expected : tready_rise < tready_expected)
+      fail($sformatf("s_axis_tready rose at core_clk edge %0d after the memory side was ready, not %0d", tready_rise, tready_expected));
+  endtask
+
+  always @(posedge core_rst_n or posedge mc_rst_n) begin
+    bit core;
+    bit memory_side;
+    #0;
+    core = protocol.core_release_time == $realtime;
+    memory_side = protocol.mc_release_time == $realtime;
+    if (armed && core_rst_n && mc_rst_n)
+      fork
+        check_ready_rise(core, memory_side);
+      join_none
   end
 
   // stimulus helpers
@@ -1375,6 +1539,23 @@ module sge_tb;
     reset_pulse(0, 1);
     send_random_block(c, 120);
     wait_quiet();
+
+    // each reset again with nothing crossed since the last one, so the ready rise is exact
+    wait_core(200);
+    reset_pulse(1, 0);
+    wait_core(100);
+    reset_pulse(1, 0);
+    wait_core(100);
+    reset_pulse(0, 1);
+    wait_core(100);
+    reset_pulse(0, 1);
+    wait_core(100);
+    reset_pulse(1, 1);
+    wait_core(100);
+    reset_pulse(1, 1);
+    wait_core(100);
+    send_random_block(c, 40);
+    wait_quiet();
   endtask
 
   task automatic test_reset_alone();
@@ -1719,6 +1900,7 @@ module sge_tb;
     mc_rst_n = 1'b0;
     #(reset_ns + 5.0);
     armed = 1'b1;
+    sge_macro_check::armed = 1;
     #(10.0);
     core_rst_n = 1'b1;
     mc_rst_n = 1'b1;
