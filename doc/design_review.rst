@@ -26,7 +26,8 @@ sign-off check or the layout run that covers it. The runs are described in
      - every gate forced open while its domain's synchronized reset is
        asserted; the gate latency counts in the minimum reset length
      - four-state reset run (no control output unknown after reset);
-       ``+test=core_reset`` (reset with ``m_axis_tready`` held low)
+       ``+test=core_reset`` (reset with ``m_axis_tready`` held low); the
+       macro models' clock-in-reset check in every run
    * - R2
      - A memory-side reset alone clears the return FIFO write pointer while
        the core read pointer stays at 24, so the core sees 104 beats waiting

@@ -270,7 +270,7 @@ the read port from the scatter, and slot ownership keeps them on different
 macros. Every macro input and output is registered, so a read requested in
 cycle t returns in cycle t + 3 with ``map_rd_valid``. Each macro's clock is
 gated by its own enable register, so a macro sees an edge only in a cycle
-with an access.
+with an access or while ``core_rst`` is high.
 
 Clock gating
 ------------
@@ -302,6 +302,9 @@ core reset or the core crossing reset is asserted.
      - scatter busy or packer busy
 
 With no block in flight every term is low and every unit gate is closed.
+:doc:`specification`, Clock gating and test, gives the rules that every
+gate and macro enable keeps.
+
 Behind the unit gates, each register bank has its own gate: the port data
 and skid registers, the parser output, the configuration and the tables in
 the ingress, each stage of the address unit, the word buffer, inverse

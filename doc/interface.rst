@@ -386,6 +386,48 @@ already issued before ``s_axis_tready`` rises.
 After a reset ends, the first beat of each stream may be presented in the
 first cycle. It is taken as soon as ``s_axis_tready`` is high.
 
+Ready after a reset
+~~~~~~~~~~~~~~~~~~~
+
+The edge at which ``m_axi_rready`` and ``s_axis_tready`` rise after a reset
+follows from the synchronizer depths: two release stages in each domain, two
+further stages where a reset enters the other domain, two stages for every
+pointer and status crossing, and one register for each hold and ready flag.
+Edges are counted from the release, an edge in the same instant as the release
+is not counted, and each synchronizer takes a value at the first edge of its
+own clock after the source register changed. In silicon a synchronizer can
+take one edge more, so each crossing can add one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - reset released
+     - ``m_axi_rready``
+     - ``s_axis_tready``
+   * - ``core_rst_n`` alone
+     - ``mc_clk`` edge 7
+     - ``core_clk`` edge 5 after the memory side is ready
+   * - ``mc_rst_n`` alone
+     - ``mc_clk`` edge 6
+     - ``core_clk`` edge 4 after the memory side is ready
+   * - both in the same instant
+     - ``mc_clk`` edge 7
+     - ``core_clk`` edge 5 after the memory side is ready
+
+The core side clears its FIFO pointers at the fourth ``core_clk`` edge after
+the release of ``core_rst_n`` alone, and at the fifth after the release of
+``mc_rst_n`` or of both. If a line address or a returned beat has crossed
+since the previous reset, the pointers are not yet zero, and ``m_axi_rready``
+rises at the later of the edge above and the fourth ``mc_clk`` edge after
+that clear.
+
+The memory side is ready at the ``mc_clk`` edge at which ``m_axi_rready``
+rises or, when reads issued before a core reset are still returning, at the
+second ``mc_clk`` edge after the last of their beats is taken.
+``s_axis_tready`` can rise later than the table says after ``mc_rst_n``
+alone, when one of the other conditions under Back-pressure holds it low.
+
 Registers
 ---------
 

@@ -385,10 +385,12 @@ other domain's reset then never sees that reset change inside its setup window.
 
 The crossing logic on both sides is held in reset while either reset is
 asserted, and each side stays in reset until the other side's pointer reads
-zero through its synchronizer. Every clock gate of a domain is forced open
-while either reset is asserted in that domain and until its crossing logic has
-left reset, so that a synchronous reset reaches every flop, including the
-crossing logic of a domain whose own reset is not asserted.
+zero through its synchronizer. Every unit clock gate of a domain is forced
+open while either reset is asserted in that domain and until its crossing
+logic has left reset, and the gates behind it while their unit's reset is
+asserted (Clock gating and test), so that a synchronous reset reaches every
+flop, including the crossing logic of a domain whose own reset is not
+asserted.
 
 What each reset alone does is given in :doc:`interface`, Resets. The minimum
 length of either reset is 16 cycles of each clock. It covers, in the slower
@@ -405,11 +407,113 @@ Clock gating and test
 Clock gates are instantiated through ``sge_clock_gate``, whose test enable is
 ``scan_en``, at two levels: one gate per unit, placed at the unit, and one per
 pipeline stage or register bank behind it. ``sge_block_ctrl`` drives the
-``core_clk`` unit gates and ``sge_mc_read`` the ``mc_clk`` ones, each from its
+``core_clk`` unit gates and ``sge_mc_read`` the ``mc_clk`` one, each from its
 own domain only. The synchronizers, the port handshake registers and the wake
-terms stay on the ungated clock. With no block in flight every unit gate is
-closed, which keeps idle power within 15% of full load. At least 90% of the
-flops sit behind a gate.
+terms stay on the ungated clock. At least 90% of the flops sit behind a gate.
+
+Each enable is combinational and the gate's latch takes it while the clock is
+low, so a gate passes the edge that ends the cycle in which its enable rises.
+Every unit gate opens in the cycle in which a valid toward its unit rises, so
+the unit's first register load after an idle period happens on the first edge
+that its gate passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - unit gate
+     - instance
+     - open while
+   * - ingress
+     - ``u_ingress.u_unit_gate``
+     - a beat is in the port registers, or the parser is in a packet, padding,
+       dropping or computing tables
+   * - address unit
+     - ``u_addr_unit.u_unit_gate``
+     - the ingress gate is open, or an entry is in the address lanes
+   * - run former
+     - ``u_former_gate``
+     - an entry is in the address lanes, or the run former is busy
+   * - merger
+     - ``u_merger_gate``
+     - a sort start is offered, or the merger is busy
+   * - read issue
+     - ``u_read_issue.u_unit_gate``
+     - a block is offered to the read issue, or it is busy
+   * - scatter
+     - ``u_scatter_gate``
+     - a block is offered to the scatter, or it is busy
+   * - packer
+     - ``u_packer_gate``
+     - the scatter or the packer is busy
+   * - memory side
+     - ``u_mc_read.u_unit_gate``
+     - an address waits in the address FIFO, a read is in flight or being
+       dropped, a beat is in the capture or skid registers, a zero beat is
+       pending, or a return FIFO write is in progress
+
+Every ``core_clk`` unit gate is also forced open from the second ``core_clk``
+edge after either reset reaches the core domain until the core crossing logic
+leaves reset, and the ``mc_clk`` unit gate likewise in its domain. The gates
+behind the unit gates are forced open by the reset of their own unit, except
+those of the address FIFO and R skid entries (:doc:`memory_side`, Clock
+gating).
+
+With no block in flight, no read outstanding and no transfer on any port for
+125 ns, every unit gate is closed and no macro clock pin toggles, except those
+of the run buffers, which run on the free-running clock. This is what keeps
+idle power within 15% of full load.
+
+The macro clock pins follow the gates in front of them, and the rules can be
+seen there. Counting the edges of the pin's clock, and with an edge in the same
+instant as the reset's change not counted, each pin below receives every edge
+of its clock from the fourth edge after a reset that reaches it is asserted to
+the third edge after that reset is released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 18 36
+
+   * - macro pin
+     - clock
+     - resets
+     - gate in front
+   * - map ``clk``
+     - ``core_clk``
+     - ``core_rst_n``
+     - the macro's own gate
+   * - permutation buffer ``wclk``
+     - ``core_clk``
+     - either
+     - scatter unit gate
+   * - permutation buffer ``rclk``
+     - ``core_clk``
+     - either
+     - packer unit gate
+   * - return FIFO ``wclk``
+     - ``mc_clk``
+     - either
+     - memory-side unit gate and the slice's write gate
+   * - return FIFO ``rclk``
+     - ``core_clk``
+     - either
+     - return FIFO read gate and the slice's read gate
+
+Macro enables
+~~~~~~~~~~~~~
+
+No macro port is enabled (``ce_in``, ``wen_in`` or ``ren_in`` high at an
+edge of its clock) from the fourth edge after a reset that reaches the port
+is asserted to the fourth edge after that reset is released. The run buffers,
+the map and both ports of the permutation buffer are reached by
+``core_rst_n`` alone, both ports of the return FIFO by either reset.
+
+No read port reads a word that has not been written since that reset, in the
+run buffers, the map and the return FIFO, because none of them holds anything
+of use across a reset. The permutation buffer is exempt, because the packer
+reads every position of a block, including those of beats that a short block
+never sent, which the scatter does not write and the packer replaces with zero
+elements.
 
 All flops but the reset synchronizers become scan flops after the floorplan.
 Sixteen chains are stitched by location after the first global placement. No

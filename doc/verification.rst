@@ -29,6 +29,10 @@ Testbench
    * - ``tb/sge_tb.sv``
      - clocks, resets, the stream driver and monitor, the scoreboard and
        the runs
+   * - ``models/*.sv``
+     - the macro models, with the macro checks, and the package
+       ``sge_macro_check`` through which the bench publishes the reset and
+       idle windows
 
 ``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default) and
 ``mc_clk`` runs at 1.25 ns with an offset of 0.37 ns, so the two clocks
@@ -159,6 +163,87 @@ Protocol checks
   ``s_axis_tready`` is high again. Only an address already presented may
   stay.
 * The bench's own stream and read data beats obey the same stability rule.
+
+Reset timing, clock gates and macros
+------------------------------------
+
+The bench does not reach inside the design, so the clock gate and macro
+enable rules of the specification (Clock gating and test) are checked where
+they can be seen in every run, on the RTL and on both netlists: at the macro
+pins, in the macro models. The macro models read the
+package ``sge_macro_check``, which the protocol checker and the bench set
+between clock edges, and report a breach with ``$error``. With the package
+unarmed, as in a simulation without the bench, the models check nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - where and what
+   * - enable in reset
+     - every model: no ``ce_in``, ``wen_in`` or ``ren_in`` at an edge from
+       the fourth edge after a reset that reaches the port is asserted to the
+       fourth edge after its release
+   * - read of an unwritten word
+     - run buffer, map and return FIFO models: every read hits a word
+       written since the last reset that reaches the macro, counted from
+       the start of that reset's window
+   * - clock open in reset
+     - map, permutation buffer and return FIFO models: the pin's clock
+       edges inside each reset window, counted by the model, equal the
+       edges of that clock inside the window, counted by the bench. The
+       comparison is made at the pin's first edge after the window.
+   * - clock closed at idle
+     - the same models: no edge while no block is in flight, no read is
+       outstanding and no port has made a transfer for 125 ns. This sees the
+       scatter and packer unit gates and the gates in front of each macro.
+   * - ready after a reset
+     - ``sge_tb``: after every release the edge at which ``m_axi_rready``
+       rises, counted from the release, and the edge at which
+       ``s_axis_tready`` rises, counted from the memory side's ready, are
+       those of :doc:`interface`, Ready after a reset. Where a line or beat
+       may have crossed since the previous reset, the later edge that the
+       pointer clear gives is accepted too. After ``mc_rst_n`` alone the
+       ``s_axis_tready`` edge is exact only with at most one block in
+       flight and no configuration in the last 200 ns, and is otherwise
+       only a lower bound.
+
+The idle run ends with each reset twice in a row, with nothing crossing in
+between, so that the second of each pair is checked to the exact edge. The
+workload's 3,000 idle cycles and the idle run's gaps exercise the idle check.
+
+Mutants
+-------
+
+With these checks, ``signoff run signoff/sge.toml --only mutants`` catches
+26 of the 30 mutants of the default draw and 18 of the 20 in control logic.
+The survivors change nothing that a port or a macro pin shows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no run sees it
+   * - ``sort_here`` of slot 0 inverted (``sge_block_ctrl``)
+     - the slot's descriptor is loaded again in every cycle in which the
+       merger still points at slot 0, always with the same count and region,
+       so only the descriptor gate's activity changes
+   * - ``wr_busy`` inverted (``sge_return_ram``)
+     - holds the memory-side unit gate open, which no macro pin follows
+   * - the last-word term of ``busy_next`` inverted (``sge_run_former``)
+     - holds the run former's unit gate open, which no macro pin follows
+   * - ``lane_credit`` update stuck (``sge_scatter``)
+     - the credit stays at the lane depth and never holds the walk back,
+       and no run fills a lane that far
+   * - ``ent_last`` stuck at 0 (``sge_addr_unit``)
+     - redundant beside the beat counter, which wraps at the block end by
+       itself
+   * - reset term of one write enable of ``select_table`` lost
+       (``sge_ingress``)
+     - the reset writes the same entry on the same edge and takes
+       priority, so the table never differs
 
 Runs
 ----
@@ -292,19 +377,20 @@ What is not checked
   best case it is about ten beats above the true level. A design that
   drops ``m_axi_rready`` a few beats early is caught only by the workload's
   interval.
-* How long after a reset ends the ports become ready again. The
-  specification gives no latency, so the depth of the release synchronizers
-  is not checked.
-* Clock gate enables that only hold a gate open for longer. They change
-  power and no port.
+* The unit gates that drive no macro clock pin directly (ingress, address
+  unit, run former, merger, read issue and memory side) and the
+  register-bank gates. An enable that holds one of them open too long
+  changes power and no port or macro pin, so only the gated-flop share and
+  idle power checks on the layout see it.
 * Which blocks an ``mc_rst_n`` completes with zeros, and whether a block
   with every line received before it sets ``m_axis_tuser[0]``. Both depend
   on the cycle at which the reset arrives.
 * Whether the pending invalid-configuration flag survives a core reset.
   The specification does not say, so no run asserts a core reset between
   an invalid configuration and the next block.
-* How many blocks the engine holds while ``m_axis_tready`` is low, and how
-  soon ``s_axis_tready`` rises after a reset or a configuration.
+* How many blocks the engine holds while ``m_axis_tready`` is low, how soon
+  ``s_axis_tready`` rises after a configuration, and after ``mc_rst_n``
+  alone with two blocks in flight.
 * Scan. ``scan_en`` and ``scan_in`` are held at zero.
 * The exact cycle at which a port goes quiet after a reset is asserted,
   within the allowance given above.
