@@ -192,18 +192,19 @@ Size
 
 The requirements plan about 48,000 instances. The measured size replaces that
 figure: synthesis of the frozen RTL at ``RUN_WIDTH`` 4, the lowest accepted
-width, gives 61,396 cells, of which 23,385 are flops and 14 are macros, with
-10,933 um2 of standard cells. This is the netlist of runs place-5 to route-4.
-``RUN_WIDTH`` 8 gave 65,155 cells, so no accepted width comes nearer the plan.
-No logic was added or removed to reach a size.
+width, gave 61,396 cells at RTL freeze (runs place-5 to route-4), of which 23,385
+are flops and 14 are macros. With the stage margins measured on the routed
+layouts, synthesis gives 61,327 cells and 10,922 um2 of standard cells (runs
+route-6 on), the netlist of the table below. ``RUN_WIDTH`` 8 gave 65,155
+cells, so no accepted width comes nearer the plan. No logic was added or
+removed to reach a size.
 
 The flat netlist keeps the path only in the names of registers and
 instantiated cells. The counts below therefore come from a second synthesis of
 the same RTL and constraints with every module kept but optimised across its
 borders (``tools/unit_cells.tcl``), whose cells are the same, master by
 master, as those of the flat netlist. The top level holds the four unit clock
-gates and the cells that the grouping leaves between units, most of them
-inverters (1,578).
+gates and the cells that the grouping leaves between units.
 
 .. list-table::
    :header-rows: 1
@@ -216,73 +217,73 @@ inverters (1,578).
      - cell area (um2)
      - share of cells
    * - ``u_scatter``
-     - 19,760
+     - 19,696
      - 7,949
      - 0
-     - 3,843
-     - 32.2%
+     - 3,838
+     - 32.1%
    * - ``u_merger`` without ``u_merger.u_dedup``
-     - 9,219
+     - 9,215
      - 3,829
      - 0
-     - 1,718
+     - 1,717
      - 15.0%
    * - ``u_return_fifo``
-     - 4,604
+     - 4,606
      - 1,991
      - 4
-     - 836
+     - 837
      - 7.5%
    * - ``u_addr_unit``
-     - 4,405
+     - 4,414
      - 487
      - 0
      - 608
      - 7.2%
    * - ``u_run_ram``
-     - 3,983
+     - 4,020
      - 1,531
      - 4
      - 669
-     - 6.5%
+     - 6.6%
    * - ``u_ingress``
-     - 2,934
+     - 2,939
      - 1,019
      - 0
      - 483
      - 4.8%
    * - ``u_read_issue``
-     - 2,824
+     - 2,837
      - 608
      - 0
-     - 427
+     - 428
      - 4.6%
    * - ``u_run_former``
-     - 2,778
+     - 2,762
      - 1,356
      - 0
-     - 520
+     - 519
      - 4.5%
    * - ``u_merger.u_dedup``
-     - 2,157
+     - 2,144
      - 781
      - 0
-     - 361
+     - 358
      - 3.5%
    * - ``u_mc_read``
-     - 2,125
+     - 2,122
      - 1,383
      - 0
-     - 478
+     - 477
      - 3.5%
    * - top level
-     - 1,966
+     - 1,940
      - 0
      - 0
-     - 113
+     - 110
      - 3.2%
    * - ``u_packer``
-     - 1,561
+     - 1,560
      - 611
      - 0
      - 259
@@ -294,34 +295,34 @@ inverters (1,578).
      - 189
      - 1.9%
    * - ``u_ar_fifo``
-     - 725
+     - 722
      - 584
      - 0
      - 184
      - 1.2%
    * - ``u_block_ctrl``
-     - 681
+     - 674
      - 483
      - 0
-     - 160
+     - 159
      - 1.1%
    * - ``u_map_ram``
-     - 476
+     - 477
      - 197
      - 2
      - 76
      - 0.8%
    * - ``u_reset_ctrl``
-     - 45
+     - 46
      - 22
      - 0
      - 9
      - 0.1%
    * - total
-     - 61,396
+     - 61,327
      - 23,385
      - 14
-     - 10,933
+     - 10,922
      - 100%
 
 The 13,400 cells above the plan are not in one unit, but half of the block is
