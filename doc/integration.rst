@@ -4,9 +4,10 @@ Integration notes
 ``sge`` is a hard block of the memory-expansion controller, which carries four
 copies, one per DDR5 subchannel. This page gives what chip integration needs to
 place, connect, power and time one copy. The ports and their behaviour are in
-:doc:`interface`. Unless a row says otherwise, every figure comes from the
-route-4 layout, read by ``make handoff`` and its figures script
-(``flow/integration_figures.tcl``, target ``integration-figures``).
+:doc:`interface`. Unless a row says otherwise, every figure comes from run
+signoff-1, whose layout is that of route-6, read by ``make handoff`` and its
+figures script (``flow/integration_figures.tcl``, target
+``integration-figures``).
 
 Hand-off views
 --------------
@@ -14,7 +15,7 @@ Hand-off views
 ``make handoff`` writes every view into ``build/handoff/`` from the final
 layout (``build/layout/10_finish.*``), then runs ``check-liberty`` and the
 figures script. A rebuilt layout only needs ``make handoff`` again, which
-took under a minute on 3 threads for route-4.
+took under a minute for signoff-1.
 
 .. list-table::
    :header-rows: 1
@@ -51,9 +52,10 @@ same rules.
 The constraints count every port delay from the block's mean register clock
 arrival. The written files name, for each clock, the register whose arrival
 is nearest that mean at all three corners, where the project's constraints
-pick it at the corner being timed. Read alone on the route-4 layout, they gave
-worst slacks within 0.9 ps of the project's constraints in functional mode and
-within 3.7 ps in scan shift, at SS and FF.
+pick it at the corner being timed. Read alone on the signoff-1 layout, each
+clock's worst setup and hold slack came within 0.4 ps of the project's
+constraints in functional mode and within 2.6 ps in scan shift, at SS and FF,
+with only the corner being timed loaded.
 
 Placement
 ---------
@@ -94,31 +96,31 @@ are at least 0.096 um (two tracks) apart.
      - 132
      - west
      - M4
-     - 84.396 to 115.884
-     - 52.866 to 84.354
+     - 86.796 to 119.244
+     - 49.506 to 81.954
    * - ``m_axis_*`` (with ``m_axis_tready``)
      - 261
      - west
      - M4
-     - 2.028 to 55.596
-     - 113.154 to 166.722
+     - 2.028 to 45.420
+     - 123.330 to 166.722
    * - ``m_axi_ar*``
      - 55
      - east
      - M4
-     - 84.396 to 92.460
-     - 76.290 to 84.354
+     - 84.396 to 92.364
+     - 76.386 to 84.354
    * - ``m_axi_r*``
      - 261
      - east
      - M4
-     - 4.236 to 39.660
-     - 129.090 to 164.514
+     - 4.812 to 40.428
+     - 128.322 to 163.938
    * - ``core_clk``, ``core_rst_n``
      - 2
      - south (north in MX)
      - M5
-     - 127.500, 151.212
+     - 112.332, 151.212
      - same
    * - ``mc_clk``, ``mc_rst_n``
      - 2
@@ -130,7 +132,7 @@ are at least 0.096 um (two tracks) apart.
      - 33
      - south (north in MX)
      - M5
-     - 1.644 to 240.588
+     - 1.644 to 241.212
      - same
 
 Clocks
@@ -160,39 +162,39 @@ registers by the mean insertion delay of the corner.
    * - ``core_clk``
      - SS
      - 21,595
-     - 322.5
-     - 337.3
-     - 376.1
+     - 309.5
+     - 323.6
+     - 347.8
    * - ``core_clk``
      - TT
      - 21,595
-     - 227.5
-     - 241.9
-     - 261.7
+     - 213.4
+     - 231.3
+     - 246.3
    * - ``core_clk``
      - FF
      - 21,595
-     - 173.1
-     - 188.6
-     - 203.2
+     - 160.6
+     - 179.3
+     - 193.7
    * - ``mc_clk``
      - SS
      - 1,790
-     - 215.7
-     - 219.1
-     - 223.8
+     - 193.5
+     - 204.3
+     - 207.8
    * - ``mc_clk``
      - TT
      - 1,790
-     - 148.2
-     - 156.9
-     - 161.6
+     - 132.7
+     - 146.9
+     - 150.1
    * - ``mc_clk``
      - FF
      - 1,790
-     - 109.0
-     - 122.6
-     - 127.2
+     - 98.3
+     - 115.1
+     - 118.9
 
 Port budgets
 ------------
@@ -220,64 +222,64 @@ constraints: setup with the full budget taken outside, hold with the minimum of
    * - ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser`` (in)
      - core
      - 365
-     - 191.9
-     - 47.1
-     - 30.0
-     - 22.2
+     - 257.2
+     - 37.3
+     - 22.6
+     - 18.4
    * - ``s_axis_tready`` (out)
      - core
      - 410
-     - 179.6
-     - 166.1
-     - 106.3
-     - 69.7
+     - 198.4
+     - 139.7
+     - 85.3
+     - 52.5
    * - ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser`` (out)
      - core
      - 410
-     - 156.2
-     - 121.8
-     - 79.6
-     - 54.8
+     - 192.0
+     - 107.4
+     - 67.2
+     - 44.4
    * - ``m_axis_tready`` (in)
      - core
      - 365
-     - 90.0
-     - 64.5
-     - 42.2
-     - 32.7
+     - 116.0
+     - 51.0
+     - 32.6
+     - 24.5
    * - ``m_axi_arready``, ``m_axi_r*`` but ``rready`` (in)
      - mc
      - 625
-     - 226.0
-     - 29.9
-     - 15.6
-     - 9.9
+     - 354.5
+     - 25.7
+     - 20.1
+     - 11.7
    * - ``m_axi_ar*``, ``m_axi_rready`` (out)
      - mc
      - 625
-     - 221.5
-     - 145.3
-     - 87.4
-     - 52.5
+     - 381.4
+     - 64.6
+     - 36.2
+     - 18.4
    * - ``scan_in`` (in)
      - core, mc
      - 365, 625 (shift 4,000)
-     - 222.1
-     - 62.0
-     - 35.7
-     - 17.5
+     - 229.8
+     - 67.0
+     - 38.8
+     - 22.7
    * - ``scan_out`` (out)
      - core, mc
      - 410, 625 (shift 4,000)
-     - 186.6
-     - 91.0
-     - 55.3
-     - 35.5
+     - 199.6
+     - 106.7
+     - 64.0
+     - 39.3
 
-The worst boundary hold slack at FF is 9.9 ps, on the AXI read data inputs.
-Flat timing of a block inside its top can read 4 to 6 ps less hold than the
-block alone on ASAP7, so the top should count on no more than about 4 ps at
-those inputs.
+The worst boundary hold slack at FF is 11.7 ps, on the AXI inputs
+(``m_axi_arready`` and the read channel). Flat timing of a block inside its top
+can read 4 to 6 ps less hold than the block alone on ASAP7, so the top should
+count on no more than about 6 ps at those inputs.
 
 ``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst`` and ``m_axi_araddr[5:0]``
 are constant and have no arc.
@@ -303,9 +305,10 @@ its SPEF at that corner, at two points of the tables (ideal input transition
 and 5 fF, 40 ps and 20 fF), under the convention above. Both sides come from
 one timer and one extraction, so what remains is the interpolation of the
 model's tables, and a difference of more than 2 ps fails. That is a quarter of
-the hold uncertainty and a fifth of the smallest boundary hold slack (9.9 ps
-at FF). On the route-4 layout the largest difference at any corner was 0.90 ps.
-A copy of the FF model with the rising hold arc of ``m_axi_rdata[7]`` lowered
+the hold uncertainty and about a sixth of the smallest boundary hold slack
+(11.7 ps at FF). On the signoff-1 layout the largest difference at any corner
+was 0.64 ps (SS, late clock-to-output of ``m_axi_araddr[11]``). A copy of the
+route-4 FF model with the rising hold arc of ``m_axi_rdata[7]`` lowered
 by 10 ps failed the check at that port.
 
 Power
@@ -344,7 +347,7 @@ origin:
      - x 1.320 to 249.840 um
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add. Sign-off's drop check on the route-4 layout, with every M9
+their drops add. Sign-off's drop check in signoff-1, with every M9
 strap as a source and the workload's activity, read 1.10% on VDD and 0.95% on
 VSS, so the top's grid and bumps may drop at most 1.90% on VDD and 2.05% on
 VSS up to the block's M9 straps. The drop rests on the specification's
@@ -359,16 +362,16 @@ estimated macro powers and is an estimate.
      - run
    * - standard cells, full load
      - 20.97 mW
-     - route-4, ``check-idle-power``
+     - signoff-1, ``check-idle-power``
    * - standard cells, clocks running and no block in flight
-     - 0.87 mW
-     - route-4, ``check-idle-power``
+     - 0.95 mW
+     - signoff-1, ``check-idle-power``
    * - whole block, full load
      - 86.7 mW (estimate)
-     - route-4, sign-off power check
+     - signoff-1, sign-off power check
    * - of that, the 14 macros
      - 73.6 mW (estimate)
-     - route-4, sign-off power check
+     - signoff-1, sign-off power check
 
 The macro powers come from the macros' estimated views, so every figure that
 contains them is an estimate. The macros' idle power was not measured. The
