@@ -433,3 +433,28 @@ Bad inputs of the post-route checks
        '^(set stage_setup_margin\(place\) )\d+$' '\120'``, then ``make
        check-margins MARGINS_TCL=build/bad/margins.tcl``
      - ``margin_ps place core_clk 20 loss_ps 33.7 short``
+
+Timing models
+-------------
+
+``make check-liberty`` runs with ``make handoff`` and holds each hand-off
+timing model to the block's own timing. At SS, TT and FF, with that corner
+alone loaded, it times the routed layout with its SPEF and then the model in
+a wrapper netlist, both with every clocked port at a delay of 0 against its
+clock and no uncertainty, at two conditions (ideal input slew with a 5 fF
+load, and 40 ps with 20 fF). For each port group it compares the rising and
+falling setup and hold of the inputs and the late and early clock-to-output
+of the outputs, port by port, and fails on any difference over 2 ps or on a
+port that one side does not time. Both sides come from one timer and one
+extraction, so only the interpolation of the model's tables is left, and
+2 ps is a quarter of the hold uncertainty. The resets, which the block bounds
+with ``set_max_delay``, and ``scan_en``, held by case analysis, are not
+compared. On the release layout (run signoff-1) the largest difference over
+the three corners was 0.64 ps.
+
+It was seen to fail on a copy of the route-4 FF model with the rising hold
+arc of ``m_axi_rdata[7]`` lowered by 10 ps (``make check-liberty
+LIBERTY_DIR=`` the folder of the copy): it named that port, block 73.4 ps
+against model 63.4 ps, and exited 1. A missing model fails too. A first
+version that compared only the worse of rise and fall passed that copy, so
+the edges are compared one by one.
