@@ -118,6 +118,14 @@ hold at FF is ``u_packer.out_data[252]`` into the scan input of
      - placement short by 3.2 ps
      - passes
 
-Not checked on this layout: the whole sign-off (DRC, LVS, clocks, power, IR
+Not checked in this run: the whole sign-off (DRC, LVS, clocks, power, IR
 drop, equivalence and the rest), the GDS, and the project's skew, clock slew
-and idle power checks. No picture was drawn.
+and idle power checks. They ran on the same layout, rebuilt from a clean
+checkout, in run signoff-1. The pictures were drawn from that build: the
+placement density after the place stage, and the final layout with the macros
+by role (run buffers green, maps yellow, return FIFO orange, permutation
+buffer pink) and the cell rows, routing left out.
+
+.. image:: route-6-place.png
+
+.. image:: route-6.png

@@ -3,8 +3,8 @@ Runs
 
 Each row is one run of the layout stages on a synthesis of the full RTL, at
 ``RUN_WIDTH`` 8 up to place-4 and route-2 and at 4 from place-5. For a placed
-run, setup slack is read at placement with the placement margin of 40 ps in
-the setup uncertainty, and hold with ideal clocks before any hold repair. For
+run, setup slack is read at placement with the placement margin of its time
+(40 ps) in the setup uncertainty, and hold with ideal clocks before any hold repair. For
 a routed run, setup is read at SS and hold at FF on the extracted, filled
 layout with no margin. Overflow is that of the global route: for routed runs
 it counts the tracks taken from the 25% that the platform holds back on each
