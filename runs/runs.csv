@@ -10,3 +10,4 @@ route-3,"61,396 cells, 23,385 flops, RUN_WIDTH 4",10_finish (GDS),59.5,224.9,0,2
 route-4,"61,396 cells, 23,385 flops, RUN_WIDTH 4",whole sign-off (SIGNOFF OPEN: mutants),58.7,208.4,0,6.0,"153 tracks into the 25% reserve, 0 past the tracks",0,"22,926",route-4.rst
 route-5,"61,418 cells, 23,385 flops, RUN_WIDTH 4","10_finish, fitted wire values (check-margins failed)",50.1,360.0,0,5.4,"92 tracks into the 25% reserve, 0 past the tracks",0,"22,991",route-5.rst
 route-6,"61,327 cells, 23,385 flops, RUN_WIDTH 4","10_finish, margins of route-5 (sign-off slack and electrical pass)",64.3,354.4,0,4.6,"89 tracks into the 25% reserve, 0 past the tracks",0,"22,993",route-6.rst
+signoff-1,"61,327 cells, 23,385 flops, RUN_WIDTH 4","whole sign-off and own checks from a clean checkout of a72c6a5 (SIGNOFF PASS), layout of route-6",64.3,354.4,0,4.6,"89 tracks into the 25% reserve, 0 past the tracks",0,"22,993",signoff-1.rst

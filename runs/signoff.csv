@@ -4,16 +4,16 @@ sge,bench_idle_end_ns,10254
 sge,bench_idle_start_ns,7526.97
 sge,bench_load_end_ns,6272.55
 sge,bench_load_start_ns,1898.45
-sge,cell_area_um2,13735.2
+sge,cell_area_um2,13802.7
 sge,core_area_um2,41632.8
 sge,die_area_um2,42537.2
 sge,excepted_endpoints,408
 sge,exceptions,14
-sge,hold_slack_ns,0.006027
+sge,hold_slack_ns,0.00455
 sge,max_delays_ns,0.8
 sge,period_ns,0.909
-sge,power_mw,86.6766
-sge,setup_slack_ns,0.058674
-sge,synth_cells,61382
+sge,power_mw,86.6992
+sge,setup_slack_ns,0.064288
+sge,synth_cells,61313
 sge,timed_endpoints,98040
-sge,wire_length_um,621284
+sge,wire_length_um,605759
