@@ -235,7 +235,7 @@ OpenROAD on the DEF with the LEFs, in about ten times the time, except for
 the global-route stage of ``check-margins`` (see below). Each reads the SPEF
 before the SDC, because the SDC takes the port budgets from the tree's mean
 arrival, which needs the wires. The tool's messages go to a log in ``build/checks`` and the
-script's own lines to standard error. The helpers that every session uses
+script's own lines to standard error. The procedures that every timing script uses
 are in ``checks/timer.tcl``.
 
 Clock skew
