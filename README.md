@@ -23,7 +23,9 @@ The block is **signed off**. One `make signoff` from a fresh clone of commit
 `runs/signoff.csv`) built synthesis to GDS, ran the whole sign-off in both
 modes (`func`, `shift`) at SS, TT and FF and ended `SIGNOFF PASS sge: 28
 passed`, the rest not applicable; every project check that followed passed.
-`signoff/pending` is empty.
+`signoff/pending` holds only the project's own rows for the six mutants
+that survive both draws (the bar is met: 26 of 30 and 18 of 20), each with
+its place and the reason no stated behaviour can see it.
 
 Release 1.0 is the main branch as it stands. Commits after `a72c6a5` change
 documents, run records and pictures only, so a `make signoff` and a
