@@ -141,3 +141,9 @@ After the run, in the same clone and build folder:
    check-liberty FF: every figure of 1482 ports and conditions within 2.0 ps
 
 No layout stage ran again for either: the stamps of the build matched.
+
+The six surviving mutants were then listed in ``signoff/pending`` under the
+project's own keys. A second ``--release`` run with that list, from a clone
+elsewhere on the same build folder, ended ``SIGNOFF PASS sge: 28 passed``,
+with the lock check not applicable there because that clone did not sit
+beside the locked limits.
