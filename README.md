@@ -60,8 +60,18 @@ specification's size section gives the cells of each unit. Nothing was added
 or cut to reach a size. Power and the macro paths rest on the macros'
 estimated powers and typical-only timing views, so they are estimates.
 
-Not delivered: a SPEF for each RC corner. The kit's extraction rules have one
-corner, so one SPEF serves SS, TT and FF, as in sign-off's own timing.
+What stays open or unchecked:
+
+- A SPEF for each RC corner is not delivered. The kit's extraction rules have
+  one corner, so one SPEF serves SS, TT and FF, as in sign-off's own timing.
+- Six mutants survive (listed in `signoff/pending`). The bench sees clock
+  gate enables only where a macro clock pin follows them, because the bench
+  may not reach inside the design, so the enables of unit gates that clock
+  only flops are unchecked.
+- The DRC deck judges 89 of the die's 442 windows a draw. Three draws were
+  clean, but the report does not say which windows they covered.
+- The macros are black boxes with no layout, seen by DRC and LVS only as
+  their LEF pins.
 
 The run table and records are under [runs/](runs/runs.rst).
 
