@@ -28,8 +28,9 @@ that survive both draws (the bar is met: 26 of 30 and 18 of 20), each with
 its place and the reason no stated behaviour can see it.
 
 Release 1.0 is the main branch as it stands. Commits after `a72c6a5` change
-documents, run records and pictures only, so a `make signoff` and a
-`make handoff` from a clean checkout of the release give the figures below.
+documents, run records, pictures, the recorded sign-off figures and the
+project's own pending rows only, so a `make signoff` and a `make handoff`
+from a clean checkout of the release give the figures below.
 `signoff run signoff/sge.toml --release` on the same layout ended `SIGNOFF
 PASS sge: 29 passed`, its record check within 2% of `runs/signoff.csv`, and
 `make handoff` built every view from that checkout, with the timing models
