@@ -202,6 +202,27 @@ check-slvt: $(SLVT_NETLIST)
 check-gating: $(GATING_NETLIST)
 	@tclsh checks/clock_gating.tcl $<
 
+# lane credit proof on a patched copy of the scatter unit, which must end PASS
+LANE_CREDIT_DIR := $(BUILD_REAL)/formal/lane_credit
+LANE_CREDIT_RTL ?= rtl/sge_scatter.sv
+LANE_CREDIT_PATCHES ?= tests/formal/lane_credit.patch
+.PHONY: prove-lane-credit
+
+prove-lane-credit:
+	@command -v sby > /dev/null || { echo "prove-lane-credit: sby is not installed"; exit 1; }
+	@rm -rf $(LANE_CREDIT_DIR) && mkdir -p $(LANE_CREDIT_DIR)/rtl
+	@cp $(LANE_CREDIT_RTL) $(LANE_CREDIT_DIR)/rtl/sge_scatter.sv
+	@for file in $(LANE_CREDIT_PATCHES); do \
+	  patch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(LANE_CREDIT_DIR) < $$file \
+	    || { echo "prove-lane-credit: $$file does not apply"; exit 1; }; \
+	done
+	@cp tests/formal/lane_credit.sby tests/formal/clock_gate_stub.sv $(LANE_CREDIT_DIR)
+	@start=$$SECONDS; status=0; \
+	(cd $(LANE_CREDIT_DIR) && sby -f lane_credit.sby > sby.log 2>&1) || status=$$?; \
+	grep -E 'summary: (engine|successful|counterexample|  failed)|DONE' $(LANE_CREDIT_DIR)/sby.log; \
+	echo "prove-lane-credit: sby status $$status in $$((SECONDS - start)) s, log $(LANE_CREDIT_DIR)/sby.log"; \
+	test $$status -eq 0 && grep -qx 'PASS.*' $(LANE_CREDIT_DIR)/lane_credit/status
+
 # post-route checks beside sign-off, on the final layout and its extracted parasitics by default
 .PHONY: check-skew check-clock-slew check-idle-power check-correlation check-margins
 ROUTED ?= $(FINAL)

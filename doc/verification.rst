@@ -235,8 +235,8 @@ The survivors change nothing that a port or a macro pin shows:
    * - the last-word term of ``busy_next`` inverted (``sge_run_former``)
      - holds the run former's unit gate open, which no macro pin follows
    * - ``lane_credit`` update stuck (``sge_scatter``)
-     - the credit stays at the lane depth and never holds the walk back,
-       and no run fills a lane that far
+     - equivalent: the credit never falls below 2, where the walker would
+       stop (Lane credit, below)
    * - ``ent_last`` stuck at 0 (``sge_addr_unit``)
      - redundant beside the beat counter, which wraps at the block end by
        itself
@@ -244,6 +244,41 @@ The survivors change nothing that a port or a macro pin shows:
        (``sge_ingress``)
      - the reset writes the same entry on the same edge and takes
        priority, so the table never differs
+
+Lane credit
+~~~~~~~~~~~
+
+The lane credit of each bank never holds the walker back. The walker places
+at most one group a cycle, and a group puts at most one item into a bank's
+lane. The lane is served before the bulk queue and gives up one item in every
+cycle in which it holds one, because the permutation buffer takes a write
+from every bank in every cycle. The lane is empty after reset, so it never
+holds more than one item. The credit is charged in the cycle before the push,
+so it equals four less the item in the push register and the item in the
+lane, and its lowest value is 2. The walker stops only below 2.
+Back-pressure on the gathered stream holds the packer and, through the slot
+interlock, the start of the next block in the scatter, but never a lane.
+
+``make prove-lane-credit`` copies the scatter unit into
+``build/formal/lane_credit``, adds the properties of
+``tests/formal/lane_credit.patch`` and proves by k-induction (depth 8, z3)
+that each lane holds at most one item and that its credit equals four less the
+pending push and the lane's item, and so never falls below 2. It fails unless
+the proof ends PASS, and it was seen to fail on a property that asks for a
+credit of at least 3 (``tests/cases/lane_credit_three.patch``, a
+counterexample at step 7) and on the mutant. The proof takes the unit's clock
+gates as plain clocks, so registers behind a gate load in every cycle. Every
+signal that the properties count (the lane pointers, the credit, the push
+register) is on the free-running clock, which is why the result is taken to
+hold for the gated design, but that step is an argument and not part of the
+proof. The lane credit therefore does no work: its four 3-bit registers and
+their compares could go, but the 1.0 RTL is frozen and release 1.1 leaves them
+in place. A run that held ``m_axis_tready`` low for 4,000
+cycles three times, with reads returned after one cycle and six blocks
+queued each time, was tried as well: the lowest credit seen was 2 and no lane
+held more than one item, with and without the mutant. It was not added to the
+bench, since it cannot catch the mutant and the bench already has the twelve
+runs that sign-off takes.
 
 Runs
 ----
