@@ -244,9 +244,11 @@ check-skew: $(ROUTED).odb $(TECH_DIR)/tech.sh
 check-clock-slew: $(ROUTED).odb $(TECH_DIR)/tech.sh
 	@test -n "$(SLEW_SDC)" || { echo "check-clock-slew: SLEW_SDC names no constraints"; exit 2; }
 	@mkdir -p $(CHECK_DIR)
-	@for sdc in $(SLEW_SDC); do \
-	  $(call run_check,checks/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$$(basename $$sdc .sdc).log,LAYOUT=$< SPEF=$(ROUTED_SPEF) SDC=$$sdc); \
-	done
+	@measured=0; for sdc in $(SLEW_SDC); do \
+	  status=0; ( $(call run_check,checks/clock_slew.tcl,$(CHECK_DIR)/clock_slew_$$(basename $$sdc .sdc).log,LAYOUT=$< SPEF=$(ROUTED_SPEF) SDC=$$sdc) ) || status=$$?; \
+	  if [ $$status -eq 0 ]; then measured=1; elif [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	if [ $$measured -eq 0 ]; then echo "check-clock-slew: not applicable: no SDC of $(SLEW_SDC) sets a clock-path slew limit"; fi
 
 check-idle-power: $(POWER_NETLIST) $(ROUTED).odb $(TECH_DIR)/tech.sh
 	@FLOW_HOME=$(FLOW_HOME) POWER_BENCH='$(POWER_BENCH)' SIMULATE_ACTIVITY='$(call simulate_activity,$(CHECK_DIR)/power/files.f,power_window_tb,power_window_tb.bench.dut)' \

@@ -52,9 +52,10 @@ proc scan_limits {path} {
 
 set limits [scan_limits $sdc]
 
+# Status 3 tells make that this mode has nothing to measure.
 if {![llength $limits]} {
   say "check-clock-slew: $sdc sets no clock-path slew limit (set_max_transition -clock_path), so no slew is measured"
-  exit 0
+  exit 3
 }
 
 set layout [input_file check-clock-slew LAYOUT]

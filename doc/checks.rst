@@ -193,6 +193,13 @@ final database and its extracted SPEF (``ROUTED``, by default
 ``build/layout/10_finish``) and fail on a miss, and also when an input is
 missing, a report line cannot be read or a tool fails.
 
+``make own-checks`` runs all nine checks of this document and ends with one
+line for each: passed, FAILED, or not applicable with the reason that the
+check gave. ``make signoff`` runs them on the final layout of the release 1.1
+ECO (``make eco-checks``, with ``ROUTED`` set to
+``build/eco1/layout/2_finish``, the patched RTL and the patched bench), and
+``make signoff-1.0`` on the 1.0 final layout.
+
 .. list-table::
    :header-rows: 1
    :widths: 17 29 24 20 10
@@ -256,8 +263,10 @@ Clock-path slew
 
 The check reads each SDC of ``SLEW_SDC`` and the files that it sources for
 ``set_max_transition`` on clocks, with ``-clock_path`` or without a path kind.
-Where there is none, it says so and passes that mode without reading the
-layout. Otherwise it follows each clock from its port through every cell that
+Where an SDC sets none, the check says so and measures nothing for that
+mode. Where no SDC sets one, the check is not applicable, and ``make
+signoff`` lists it as not applicable with that reason beside the checks that
+passed or failed. Otherwise it follows each clock from its port through every cell that
 the timer counts in the clock network (buffers, inverters, gates, muxes) to
 the clock pins, and reads the rising and falling slew at every pin at SS, TT
 and FF. A ``set_max_transition`` that it cannot read, such as one whose value
@@ -329,7 +338,7 @@ Results on the route-3 layout
        and 15.9 ps. At SS the read clocks of the permutation RAMs are the
        earliest sinks (284.3 ps), 16 ps before the earliest register.
    * - ``check-clock-slew``
-     - no clock-path limit in ``func.sdc`` or ``shift.sdc``
+     - not applicable: no clock-path limit in ``func.sdc`` or ``shift.sdc``
    * - ``check-idle-power``
      - 4.1%: 21.05 mW under load (1,901 to 6,275 ns) and 0.87 mW idle
        (7,530 to 10,257 ns), standard cells at TT
