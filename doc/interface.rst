@@ -320,6 +320,17 @@ Read errors
 Beats are counted two to a read, whatever RLAST says, so that a line never
 takes data from another line's beats.
 
+The engine issues no exclusive read, so EXOKAY counts as an error response
+like SLVERR and DECERR. The response is judged beat by beat. A line whose first beat is OKAY and whose
+second is not delivers its elements at offsets 0 to 3 as returned and those at
+offsets 4 to 7 as zero, and every index that falls on a zeroed offset, a
+duplicate too, gets zero.
+
+Release 1.0 used a beat with an error response as returned, so its data
+reached the gathered stream. Release 1.1 delivers such a beat as zero, and
+changes nothing else at the ports: an early or a missing RLAST has the same
+outcome in both releases, and ``m_axis_tuser[0]`` is set on the same block.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -327,7 +338,8 @@ takes data from another line's beats.
    * - returned beats
      - outcome
    * - ``m_axi_rresp`` not OKAY on a beat
-     - the beat's data is used as returned; the block has ``m_axis_tuser[0]`` set
+     - every element taken from the beat is delivered as zero; the block has
+       ``m_axis_tuser[0]`` set
    * - RLAST high on the first beat of a read (early RLAST)
      - the line's second beat is taken as zero; the next beat is the first
        beat of the next read; the block has ``m_axis_tuser[0]`` set
