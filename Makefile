@@ -124,7 +124,7 @@ floorplan-check: $(PLACED).odb
 	$(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).odb,$(LAYOUT_DIR)/floorplan_check.log)
 
 # Every step runs, so that one report shows all that fails.
-CI_STEPS := bench synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating
+CI_STEPS := bench eco-bench prove-lane-credit synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -152,16 +152,139 @@ $(FINAL).gds: $(FINAL).gds.sha
 	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
-# the whole sign-off, then the project's checks on the final netlist; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the whole sign-off of release 1.0 and of the 1.1 ECO, then the project's checks on the ECO's final
+# layout; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(FINAL).gds
+signoff: $(FINAL).gds $(ECO_FINAL).gds
+	@status=0; \
+	signoff run signoff/sge.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	echo "signoff: sign-off of both configurations and the own checks ended with status $$status"; exit $$status
+
+# the project's checks beside sign-off, each with its result: passed, FAILED or not applicable with the reason
+OWN_CHECKS := check-xprop check-scan check-slvt check-gating check-skew check-clock-slew check-idle-power \
+  check-correlation check-margins
+OWN_CHECK_ARGS ?=
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(CHECK_DIR); failed=0; summary=""; \
+	for check in $(OWN_CHECKS); do \
+	  log=$(CHECK_DIR)/$$check.out; \
+	  if $(MAKE) --no-print-directory $$check $(OWN_CHECK_ARGS) > $$log 2>&1; then \
+	    reason=$$(sed -n "s/^$$check: not applicable: //p" $$log); \
+	    result=$${reason:+not applicable, $$reason}; result=$${result:-passed}; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  cat $$log; summary="$$summary  $$check: $$result"$$'\n'; \
+	done; \
+	printf 'own checks:\n%s' "$$summary"; test $$failed -eq 0
+
+# release 1.0 alone: its sign-off and the project's checks on its final layout
+.PHONY: signoff-1.0
+signoff-1.0: $(FINAL).gds
 	@status=0; signoff run signoff/sge.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	$(MAKE) --no-print-directory -k check-xprop check-scan check-slvt check-gating \
-	  check-skew check-clock-slew check-idle-power check-correlation check-margins \
-	  SCAN_NETLIST=$(FINAL).v SLVT_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) --no-print-directory own-checks \
+	  OWN_CHECK_ARGS="SCAN_NETLIST=$(FINAL).v SLVT_NETLIST=$(FINAL).v GATING_NETLIST=$(FINAL).v" || status=1; \
 	echo "signoff: own checks and sign-off command ended with status $$status"; exit $$status
 
 $(FINAL).v: $(FINAL).odb
+
+# release 1.1: a functional ECO on the 1.0 final layout (doc/eco1.rst)
+# The patches of eco/ are applied to a copy of the RTL and bench, which is
+# synthesized by the 1.0 script. The changed registers' cones of that netlist
+# replace theirs in the 1.0 final database, and only the edit is placed and routed.
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_DIR := $(BUILD_REAL)/eco1
+ECO_SRC := $(BUILD)/eco1/src
+ECO_DESIGN := $(BUILD)/eco1/design.json
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_FINAL := $(ECO_LAYOUT)/2_finish
+ECO_CONFIG := signoff/sge_eco1.toml
+ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
+.PHONY: eco eco-src eco-synth eco-bench eco-checks
+
+$(ECO_DIR)/src.sha: FORCE
+	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(DESIGN) $(ECO_PATCHES) eco/design.py,)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.sha
+	@echo "eco: $(ECO_PATCHES) onto a copy in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@python3 eco/design.py $(DESIGN) $(ECO_SRC) $@
+
+eco-src: $(ECO_DESIGN)
+
+# the synthesis rule of 1.0, on the copy, in its own build folder
+eco-synth: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) BUILD=$(BUILD)/eco1 NUM_CORES=$(NUM_CORES)
+
+# The scan outputs are left out: synthesis ties them low, and the chains drive them in the layout.
+$(ECO_LAYOUT)/cones.sha: $(FINAL).v eco-synth FORCE
+	@$(call stamp,$(FINAL).v $(ECO_SYNTH) $(FLOW)/eco_cones.py $(TECH_DIR)/tech.sh,)
+
+$(ECO_LAYOUT)/cones.tcl: $(ECO_LAYOUT)/cones.sha
+	@echo "eco: changed points and the logic that mends them, log $(ECO_LAYOUT)/cones.log"
+	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/eco_cones.py --leave='scan_out*' $(FINAL).v $(ECO_SYNTH) $(ECO_LAYOUT) $$SS_LIB_FILES \
+	  > $(ECO_LAYOUT)/cones.log 2>&1 || { cat $(ECO_LAYOUT)/cones.log; exit 1; }
+	@cat $(ECO_LAYOUT)/cones.log
+
+define run_eco
+	@echo "layout: $(1), log $(2)"
+	@$(call run_check,$(1),$(2),RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports START_DB=$(FINAL).odb \
+	  CONES_TCL=$(ECO_LAYOUT)/cones.tcl SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MARGINS_TCL=$(MARGINS_TCL) FLOW_HOME=$(FLOW_HOME))
+	@if grep -E '$(PNR_STOP)' $(2); then echo "layout: constraints name what is not there"; exit 1; fi
+	@grep -h '^eco ' $(2)
+endef
+
+$(ECO_LAYOUT)/1_patch.sha: $(ECO_LAYOUT)/cones.tcl $(FINAL).odb FORCE
+	@$(call stamp,$(ECO_LAYOUT)/cones.tcl $(FINAL).odb $(FLOW)/eco1_patch.tcl $(LAYOUT_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(ECO_LAYOUT)/1_patch.odb: $(ECO_LAYOUT)/1_patch.sha
+	$(call run_eco,$(FLOW)/eco1_patch.tcl,$(ECO_LAYOUT)/1_patch.log)
+
+$(ECO_FINAL).sha: $(ECO_LAYOUT)/1_patch.odb FORCE
+	@$(call stamp,$(ECO_LAYOUT)/1_patch.odb $(FLOW)/eco1_finish.tcl $(LAYOUT_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(ECO_FINAL).odb: $(ECO_FINAL).sha
+	$(call run_eco,$(FLOW)/eco1_finish.tcl,$(ECO_FINAL).log)
+
+$(ECO_FINAL).gds.sha: $(ECO_FINAL).odb FORCE
+	@$(call stamp,$(ECO_FINAL).def $(FLOW)/gds.py $(TECH_DIR)/tech.sh,)
+
+$(ECO_FINAL).gds: $(ECO_FINAL).gds.sha
+	@echo "gds: $(FLOW)/gds.py, log $(ECO_FINAL).gds.log"
+	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(ECO_FINAL).def $@ > $(ECO_FINAL).gds.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL).gds.log; exit 1; }
+
+$(ECO_FINAL).v: $(ECO_FINAL).odb
+
+eco: $(ECO_FINAL).gds
+
+# the worst paths through the ECO's cells, and a picture of them
+.PHONY: eco-paths eco-picture
+ECO_NEW_CELLS := $(ECO_LAYOUT)/reports/eco1_finish_new_cells.txt
+eco-paths: $(ECO_FINAL).odb
+	@$(call run_check,$(FLOW)/eco1_paths.tcl,$(ECO_LAYOUT)/reports/eco1_paths.rpt,FINAL=$(ECO_FINAL) SDC_FILE=$(FUNC_SDC) \
+	  NEW_CELLS=$(ECO_NEW_CELLS))
+	@grep -v '^\[' $(ECO_LAYOUT)/reports/eco1_paths.rpt | grep -E 'eco paths|VIOLATED|MET|slack' | head -20
+
+eco-picture: $(ECO_FINAL).odb
+	@mkdir -p $(ECO_DIR)/pictures && rm -f $(ECO_DIR)/pictures/eco.png
+	source $(TECH_DIR)/tech.sh && DEF=$(ECO_FINAL).def NEW_CELLS=$(ECO_NEW_CELLS) PICTURE_DIR=$(ECO_DIR)/pictures \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_eco.tcl > $(ECO_DIR)/pictures.log 2>&1
+	@test -s $(ECO_DIR)/pictures/eco.png || { grep '^picture:' $(ECO_DIR)/pictures.log; exit 1; }
+
+# the ECO's bench on the patched copy, for CI
+eco-bench: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco1-bench
+
+# the project's checks on the ECO layout
+eco-checks: $(ECO_FINAL).gds
+	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO_DIR)/checks \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(ECO_DIR)/checks XPROP_SOURCES="$(ECO_RTL)" SCAN_NETLIST=$(ECO_FINAL).v \
+	  SLVT_NETLIST=$(ECO_FINAL).v GATING_NETLIST=$(ECO_FINAL).v ROUTED=$(ECO_FINAL) POWER_BENCH="$(ECO_BENCH)"'
 
 # pictures of the placed and the routed layout, drawn by OpenROAD
 .PHONY: pictures

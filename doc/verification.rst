@@ -65,7 +65,10 @@ hash of the element address and a salt taken from the seed), held in a
 ``memory`` class whose ``element`` method can be overridden. Given the
 outcome of each read (an error response, an early RLAST or a missing RLAST),
 the block returns every expected output beat and the expected
-``m_axis_tuser``. An early RLAST zeroes offsets 4 to 7 of that line.
+``m_axis_tuser``. An early RLAST zeroes offsets 4 to 7 of that line. In the
+release 1.1 bench a beat whose response is not OKAY is delivered as zero as
+well, so an error on the first beat zeroes offsets 0 to 3 of the line and one
+on the second beat zeroes offsets 4 to 7.
 
 At start-up every run checks a few results of the model against values
 worked out by hand: sort keys for three address maps, the validity of field
@@ -402,6 +405,32 @@ The workload run prints these lines.
    * - ``idle_start_ns``, ``idle_end_ns``
      - 3,000 cycles with clocks running and no block in flight, starting
        500 cycles after the last block
+
+Release 1.1 bench
+-----------------
+
+Release 1.1 delivers a beat with an error response as zero (:doc:`interface`,
+Read errors). Its bench is the bench above with ``eco/bench.patch`` applied,
+which changes only ``tb/``. The reference model keeps the error of each beat
+of a read and zeroes the offsets of a failed beat. The read slave gains six
+fault kinds: SLVERR on the second beat, DECERR on the first, EXOKAY on the
+second, errors on both beats, an early RLAST whose only beat is SLVERR, and a
+missing RLAST whose second beat is DECERR. Random faults draw from all eleven
+kinds.
+
+``+test=read_errors`` keeps its 1.0 cases and adds lines whose two beats
+carry different responses (OKAY then SLVERR, SLVERR then OKAY, DECERR then
+OKAY, OKAY then DECERR), EXOKAY on either beat, errors on both beats, error
+beats on both neighbours of an early RLAST, an error on the last read of a
+block, on its first and last read together, and three blocks of four indices
+into one line (offsets 1, 6, 6 and 3). Each line that carries an error is
+used at 10 to 20 positions, which cover all eight offsets and repeat some, so
+every element of a zeroed beat and of the other beat of its line is compared.
+The run fails if a planned fault never meets its read.
+
+The patched bench passes every run on the patched RTL. On the 1.0 RTL it
+fails ``+test=read_errors`` and ``+test=random +seed=1``, at the first element
+of an error beat that the 1.0 engine passes as returned.
 
 What is not checked
 -------------------
