@@ -387,8 +387,10 @@ check-margins: $(ROUTED).odb $(TECH_DIR)/tech.sh
 	  $(CHECK_DIR)/margins $(FUNC_SDC) $(ROUTED_SPEF) $(MARGIN_STAGES) final=$<
 
 # hand-off views: timing models at SS, TT and FF, abstract, netlist, parasitics,
-# constraints and GDS, in build/handoff, with the models' check and the integration figures
-HANDOFF_DIR := $(BUILD_REAL)/handoff
+# constraints and GDS, with the models' check and the integration figures; those of
+# release 1.1 from the ECO's final layout in build/handoff, those of 1.0 in build/handoff-1.0
+HANDOFF_FINAL ?= $(ECO_FINAL)
+HANDOFF_DIR ?= $(BUILD_REAL)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sge_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF_MODELS) $(HANDOFF_DIR)/sge.lef $(HANDOFF_DIR)/sge.v $(HANDOFF_DIR)/sge.spef \
@@ -403,46 +405,58 @@ $(MODEL_SDC): $(FUNC_SDC) $(FLOW)/model_sdc.tcl
 	@tclsh $(FLOW)/model_sdc.tcl $< $@
 
 # one session a corner
-$(HANDOFF_DIR)/sge_%.lib: $(FINAL).odb $(MODEL_SDC) $(FLOW)/handoff.tcl
+$(HANDOFF_DIR)/sge_%.lib: $(HANDOFF_FINAL).odb $(MODEL_SDC) $(FLOW)/handoff.tcl
 	@echo "handoff: timing model at $*, log $(HANDOFF_DIR)/model_$*.log"
-	@$(call run_check,$(FLOW)/handoff.tcl,$(HANDOFF_DIR)/model_$*.log,LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* MODEL_SDC=$(MODEL_SDC))
+	@$(call run_check,$(FLOW)/handoff.tcl,$(HANDOFF_DIR)/model_$*.log,FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* MODEL_SDC=$(MODEL_SDC))
 
-$(HANDOFF_DIR)/sge.lef: $(FINAL).odb $(FLOW)/handoff_abstract.tcl
+$(HANDOFF_DIR)/sge.lef: $(HANDOFF_FINAL).odb $(FLOW)/handoff_abstract.tcl
 	@mkdir -p $(@D)
 	@echo "handoff: abstract, log $(HANDOFF_DIR)/abstract.log"
-	@$(call run_check,$(FLOW)/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract.log,LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR))
+	@$(call run_check,$(FLOW)/handoff_abstract.tcl,$(HANDOFF_DIR)/abstract.log,FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF_DIR))
 
 define handoff_sdc
-$(HANDOFF_DIR)/sge_$(1).sdc: $(2) $(FINAL).odb $(FLOW)/handoff_sdc.tcl
+$(HANDOFF_DIR)/sge_$(1).sdc: $(2) $(HANDOFF_FINAL).odb $(FLOW)/handoff_sdc.tcl
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) constraints, log $(HANDOFF_DIR)/sdc_$(1).log"
-	@$$(call run_check,$(FLOW)/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$(1).log,LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) SDC_FILE=$(2))
+	@$$(call run_check,$(FLOW)/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$(1).log,FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(1) SDC_FILE=$(2))
 endef
 $(eval $(call handoff_sdc,func,$(FUNC_SDC)))
 $(eval $(call handoff_sdc,shift,$(SHIFT_SDC)))
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-$(HANDOFF_DIR)/sge.v: $(FINAL).v
+$(HANDOFF_DIR)/sge.v: $(HANDOFF_FINAL).v
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF_DIR)/sge.spef: $(FINAL).odb
-	@mkdir -p $(@D) && cp $(FINAL).spef $@
-$(HANDOFF_DIR)/sge.gds: $(FINAL).gds
+$(HANDOFF_DIR)/sge.spef: $(HANDOFF_FINAL).odb
+	@mkdir -p $(@D) && cp $(HANDOFF_FINAL).spef $@
+$(HANDOFF_DIR)/sge.gds: $(HANDOFF_FINAL).gds
 	@mkdir -p $(@D) && cp $< $@
 
 # each corner's model against the block's own timing; LIBERTY_DIR takes another set of models
 LIBERTY_DIR ?= $(HANDOFF_DIR)
 check-liberty: $(HANDOFF_MODELS) $(HANDOFF_DIR)/sge.lef $(HANDOFF_DIR)/sge.v $(MODEL_SDC)
-	@mkdir -p $(CHECK_DIR)/liberty
+	@mkdir -p $(HANDOFF_DIR)/check
 	@failed=0; for corner in $(HANDOFF_CORNERS); do \
-	  ( $(call run_check,checks/liberty_model.tcl,$(CHECK_DIR)/liberty/block_$$corner.log,SIDE=block CORNER=$$corner \
-	    FIGURES_DIR=$(CHECK_DIR)/liberty LAYOUT=$(FINAL).odb SPEF=$(FINAL).spef SDC=$(MODEL_SDC)) ) || { failed=1; continue; }; \
-	  ( $(call run_check,checks/liberty_model.tcl,$(CHECK_DIR)/liberty/model_$$corner.log,SIDE=model CORNER=$$corner \
-	    FIGURES_DIR=$(CHECK_DIR)/liberty LIBERTY=$(LIBERTY_DIR)/sge_$$corner.lib LEF=$(HANDOFF_DIR)/sge.lef NETLIST=$(HANDOFF_DIR)/sge.v) ) || failed=1; \
+	  ( $(call run_check,checks/liberty_model.tcl,$(HANDOFF_DIR)/check/block_$$corner.log,SIDE=block CORNER=$$corner \
+	    FIGURES_DIR=$(HANDOFF_DIR)/check LAYOUT=$(HANDOFF_FINAL).odb SPEF=$(HANDOFF_FINAL).spef SDC=$(MODEL_SDC)) ) || { failed=1; continue; }; \
+	  ( $(call run_check,checks/liberty_model.tcl,$(HANDOFF_DIR)/check/model_$$corner.log,SIDE=model CORNER=$$corner \
+	    FIGURES_DIR=$(HANDOFF_DIR)/check LIBERTY=$(LIBERTY_DIR)/sge_$$corner.lib LEF=$(HANDOFF_DIR)/sge.lef NETLIST=$(HANDOFF_DIR)/sge.v) ) || failed=1; \
 	done; exit $$failed
 
 # figures of the integration notes, from the final layout and the hand-off constraints
-POWER_LOG ?= $(CHECK_DIR)/power/power.log
-integration-figures: $(HANDOFF_DIR)/sge_func.sdc $(FINAL).odb
-	@$(call run_check,$(FLOW)/integration_figures.tcl,$(HANDOFF_DIR)/integration.log,LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+POWER_LOG ?= $(ECO_DIR)/checks/power/power.log
+integration-figures: $(HANDOFF_DIR)/sge_func.sdc $(HANDOFF_FINAL).odb
+	@$(call run_check,$(FLOW)/integration_figures.tcl,$(HANDOFF_DIR)/integration.log,FINAL=$(HANDOFF_FINAL) HANDOFF_DIR=$(HANDOFF_DIR) \
 	  FIGURES_FILE=$(HANDOFF_DIR)/integration.txt POWER_LOG=$(POWER_LOG))
 	@cat $(HANDOFF_DIR)/integration.txt
+
+.PHONY: handoff-1.0 compare-lef
+handoff-1.0: $(FINAL).gds
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(FINAL) HANDOFF_DIR=$(BUILD_REAL)/handoff-1.0 \
+	  POWER_LOG=$(CHECK_DIR)/power/power.log
+
+# the abstracts of both releases, line by line, without their first line, which names the layout
+compare-lef: $(HANDOFF_DIR)/sge.lef
+	@test -f $(BUILD_REAL)/handoff-1.0/sge.lef || { echo "compare-lef: make handoff-1.0 first"; exit 1; }
+	@if diff <(tail -n +2 $(BUILD_REAL)/handoff-1.0/sge.lef) <(tail -n +2 $(HANDOFF_DIR)/sge.lef) > $(HANDOFF_DIR)/lef.diff; then \
+	  echo "compare-lef: the 1.0 and 1.1 abstracts are equal but for their first line"; \
+	else echo "compare-lef: the abstracts differ, $$(grep -c '^[<>]' $(HANDOFF_DIR)/lef.diff) lines, see $(HANDOFF_DIR)/lef.diff"; fi

@@ -1,4 +1,4 @@
-set layout_dir $::env(LAYOUT_DIR)
+set final $::env(FINAL)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner [string tolower $::env(HANDOFF_CORNER)]
 file mkdir $handoff_dir
@@ -8,8 +8,8 @@ file mkdir $handoff_dir
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $layout_dir/10_finish.odb
-read_spef $layout_dir/10_finish.spef
+read_db $final.odb
+read_spef $final.spef
 
 # The constraints are the block's own without the driving cell, so that the
 # top's drivers alone set the input transitions.

@@ -1,4 +1,4 @@
-set layout_dir $::env(LAYOUT_DIR)
+set final $::env(FINAL)
 set mode $::env(HANDOFF_MODE)
 
 # All three corners are loaded, so that the registers that stand for the mean
@@ -10,9 +10,9 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $layout_dir/10_finish.odb
+read_db $final.odb
 foreach corner $corners {
-  read_spef -corner $corner $layout_dir/10_finish.spef
+  read_spef -corner $corner $final.spef
 }
 
 set clock_tree_built 1

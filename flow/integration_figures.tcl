@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-set layout_dir $::env(LAYOUT_DIR)
+set final $::env(FINAL)
 set handoff_dir $::env(HANDOFF_DIR)
 set output [open $::env(FIGURES_FILE) w]
 
@@ -14,9 +14,9 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $layout_dir/10_finish.odb
+read_db $final.odb
 foreach corner $corners {
-  read_spef -corner $corner $layout_dir/10_finish.spef
+  read_spef -corner $corner $final.spef
 }
 
 # The hand-off constraints are read, not the project's, so that the figures
@@ -26,7 +26,7 @@ read_sdc $handoff_dir/sge_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-say "layout: $layout_dir/10_finish.odb"
+say "layout: $final.odb"
 say [format "outline: %.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
 
 # pins by interface
