@@ -95,7 +95,10 @@ Method
 
 Equal random words do not prove two nets equal. The sign-off of the ECO does
 that: its equivalence check compares the final netlist with the 1.1 netlist,
-and its RTL check with the patched RTL.
+and its RTL check with the patched RTL. The script was seen to find no
+changed point among the 26,945 points of the 1.0 final netlist against the
+1.0 synthesized netlist, and to stop when a register of the new netlist has
+no namesake in the layout.
 
 For release 1.1 the search finds that the register ``fill_pending`` reaches the
 256 changed points through five pins that feed nothing else. Those pins now

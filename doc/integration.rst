@@ -4,18 +4,21 @@ Integration notes
 ``sge`` is a hard block of the memory-expansion controller, which carries four
 copies, one per DDR5 subchannel. This page gives what chip integration needs to
 place, connect, power and time one copy. The ports and their behaviour are in
-:doc:`interface`. Unless a row says otherwise, every figure comes from run
-signoff-1, whose layout is that of route-6, read by ``make handoff`` and its
-figures script (``flow/integration_figures.tcl``, target
-``integration-figures``).
+:doc:`interface`. The views are those of release 1.1, whose layout is the
+release 1.0 layout with the ECO of :doc:`eco1`. Unless a row says otherwise,
+every figure comes from run signoff-1 on the 1.0 layout and its hand-off
+views, which ``make handoff-1.0`` now builds, read by the figures script
+(``flow/integration_figures.tcl``, target ``integration-figures``). The section Release 1.1 gives what the ECO changed
+at the boundary, which is nothing that the top sees but the read-error rule.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-layout (``build/layout/10_finish.*``), then runs ``check-liberty`` and the
-figures script. A rebuilt layout only needs ``make handoff`` again, which
-took under a minute for signoff-1.
+``make handoff`` writes every view of release 1.1 into ``build/handoff/``
+from the ECO's final layout (``build/eco1/layout/2_finish.*``), then runs
+``check-liberty`` and the figures script. ``make handoff-1.0`` writes those of
+release 1.0 into ``build/handoff-1.0/`` from ``build/layout/10_finish.*``. A
+rebuilt layout only needs the target again, which takes under a minute.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +59,19 @@ pick it at the corner being timed. Read alone on the signoff-1 layout, each
 clock's worst setup and hold slack came within 0.4 ps of the project's
 constraints in functional mode and within 2.6 ps in scan shift, at SS and FF,
 with only the corner being timed loaded.
+
+Release 1.1
+-----------
+
+The ECO adds two standard cells beside the memory-side read logic and moves
+five pins, and changes nothing else. ``make compare-lef`` found the 1.1
+abstract equal to the 1.0 one line for line, but for its first line, which
+names the layout it came from: outline, pins, obstructions and supply pins
+are unchanged, and so are the pin order and the clock tree (sign-off's frozen
+check of the ECO). The stand-alone SDC of both modes are equal too. The
+Liberty models differ by at most 0.01 ps in a few table entries and by
+0.146 um2 in area. So a top built on the 1.0 views needs no change of
+placement, routing or timing, and takes the 1.1 models only for their area.
 
 Placement
 ---------

@@ -11,3 +11,6 @@ route-4,"61,396 cells, 23,385 flops, RUN_WIDTH 4",whole sign-off (SIGNOFF OPEN: 
 route-5,"61,418 cells, 23,385 flops, RUN_WIDTH 4","10_finish, fitted wire values (check-margins failed)",50.1,360.0,0,5.4,"92 tracks into the 25% reserve, 0 past the tracks",0,"22,991",route-5.rst
 route-6,"61,327 cells, 23,385 flops, RUN_WIDTH 4","10_finish, margins of route-5 (sign-off slack and electrical pass)",64.3,354.4,0,4.6,"89 tracks into the 25% reserve, 0 past the tracks",0,"22,993",route-6.rst
 signoff-1,"61,327 cells, 23,385 flops, RUN_WIDTH 4","whole sign-off and own checks from a clean checkout of a72c6a5 (SIGNOFF PASS), layout of route-6",64.3,354.4,0,4.6,"89 tracks into the 25% reserve, 0 past the tracks",0,"22,993",signoff-1.rst
+eco1-1,"1.1 ECO on the signoff-1 layout: whole cones copied, 857 cells added, 836 removed","eco1 2_finish, three repair rounds",57.4,23.6,0,4.8,not kept,0,not kept,eco1-1.rst
+eco1-2,"1.1 ECO: whole cones with weighted placement, 827 cells added, 836 removed","eco1 2_finish (sign-off goal nets_rerouted missed: 3,019)",57.4,354.7,0,5.0,not kept,0,not kept,eco1-2.rst
+eco1-3,"1.1 ECO: five pins rewired, 2 cells added, none removed","eco1 2_finish, whole sign-off of sge-eco1 (all pass but the first record)",64.3,354.4,0,4.6,"incremental, 7 nets",0,"22,994",eco1-3.rst

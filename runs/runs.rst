@@ -11,6 +11,12 @@ it counts the tracks taken from the 25% that the platform holds back on each
 layer, and the tracks past the real capacity. DRC is the router's count after
 fill. The area counts every cell but fill, taps and macros included.
 
+The rows eco1-1 to eco1-3 are rounds of the release 1.1 ECO on the layout of
+signoff-1. Their slacks are the ECO finish stage's own, on its extraction,
+but for eco1-3, whose ``core_clk`` setup and hold are sign-off's. Their
+global routes were incremental, and the overflow of the first two was not
+kept.
+
 .. csv-table::
    :file: runs.csv
    :header-rows: 1
