@@ -37,6 +37,8 @@ stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.ne
 
 help:
 	@echo "make synth | floorplan | place | equivalence | early | bench | ci | signoff  (results in $(BUILD))"
+	@echo "release 1.1 ECO: make eco | eco-bench | eco-checks | eco-paths | eco-picture; 1.0 alone: make signoff-1.0 | handoff-1.0"
+	@echo "views: make handoff | compare-lef; proofs: make prove-lane-credit"
 
 # technology set-up
 TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl
