@@ -30,6 +30,18 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(LAYOUT_DIR)/6_place
 MARGINS_TCL := flow/tech/margins.tcl
 
+# release 1.1: the ECO's patches, its patched copy and its layout (doc/eco1.rst)
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_DIR := $(BUILD_REAL)/eco1
+ECO_SRC := $(BUILD)/eco1/src
+ECO_DESIGN := $(BUILD)/eco1/design.json
+ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_FINAL := $(ECO_LAYOUT)/2_finish
+ECO_CONFIG := signoff/sge_eco1.toml
+ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
+
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage
 # reruns when the content of its inputs changes and not when their dates do.
 stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
@@ -191,20 +203,11 @@ signoff-1.0: $(FINAL).gds
 
 $(FINAL).v: $(FINAL).odb
 
-# release 1.1: a functional ECO on the 1.0 final layout (doc/eco1.rst)
+# release 1.1: a functional ECO on the 1.0 final layout
 # The patches of eco/ are applied to a copy of the RTL and bench, which is
-# synthesized by the 1.0 script. The changed registers' cones of that netlist
-# replace theirs in the 1.0 final database, and only the edit is placed and routed.
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_DIR := $(BUILD_REAL)/eco1
-ECO_SRC := $(BUILD)/eco1/src
-ECO_DESIGN := $(BUILD)/eco1/design.json
-ECO_SYNTH := $(ECO_DIR)/synth/$(TOP).v
-ECO_LAYOUT := $(ECO_DIR)/layout
-ECO_FINAL := $(ECO_LAYOUT)/2_finish
-ECO_CONFIG := signoff/sge_eco1.toml
-ECO_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
-ECO_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO_DESIGN))
+# synthesized by the 1.0 script. The smallest edit that gives the changed
+# registers the new netlist's logic is made on the 1.0 final database, and
+# only the edit is placed and routed.
 .PHONY: eco eco-src eco-synth eco-bench eco-checks
 
 $(ECO_DIR)/src.sha: FORCE
