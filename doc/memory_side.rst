@@ -56,17 +56,22 @@ whatever RLAST says.
      - written to the return FIFO
      - error bit set when
    * - first beat, RLAST low
-     - the beat
+     - the beat, or zero if RRESP is not OKAY
      - RRESP is not OKAY
    * - first beat, RLAST high
-     - the beat, then a zero beat
+     - the beat, or zero if RRESP is not OKAY, then a zero beat
      - RRESP is not OKAY, and always on the zero beat
    * - second beat, RLAST high
-     - the beat
+     - the beat, or zero if RRESP is not OKAY
      - RRESP is not OKAY
    * - second beat, RLAST low
-     - the beat
+     - the beat, or zero if RRESP is not OKAY
      - always
+
+The zero for an error response is new in release 1.1. The framing stage
+selects zero data for the zero beat of a short line, and from release 1.1 also
+for a beat whose response is not OKAY (``eco/rtl.patch``). Release 1.0 wrote
+such a beat as returned.
 
 The zero beat of a short line takes one extra write cycle, which the skid
 buffer absorbs. Two short lines in one unbroken burst of R beats leave

@@ -7,53 +7,41 @@ once over AXI4, in bank, row and column order, and returns the 8-byte elements
 in index order on a 256-bit AXI4-Stream. It is one flat hard block, `sge`, in
 ASAP7 with 14 SRAM macros, closed at 1.1 GHz at the SS corner.
 
-![Final layout of run signoff-1: run buffers green, position and offset maps
-yellow, return FIFO orange, permutation buffer pink, standard-cell rows
-navy](runs/route-6.png)
+![Final layout of release 1.0 (run signoff-1), which release 1.1 keeps but
+for two cells: run buffers green, position and offset maps yellow, return FIFO
+orange, permutation buffer pink, standard-cell rows navy](runs/route-6.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-behaviour at the ports [doc/interface.rst](doc/interface.rst), the flow's
-set-up for the next blocks [doc/flow.rst](doc/flow.rst), and the notes for the
-controller's top level [doc/integration.rst](doc/integration.rst).
+behaviour at the ports [doc/interface.rst](doc/interface.rst), the release 1.1
+ECO [doc/eco1.rst](doc/eco1.rst), the flow's set-up for the next blocks
+[doc/flow.rst](doc/flow.rst), and the notes for the controller's top level
+[doc/integration.rst](doc/integration.rst).
 
-## Status: release 1.0, signed off
+## Status: release 1.1, @STATUS@
 
-The block is **signed off**. One `make signoff` from a fresh clone of commit
-`a72c6a5` with an empty build folder (run signoff-1, recorded in
-`runs/signoff.csv`) built synthesis to GDS, ran the whole sign-off in both
-modes (`func`, `shift`) at SS, TT and FF and ended `SIGNOFF PASS sge: 28
-passed`, the rest not applicable; every project check that followed passed.
-`signoff/pending` holds only the project's own rows for the six mutants
-that survive both draws (the bar is met: 26 of 30 and 18 of 20), each with
-its place and the reason no stated behaviour can see it.
+Release 1.1 delivers every element taken from a returned beat whose
+`m_axi_rresp` is not OKAY as zero, where release 1.0 passed the beat's data
+on ([doc/interface.rst](doc/interface.rst), Read errors). Ports, pins,
+clocks, port budgets and throughput are unchanged. The change is a
+functional ECO on the signed-off 1.0 layout: the RTL and testbench changes
+are patches in `eco/`, and the ECO script found that five pins reading
+`fill_pending` mend all 256 changed register inputs, so it added two cells
+(an AND4 and an inverter), moved five pins, removed nothing and rerouted
+seven nets ([runs/eco1-3.rst](runs/eco1-3.rst)).
 
-Release 1.0 is the main branch as it stands. Commits after `a72c6a5` change
-documents, run records, pictures, the recorded sign-off figures and the
-project's own pending rows only, so a `make signoff` and a `make handoff`
-from a clean checkout of the release give the figures below.
-`signoff run signoff/sge.toml --release` on the same layout ended `SIGNOFF
-PASS sge: 29 passed`, its record check within 2% of `runs/signoff.csv`, and
-`make handoff` built every view from that checkout, with the timing models
-within 0.64 ps of the block's own timing at SS, TT and FF.
+@RUN@
 
-| target | goal | measured | run |
+Release 1.0 is commit `a72c6a5`, signed off by run signoff-1 (`SIGNOFF PASS
+sge: 28 passed`, and 29 with `--release`). Its RTL, testbench, constraints and
+layout scripts are unchanged on main: `make` rebuilds its final DEF byte for
+byte (same SHA-256 as signoff-1's), `make signoff-1.0` signs it off alone and
+`make handoff-1.0` writes its views. The 1.1 views differ from them only in
+two cells: the abstract is equal but for its first line, and the Liberty
+models by at most 0.01 ps.
+
+| target | goal | release 1.1 | run |
 |---|---|---|---|
-| core_clk at SS, extracted | 909 ps | +64.3 ps setup slack | signoff-1, sign-off |
-| mc_clk at SS, extracted | 1,250 ps | +354.4 ps setup slack | signoff-1, check-margins |
-| hold at SS and FF | met | +4.6 ps worst (FF) | signoff-1, sign-off |
-| throughput, 160-line blocks, 40 cycles of read latency | 448 cycles a block | 437.8 | signoff-1, sign-off bench |
-| skew within each domain, every sink, SS/TT/FF | at most 80 ps | 56.9 ps core_clk, 20.6 ps mc_clk | signoff-1, check-skew |
-| static IR drop | at most 3% per rail | 1.10% VDD, 0.95% VSS (macro powers are estimates) | signoff-1, sign-off |
-| idle standard-cell power | at most 15% of full load | 4.5% (0.95 against 20.97 mW at TT) | signoff-1, check-idle-power |
-| flops behind clock gates | at least 90% | 99.3% | signoff-1, check-gating |
-| SLVT share of cells | at most 35% | 2.2% | signoff-1, check-slvt |
-| scan | 16 chains | 16 chains of 1,439 to 1,786 flops, all shift | signoff-1, check-scan |
-| pre-route against extracted delay, 1,000 worst paths | 90% within 5% | 950 of 1,000 | signoff-1, check-correlation |
-| stage margins against WNS loss | every stage covered | covered; placement loses 41.9 ps against 65 | signoff-1, check-margins |
-| DRC and LVS | clean | clean (DRC on 89 of 442 windows; see the run record for two more draws) | signoff-1, sign-off |
-| mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | signoff-1, sign-off |
-| instances | about 48,000 | 61,327 cells at synthesis, 14 macros | signoff-1 |
-| outline | 1.5 : 1 at 52% | die 252.072 x 168.750 um (42,537 um2), core 41,633 um2, 52.0% at the start | signoff-1 |
+@TABLE@
 
 The cell count is above the planned 48,000 instances. `RUN_WIDTH` 4, the
 lowest accepted width, keeps 448 cycles a block, and 8 gave 65,155 cells. The
@@ -63,16 +51,7 @@ estimated powers and typical-only timing views, so they are estimates.
 
 What stays open or unchecked:
 
-- A SPEF for each RC corner is not delivered. The kit's extraction rules have
-  one corner, so one SPEF serves SS, TT and FF, as in sign-off's own timing.
-- Six mutants survive (listed in `signoff/pending`). The bench sees clock
-  gate enables only where a macro clock pin follows them, because the bench
-  may not reach inside the design, so the enables of unit gates that clock
-  only flops are unchecked.
-- The DRC deck judges 89 of the die's 442 windows a draw. Three draws were
-  clean, but the report does not say which windows they covered.
-- The macros are black boxes with no layout, seen by DRC and LVS only as
-  their LEF pins.
+@OPEN@
 
 The run table and records are under [runs/](runs/runs.rst).
 
@@ -92,35 +71,47 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, synthesis, the
-layout stages through placement with scan stitching (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply), an equivalence proof of the placed netlist against the
-RTL, `signoff run --early` on the placed DEF, the floorplan and scan check, and
-the project's checks (four-state reset, scan shift through every chain, SLVT
-share and gated-flop share). It ends with a line `N passed, N failed`; from a
-fresh clone of `a72c6a5` it gave 10 passed, 0 failed in 14 minutes on 4 cores.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the same lock, design and bench checks on the release 1.1
+configuration with the patches of `eco/` applied, the lane credit proof,
+synthesis, the layout stages through placement with scan stitching (failing
+on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply), an equivalence proof of the placed netlist
+against the RTL, `signoff run --early` on the placed DEF, the floorplan and
+scan check, and the project's checks (four-state reset, scan shift through
+every chain, SLVT share and gated-flop share). It ends with a line `N passed,
+N failed`; @CI@
+
+`make signoff` builds the 1.0 layout to GDS and the 1.1 ECO on it, runs the
+whole sign-off of both configurations (`signoff/sge.toml`,
+`signoff/sge_eco1.toml`), and then the project's checks on the ECO's final
+layout, with a line for each check: passed, FAILED, or not applicable with
+its reason. @SIGNOFFTIME@ `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. `make signoff-1.0` signs off release 1.0 alone.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
-`make bench`, `make pictures`, `make handoff` (Liberty at SS, TT and FF, LEF,
-netlist, SPEF, SDC and GDS in `build/handoff/`, each model held to the block's
-own timing by `make check-liberty`, and the figures of
-[doc/integration.rst](doc/integration.rst) by `make integration-figures`), and `make signoff`, which builds the layout to
-GDS, runs the whole sign-off and then the project's checks on the final
-layout (34 minutes and 12 GB on 8 cores from an empty build folder, run
-signoff-1; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`). Results go to `build/`, which each stage
-rebuilds only when the content of its inputs changes.
+`make bench`, `make pictures`, `make eco` (the ECO's layout, in
+`build/eco1/`), `make eco-paths` and `make eco-picture`, `make
+prove-lane-credit`, and `make handoff` (Liberty at SS, TT and FF, LEF,
+netlist, SPEF, SDC and GDS of release 1.1 in `build/handoff/`, each model held
+to the block's own timing by `make check-liberty`, and the figures of
+[doc/integration.rst](doc/integration.rst) by `make integration-figures`);
+`make handoff-1.0` writes the 1.0 views and `make compare-lef` compares the
+two abstracts. Results go to `build/`, which each stage rebuilds only when the
+content of its inputs changes. The thread count is part of that content, so
+layout targets are called with the build's `NUM_CORES` (8 by default).
 
 ## Layout of the repository
 
 | folder | content |
 |---|---|
-| `rtl/` | synthesizable RTL, one module per file |
+| `rtl/` | synthesizable RTL of release 1.0, one module per file |
+| `eco/` | the release 1.1 changes of the RTL and testbench, as patches |
 | `models/` | simulation models of the four kit macros |
 | `tb/` | testbench and reference model |
-| `tests/` | benches and inputs of the project's own checks |
+| `tests/` | benches, proofs and inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | technology set-up and the layout stages |
+| `flow/` | technology set-up, the layout stages and the ECO stages |
 | `checks/` | the project's own checks |
 | `tools/` | the tool layer |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
