@@ -17,3 +17,21 @@ sge,setup_slack_ns,0.064288
 sge,synth_cells,61313
 sge,timed_endpoints,98040
 sge,wire_length_um,605759
+sge-eco1,bench_block_interval_cycles,437.8
+sge-eco1,bench_idle_end_ns,10254
+sge-eco1,bench_idle_start_ns,7526.97
+sge-eco1,bench_load_end_ns,6272.55
+sge-eco1,bench_load_start_ns,1898.45
+sge-eco1,cell_area_um2,13802.8
+sge-eco1,core_area_um2,41632.8
+sge-eco1,die_area_um2,42537.2
+sge-eco1,excepted_endpoints,408
+sge-eco1,exceptions,14
+sge-eco1,hold_slack_ns,0.00455
+sge-eco1,max_delays_ns,0.8
+sge-eco1,period_ns,0.909
+sge-eco1,power_mw,86.6992
+sge-eco1,setup_slack_ns,0.064288
+sge-eco1,synth_cells,61335
+sge-eco1,timed_endpoints,98040
+sge-eco1,wire_length_um,605760
