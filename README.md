@@ -17,7 +17,7 @@ ECO [doc/eco1.rst](doc/eco1.rst), the flow's set-up for the next blocks
 [doc/flow.rst](doc/flow.rst), and the notes for the controller's top level
 [doc/integration.rst](doc/integration.rst).
 
-## Status: release 1.1, @STATUS@
+## Status: release 1.1, signed off
 
 Release 1.1 delivers every element taken from a returned beat whose
 `m_axi_rresp` is not OKAY as zero, where release 1.0 passed the beat's data
@@ -29,7 +29,17 @@ are patches in `eco/`, and the ECO script found that five pins reading
 (an AND4 and an inverter), moved five pins, removed nothing and rerouted
 seven nets ([runs/eco1-3.rst](runs/eco1-3.rst)).
 
-@RUN@
+Release 1.1 is **signed off**. One `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a fresh clone of commit `9cd6e7c` with an empty
+build folder (run signoff-2, [runs/signoff-2.rst](runs/signoff-2.rst))
+rebuilt the 1.0 layout, byte for byte that of signoff-1, built the ECO on it,
+and ended `SIGNOFF PASS sge: 28 passed` and `SIGNOFF PASS sge-eco1: 29
+passed`, the rest not applicable. Every project check on the ECO's final
+layout then passed, except the clock-path slew check, which is not applicable
+because no mode sets a clock-path slew limit. `make handoff` built the 1.1
+views from that build, with the timing models within 0.64 ps of the block's
+own timing. The figures below are those of signoff-2. Later commits change
+documents, run records and the recorded sign-off figures only.
 
 Release 1.0 is commit `a72c6a5`, signed off by run signoff-1 (`SIGNOFF PASS
 sge: 28 passed`, and 29 with `--release`). Its RTL, testbench, constraints and
@@ -41,7 +51,26 @@ models by at most 0.01 ps.
 
 | target | goal | release 1.1 | run |
 |---|---|---|---|
-@TABLE@
+| core_clk at SS, extracted | 909 ps | +64.3 ps setup slack | signoff-2, sign-off |
+| mc_clk at SS, extracted | 1,250 ps | +354.4 ps setup slack | signoff-2, check-margins |
+| hold at SS and FF | met | +4.6 ps worst (FF) | signoff-2, sign-off |
+| paths through the ECO's cells | met | +380.2 ps setup at SS, +81.3 ps hold at FF | eco1-3, `make eco-paths` |
+| throughput, 160-line blocks, 40 cycles of read latency | 448 cycles a block | 437.8 | signoff-2, sign-off bench |
+| read errors (interface, Read errors) | every element of an error beat zero | every element compared, bench and gate simulation pass | signoff-2, sign-off |
+| skew within each domain, every sink, SS/TT/FF | at most 80 ps | 56.9 ps core_clk, 20.6 ps mc_clk | signoff-2, check-skew |
+| static IR drop | at most 3% per rail | 1.10% VDD, 0.95% VSS (macro powers are estimates) | signoff-2, sign-off |
+| idle standard-cell power | at most 15% of full load | 4.5% | signoff-2, check-idle-power |
+| flops behind clock gates | at least 90% | 99.3% | signoff-2, check-gating |
+| SLVT share of cells | at most 35% | 2.2% | signoff-2, check-slvt |
+| scan | 16 chains | 16 chains of 1,439 to 1,786 flops, all shift | signoff-2, check-scan |
+| pre-route against extracted delay, 1,000 worst paths | 90% within 5% | 950 of 1,000 | signoff-2, check-correlation |
+| stage margins against WNS loss | every stage covered | covered; placement loses 41.9 ps against 65 | signoff-2, check-margins |
+| DRC and LVS | clean | clean (DRC on 89 of 442 windows) | signoff-2, sign-off |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | signoff-2, sign-off |
+| ECO: frozen ports, pins, pin order, outline, clock tree, placement | unchanged | 0 changes each | signoff-2, sign-off |
+| ECO: cells added, removed, moved; nets rerouted | at most 900, 900, 0; 3,000 | 2, 0, 0; 7 (0 resized) | signoff-2, sign-off |
+| instances | about 48,000 | 61,349 cells at synthesis (61,327 in 1.0), 14 macros | signoff-2 |
+| outline | 1.5 : 1 at 52% | die 252.072 x 168.750 um (42,537 um2), core 41,633 um2, 52.0% at the start | signoff-2 |
 
 The cell count is above the planned 48,000 instances. `RUN_WIDTH` 4, the
 lowest accepted width, keeps 448 cycles a block, and 8 gave 65,155 cells. The
@@ -51,7 +80,24 @@ estimated powers and typical-only timing views, so they are estimates.
 
 What stays open or unchecked:
 
-@OPEN@
+- A SPEF for each RC corner is not delivered. The kit's extraction rules have
+  one corner, so one SPEF serves SS, TT and FF, as in sign-off's own timing.
+- Six mutants survive in both releases (listed in `signoff/pending`). The
+  lane credit mutant is equivalent, as `make prove-lane-credit` shows by
+  induction, with the unit's clock gates taken as plain clocks. That proof
+  also shows that the lane credit logic (four 3-bit registers and their
+  compares) never acts. It stays, because the 1.0 RTL is frozen. The bench
+  sees clock gate enables only where a macro clock pin follows them, because
+  the bench may not reach inside the design, so the enables of unit gates
+  that clock only flops are unchecked.
+- The DRC deck judges 89 of the die's 442 windows a draw. Three draws of the
+  1.0 layout and the default draw of the 1.1 layout were clean, but the
+  report does not say which windows they covered.
+- The macros are black boxes with no layout, seen by DRC and LVS only as
+  their LEF pins.
+- The ECO's goals were set for a copy of the changed registers' whole cones.
+  The first whole-cone rounds missed the goal on rerouted nets (3,019 against
+  3,000, run eco1-2) before the ECO looked for the smallest edit.
 
 The run table and records are under [runs/](runs/runs.rst).
 
@@ -80,13 +126,15 @@ macro or an unconnected supply), an equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed DEF, the floorplan and
 scan check, and the project's checks (four-state reset, scan shift through
 every chain, SLVT share and gated-flop share). It ends with a line `N passed,
-N failed`; @CI@
+N failed`; from a fresh clone of `9cd6e7c` it gave 12 passed, 0 failed in
+9.5 minutes on 8 cores.
 
 `make signoff` builds the 1.0 layout to GDS and the 1.1 ECO on it, runs the
 whole sign-off of both configurations (`signoff/sge.toml`,
 `signoff/sge_eco1.toml`), and then the project's checks on the ECO's final
 layout, with a line for each check: passed, FAILED, or not applicable with
-its reason. @SIGNOFFTIME@ `SIGNOFF_ARGS=--record` renews
+its reason. From an empty build folder it took 61 minutes on 8 cores (run
+signoff-2). `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. `make signoff-1.0` signs off release 1.0 alone.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
