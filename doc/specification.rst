@@ -538,3 +538,13 @@ review or a failing test, and its commit names that reason. The outline is
 frozen with it: a die of 252.072 by 168.750 um (42,537 um2) and a core of
 249.91 by 166.59 um (41,633 um2), which the synthesized cell area with scan
 flops (12,637 um2) and the macros (9,007 um2) fill to 52.0%.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one rule at the ports: a returned beat whose response is
+not OKAY is delivered as zero (:doc:`interface`, Read errors). The frozen
+RTL stays as it is. The change is a patch in ``eco/``, applied to a copy, and
+the layout of release 1.0 takes it by the ECO of :doc:`eco1`, which adds two
+cells and moves five pins, so the outline, pins, clock tree and placement of
+release 1.0 stand.

@@ -221,6 +221,9 @@ Mutants
 
 With these checks, ``signoff run signoff/sge.toml --only mutants`` catches
 26 of the 30 mutants of the default draw and 18 of the 20 in control logic.
+The release 1.1 configuration draws the same mutants from the patched RTL and
+its patched bench catches the same ones (run signoff-2), so no survivor lies
+in the changed logic.
 The survivors change nothing that a port or a macro pin shows:
 
 .. list-table::
