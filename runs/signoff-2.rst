@@ -73,4 +73,13 @@ first line.
 ``make ci`` on a fresh clone of the same commit gave 12 passed, 0 failed in
 9.5 minutes on 8 cores.
 
+``signoff run signoff/sge_eco1.toml -j 8 --release`` on the same build, after
+the recorded figures were committed (commit ``55d48f7``, documents and run
+records only after ``9cd6e7c``), took 27 minutes:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sge-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run in this record: DRC draws other than the default on the 1.1 layout.

@@ -38,8 +38,10 @@ passed`, the rest not applicable. Every project check on the ECO's final
 layout then passed, except the clock-path slew check, which is not applicable
 because no mode sets a clock-path slew limit. `make handoff` built the 1.1
 views from that build, with the timing models within 0.64 ps of the block's
-own timing. The figures below are those of signoff-2. Later commits change
-documents, run records and the recorded sign-off figures only.
+own timing. `signoff run signoff/sge_eco1.toml --release` on the same build
+ended `SIGNOFF PASS sge-eco1: 30 passed`, its record check within 2% of
+`runs/signoff.csv`. The figures below are those of signoff-2. Later commits
+change documents, run records and the recorded sign-off figures only.
 
 Release 1.0 is commit `a72c6a5`, signed off by run signoff-1 (`SIGNOFF PASS
 sge: 28 passed`, and 29 with `--release`). Its RTL, testbench, constraints and
