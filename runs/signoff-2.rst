@@ -82,4 +82,15 @@ records only after ``9cd6e7c``), took 27 minutes:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS sge-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Not run in this record: DRC draws other than the default on the 1.1 layout.
+Two more draws of the DRC deck ran on the 1.1 layout of the same build,
+``signoff run signoff/sge_eco1.toml -j 4 --only drc --seed N`` with N of 2
+and 3, each with its own ``--out``, side by side in 16 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 964 s     (--seed 2)
+   PASS  drc          3 of 3 items passed, 961 s     (--seed 3)
+           note: the deck ran on 89 of the die's 442 windows; --seed draws others
+
+As for 1.0, the report does not say which windows a draw judged, so the three
+draws covered at most 267 of the 442 windows.

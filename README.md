@@ -67,7 +67,7 @@ models by at most 0.01 ps.
 | scan | 16 chains | 16 chains of 1,439 to 1,786 flops, all shift | signoff-2, check-scan |
 | pre-route against extracted delay, 1,000 worst paths | 90% within 5% | 950 of 1,000 | signoff-2, check-correlation |
 | stage margins against WNS loss | every stage covered | covered; placement loses 41.9 ps against 65 | signoff-2, check-margins |
-| DRC and LVS | clean | clean (DRC on 89 of 442 windows) | signoff-2, sign-off |
+| DRC and LVS | clean | clean (DRC on 89 of 442 windows a draw, three draws) | signoff-2, sign-off |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | signoff-2, sign-off |
 | ECO: frozen ports, pins, pin order, outline, clock tree, placement | unchanged | 0 changes each | signoff-2, sign-off |
 | ECO: cells added, removed, moved; nets rerouted | at most 900, 900, 0; 3,000 | 2, 0, 0; 7 (0 resized) | signoff-2, sign-off |
@@ -92,8 +92,8 @@ What stays open or unchecked:
   sees clock gate enables only where a macro clock pin follows them, because
   the bench may not reach inside the design, so the enables of unit gates
   that clock only flops are unchecked.
-- The DRC deck judges 89 of the die's 442 windows a draw. Three draws of the
-  1.0 layout and the default draw of the 1.1 layout were clean, but the
+- The DRC deck judges 89 of the die's 442 windows a draw. Three draws of
+  each layout (the default, `--seed 2` and `--seed 3`) were clean, but the
   report does not say which windows they covered.
 - The macros are black boxes with no layout, seen by DRC and LVS only as
   their LEF pins.
