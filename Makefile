@@ -285,6 +285,57 @@ eco-picture: $(ECO_FINAL).odb
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco1-bench
 
+# Verilator builds a bench as the sign-off bench check does, with the kit's clock gate modelled
+# by its function: $(call build_bench,FOLDER,TOP,FILES)
+BENCH_CLOCK_GATE := tests/clock_gate_model.sv
+build_bench = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --Mdir $(1)/obj -o bench \
+  --top-module $(2) $(BENCH_CLOCK_GATE) $(sort $(wildcard models/*.sv)) $(3) > $(1)/build.log 2>&1
+
+# every run of a bench at a stated clock pair, on the release 1.1 copy unless DESIGN_BENCH names another design
+# Sign-off gives each run the period of the first clock only, so this runs outside it.
+CORE_PERIOD_NS ?= 0.909
+MC_PERIOD_NS ?= 1.25
+DESIGN_BENCH ?= $(ECO_DESIGN)
+BENCH_RUN_SECONDS ?= 300
+BENCH_CLOCKS_DIR := $(BUILD_REAL)/bench-clocks
+BENCH_RUNS_DIR := $(BENCH_CLOCKS_DIR)/core$(CORE_PERIOD_NS)-mc$(MC_PERIOD_NS)
+BENCH_TOP = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(DESIGN_BENCH)
+BENCH_SOURCES = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+  print(" ".join(["-I" + i for i in d["inc"] + b["inc"]] + d["files"] + b["files"]))' $(DESIGN_BENCH)
+BENCH_PLUSARGS = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_BENCH)
+.PHONY: bench-clocks
+
+bench-clocks: $(filter $(ECO_DESIGN),$(DESIGN_BENCH))
+	@test -f $(DESIGN_BENCH) || { echo "bench-clocks: $(DESIGN_BENCH) does not exist"; exit 1; }
+	@python3 -c 'import sys; sys.exit(not all(float(p) > 0 for p in sys.argv[1:]))' $(CORE_PERIOD_NS) $(MC_PERIOD_NS) 2> /dev/null \
+	  || { echo "bench-clocks: CORE_PERIOD_NS '$(CORE_PERIOD_NS)' and MC_PERIOD_NS '$(MC_PERIOD_NS)' must be periods in ns"; exit 1; }
+	@top=$$($(BENCH_TOP)) && sources=$$($(BENCH_SOURCES)) && runs=$$($(BENCH_PLUSARGS)) && test -n "$$runs" \
+	  || { echo "bench-clocks: $(DESIGN_BENCH) names no bench or no runs"; exit 1; }; \
+	rm -rf $(BENCH_RUNS_DIR) && mkdir -p $(BENCH_RUNS_DIR); \
+	echo "bench-clocks: $(DESIGN_BENCH) at core_clk $(CORE_PERIOD_NS) ns and mc_clk $(MC_PERIOD_NS) ns, logs in $(BENCH_RUNS_DIR)"; \
+	built=1; $(call build_bench,$(BENCH_CLOCKS_DIR),$$top,$$sources) || built=0; \
+	if [ $$built -eq 0 ]; then grep -m 5 '%Error' $(BENCH_CLOCKS_DIR)/build.log; echo "bench-clocks: build failed, see $(BENCH_CLOCKS_DIR)/build.log"; fi; \
+	passed=0; failed=0; \
+	while IFS= read -r arguments; do \
+	  name=$${arguments#+}; name=$${name// +/,}; log=$(BENCH_RUNS_DIR)/run.$$name.log; status=0; \
+	  if [ $$built -eq 1 ]; then \
+	    timeout $(BENCH_RUN_SECONDS) $(BENCH_CLOCKS_DIR)/obj/bench $$arguments +period_ns=$(CORE_PERIOD_NS) +mc_period_ns=$(MC_PERIOD_NS) \
+	      < /dev/null > $$log 2>&1 || status=$$?; \
+	  else echo "not built" > $$log; status=1; fi; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); reason=""; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); reason=" (last line: $$last)"; \
+	    if [ $$status -eq 124 ]; then reason=" (timed out after $(BENCH_RUN_SECONDS) s)"; \
+	    elif [ $$status -ne 0 ]; then reason=" (exit $$status, last line: $$last)"; fi; \
+	  fi; \
+	  figures=$$(sed -n 's/^FIGURE //p' $$log | paste -s -d ' '); \
+	  echo "$$name $$result$${figures:+ $$figures}$$reason"; \
+	done <<< "$$runs"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # the project's checks on the ECO layout
 eco-checks: $(ECO_FINAL).gds
 	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO_DIR)/checks \

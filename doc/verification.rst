@@ -35,8 +35,13 @@ Testbench
        idle windows
 
 ``core_clk`` takes its period from ``+period_ns`` (0.909 ns by default) and
-``mc_clk`` runs at 1.25 ns with an offset of 0.37 ns, so the two clocks
-sweep through every phase relation. The bench drives every input 100 ps
+``mc_clk`` from ``+mc_period_ns`` (1.25 ns by default), with an offset of
+0.37 ns, so the two clocks sweep through every phase relation. Reset
+lengths, settle times, the return buffer lag, the reset sweep, time-outs and
+the watchdog are multiples of the slower period, so the times below hold at
+the default periods. ``make bench-clocks CORE_PERIOD_NS=0.8
+MC_PERIOD_NS=1.0`` runs every run of the release 1.1 bench at another pair
+(``DESIGN_BENCH=design.json`` for release 1.0). The bench drives every input 100 ps
 after the clock edge and samples every output at the edge. Stimulus comes
 from a xorshift generator seeded by ``+seed`` (1 by default), so a run
 repeats exactly on any simulator. Nothing is read from or written to files.

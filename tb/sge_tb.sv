@@ -5,14 +5,31 @@ module sge_tb;
   import sge_ref_model::*;
   import sge_tb_pkg::*;
 
-  localparam real MC_PERIOD = 1.25;
   localparam real DRIVE_DELAY = 0.1;
   localparam int  TARGET_INTERVAL = 448;
   localparam int  ERROR_LIMIT = 20;
 
-  // clocks
-  real    core_period = 0.909;
-  real    reset_ns = 20.0;
+  // clock periods
+  // They are set where they are declared, so that every process starts with them.
+  function automatic real period_option(string option, real default_ns);
+    real value;
+    if (!$value$plusargs(option, value))
+      value = default_ns;
+    return value;
+  endfunction
+
+  function automatic real slower_period();
+    real core_ns;
+    real mc_ns;
+    core_ns = period_option("period_ns=%f", 0.909);
+    mc_ns = period_option("mc_period_ns=%f", 1.25);
+    return core_ns > mc_ns ? core_ns : mc_ns;
+  endfunction
+
+  real    core_period = period_option("period_ns=%f", 0.909);
+  real    mc_period = period_option("mc_period_ns=%f", 1.25);
+  real    slow_period = slower_period();
+  real    reset_ns = 16.0 * slower_period();
   logic   core_clk = 1'b0;
   logic   mc_clk = 1'b0;
   longint core_cycle = 0;
@@ -21,9 +38,6 @@ module sge_tb;
   initial begin
     real high;
     real low;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.909;
-    reset_ns = 16.0 * (core_period > MC_PERIOD ? core_period : MC_PERIOD);
     high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     low = $floor(core_period * 1000.0 + 0.5) / 1000.0 - high;
     forever begin
@@ -35,12 +49,16 @@ module sge_tb;
   end
 
   initial begin
+    real high;
+    real low;
     #0.37;
+    high = $floor(mc_period * 500.0 + 0.5) / 1000.0;
+    low = $floor(mc_period * 1000.0 + 0.5) / 1000.0 - high;
     forever begin
       mc_clk = 1'b1;
-      #(MC_PERIOD / 2.0);
+      #(high);
       mc_clk = 1'b0;
-      #(MC_PERIOD / 2.0);
+      #(low);
     end
   end
 
@@ -155,7 +173,7 @@ module sge_tb;
 
   // return buffer bound
   localparam int  BUFFER_BEATS = 64;
-  localparam real RELEASE_LAG_NS = 40.0;
+  localparam int  RELEASE_LAG = 32;
 
   bit      ready_wait = 1;
   bit      buffer_cleared = 1;
@@ -494,8 +512,8 @@ module sge_tb;
       end
     end else if (armed && !m_axi_rready) begin
 
-      // a block end counts 40 ns late, to cover the pointer crossing and the ready register
-      while (release_time.size() > 0 && release_time[0] <= $realtime - RELEASE_LAG_NS) begin
+      // a block end counts 32 cycles of the slower clock late, to cover the pointer crossing and the ready register
+      while (release_time.size() > 0 && release_time[0] <= $realtime - RELEASE_LAG * slow_period) begin
         released += release_beats.pop_front();
         void'(release_time.pop_front());
       end
@@ -509,9 +527,7 @@ module sge_tb;
     end
   end
 
-  // idle windows of the macro checks: no block in flight and nothing on any port for 100 mc_clk cycles
-  localparam real IDLE_SETTLE_NS = 100.0 * MC_PERIOD;
-
+  // idle windows of the macro checks: no block in flight and nothing on any port for 100 cycles of the slower clock
   realtime last_activity = 0.0;
 
   always @(posedge core_clk)
@@ -524,7 +540,7 @@ module sge_tb;
 
   function automatic bit engine_idle();
     return armed && core_rst_n && mc_rst_n && outputs.size() == 0 && input_queue.size() == 0 && !drive_tvalid
-           && slave.outstanding() == 0 && $realtime - last_activity >= IDLE_SETTLE_NS;
+           && slave.outstanding() == 0 && $realtime - last_activity >= 100.0 * slow_period;
   endfunction
 
   always @(negedge core_clk)
@@ -579,7 +595,7 @@ module sge_tb;
     release_at = $realtime;
     serial = core_resets + mc_resets;
     known_zero = pointers_zero;
-    exact_tready = core || (outputs.size() <= 1 && release_at - last_config_time > 200.0);
+    exact_tready = core || (outputs.size() <= 1 && release_at - last_config_time > 160.0 * slow_period);
     expected = core ? RREADY_AFTER_CORE : RREADY_AFTER_MC;
 
     // m_axi_rready, against the pointer clear on the core side
@@ -738,12 +754,13 @@ module sge_tb;
     shuffle(indices);
   endfunction
 
-  task automatic wait_quiet(int limit_cycles = 40000);
-    longint start;
-    start = core_cycle;
+  // time-outs count cycles of the slower clock
+  task automatic wait_quiet(int limit_cycles = 30000);
+    realtime start;
+    start = $realtime;
     while (input_queue.size() > 0 || outputs.size() > 0 || ref_model.state != PACKET_START || drive_tvalid) begin
       @(posedge core_clk);
-      if (core_cycle - start > limit_cycles) begin
+      if ($realtime - start > limit_cycles * slow_period) begin
         fail($sformatf("timeout: %0d input beats left, %0d blocks not out (%0d beats of the first seen), %0d reads outstanding",
                        input_queue.size(), outputs.size(), beats_out(), slave.outstanding()));
         return;
@@ -852,12 +869,12 @@ module sge_tb;
     lines = b.lines;
   endfunction
 
-  task automatic wait_until_output_started(int beats, int limit_cycles = 20000);
-    longint start;
-    start = core_cycle;
+  task automatic wait_until_output_started(int beats, int limit_cycles = 15000);
+    realtime start;
+    start = $realtime;
     while (beats_out() < beats) begin
       @(posedge core_clk);
-      if (core_cycle - start > limit_cycles) begin
+      if ($realtime - start > limit_cycles * slow_period) begin
         fail("timeout waiting for output");
         return;
       end
@@ -866,8 +883,8 @@ module sge_tb;
 
   // wait for a handshake on the read address (0) or read data (1) channel, or for the first read of the second block (2)
   task automatic wait_read_event(int channel, int limit_cycles = 20000);
-    longint start;
-    start = mc_cycle;
+    realtime start;
+    start = $realtime;
     forever begin
       @(posedge mc_clk);
       if (channel == 0 && m_axi_arvalid && m_axi_arready)
@@ -878,7 +895,7 @@ module sge_tb;
         if (outputs[1].reads_seen > 0)
           return;
       end
-      if (mc_cycle - start > limit_cycles) begin
+      if ($realtime - start > limit_cycles * slow_period) begin
         fail($sformatf("timeout waiting for read event %0d", channel));
         return;
       end
@@ -887,15 +904,15 @@ module sge_tb;
 
   // wait until the block at this place in the output queue has issued every read
   task automatic wait_all_reads(int place, int limit_cycles = 20000);
-    longint start;
-    start = mc_cycle;
+    realtime start;
+    start = $realtime;
     forever begin
       @(posedge mc_clk);
       if (outputs.size() > place) begin
         if (outputs[place].reads_seen == outputs[place].blk.lines.size())
           return;
       end
-      if (mc_cycle - start > limit_cycles) begin
+      if ($realtime - start > limit_cycles * slow_period) begin
         fail($sformatf("timeout waiting for the reads of block %0d in flight", place));
         return;
       end
@@ -904,11 +921,11 @@ module sge_tb;
 
   // wait until the slave has handed over this many beats in all
   task automatic wait_beats(longint total, int limit_cycles = 20000);
-    longint start;
-    start = mc_cycle;
+    realtime start;
+    start = $realtime;
     while (slave.beats_stored < total) begin
       @(posedge mc_clk);
-      if (mc_cycle - start > limit_cycles) begin
+      if ($realtime - start > limit_cycles * slow_period) begin
         fail($sformatf("timeout waiting for read data beat %0d", total));
         return;
       end
@@ -1625,7 +1642,7 @@ module sge_tb;
     wait_quiet();
     wait_core(100);
     send_random_block(c, 4);
-    reset_pulse(0, 1, 1500.0);
+    reset_pulse(0, 1, 1200.0 * slow_period);
     wait_quiet();
 
     // The second beat of read k comes 200 cycles late, so the reset falls while the scatter holds
@@ -1737,7 +1754,7 @@ module sge_tb;
         for (int b = 0; b < 3; b++)
           send_random_block(c, channel == 2 ? 160 : 24);
         wait_read_event(channel);
-        #(0.05 + 0.6 * k);
+        #(0.05 + 0.48 * k * slow_period);
         if (core) begin
           beats.delete();
           add_config(beats, c);
@@ -1826,7 +1843,7 @@ module sge_tb;
               add_indices(beats, indices);
               core_reset_with(beats);
             end
-            1: reset_pulse(0, 1, reset_ns + random.range(0, 20));
+            1: reset_pulse(0, 1, reset_ns * (20 + random.range(0, 20)) / 20.0);
             default: begin
               c = reset_config();
               beats.delete();
@@ -1875,7 +1892,7 @@ module sge_tb;
       while (input_queue.size() > 200)
         @(posedge core_clk);
     end
-    wait_quiet(80000);
+    wait_quiet(60000);
   endtask
 
   // run
@@ -1898,15 +1915,15 @@ module sge_tb;
     // power-up: both resets from the first instant, judged once 16 cycles have passed
     core_rst_n = 1'b0;
     mc_rst_n = 1'b0;
-    #(reset_ns + 5.0);
+    #(reset_ns + 4.0 * slow_period);
     armed = 1'b1;
     sge_macro_check::armed = 1;
-    #(10.0);
+    #(8.0 * slow_period);
     core_rst_n = 1'b1;
     mc_rst_n = 1'b1;
     wait_core(8);
 
-    $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+    $display("test %s seed %0d core period %0.3f ns mc period %0.3f ns", test_name, seed, core_period, mc_period);
     case (test_name)
       "workload":     test_workload();
       "lines":        test_lines();
@@ -1926,7 +1943,7 @@ module sge_tb;
   initial begin
     real limit_ns;
     if (!$value$plusargs("watchdog_ns=%f", limit_ns))
-      limit_ns = 150000.0;
+      limit_ns = 120000.0 * slow_period;
     #(limit_ns);
     fail("watchdog expired");
     $display("BENCH FAIL");
@@ -1943,8 +1960,8 @@ module sge_tb;
         fail($sformatf("%s: only %0d reads seen at the end", describe(reads[i]), reads[i].reads_seen));
     if (slave.outstanding() != 0)
       fail($sformatf("%0d reads still outstanding at the end", slave.outstanding()));
-    $display("blocks checked exactly %0d, after a memory-side reset %0d, reads %0d, faulty reads %0d, core resets %0d, memory-side resets %0d, core cycles %0d",
-             blocks_checked, blocks_loose, reads_matched, slave.faults_total, core_resets, mc_resets, core_cycle);
+    $display("blocks checked exactly %0d, after a memory-side reset %0d, reads %0d, faulty reads %0d, core resets %0d, memory-side resets %0d, core cycles %0d, mc cycles %0d",
+             blocks_checked, blocks_loose, reads_matched, slave.faults_total, core_resets, mc_resets, core_cycle, mc_cycle);
     if (total_errors() == 0 && blocks_checked > 0)
       $display("BENCH PASS");
     else
