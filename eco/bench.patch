@@ -104,10 +104,10 @@ index 457be22..cd50681 100644
        return 0;
      endfunction
 diff --git a/tb/sge_tb.sv b/tb/sge_tb.sv
-index 84616e4..03d0e78 100644
+index b59cd2a..15006c3 100644
 --- a/tb/sge_tb.sv
 +++ b/tb/sge_tb.sv
-@@ -1409,9 +1409,41 @@ module sge_tb;
+@@ -1426,9 +1426,41 @@ module sge_tb;
      end
    endtask
  
@@ -149,7 +149,7 @@ index 84616e4..03d0e78 100644
      c = make_config(40'h20_0000_0000, 5, 4, 11, 13, 0, 5, 128);
      send_config(c);
  
-@@ -1436,7 +1468,42 @@ module sge_tb;
+@@ -1453,7 +1485,42 @@ module sge_tb;
      send_indices(indices);
      send_random_block(c, 60);
      send_random_block(c, 128);

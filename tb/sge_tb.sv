@@ -30,6 +30,8 @@ module sge_tb;
   real    mc_period = period_option("mc_period_ns=%f", 1.25);
   real    slow_period = slower_period();
   real    reset_ns = 16.0 * slower_period();
+  realtime core_rise = 0.0;
+  realtime mc_rise = 0.37;
   logic   core_clk = 1'b0;
   logic   mc_clk = 1'b0;
   longint core_cycle = 0;
@@ -41,6 +43,7 @@ module sge_tb;
     high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     low = $floor(core_period * 1000.0 + 0.5) / 1000.0 - high;
     forever begin
+      core_rise = $realtime + low;
       #(low);
       core_clk = 1'b1;
       #(high);
@@ -58,6 +61,7 @@ module sge_tb;
       mc_clk = 1'b1;
       #(high);
       mc_clk = 1'b0;
+      mc_rise = $realtime + low;
       #(low);
     end
   end
@@ -773,17 +777,30 @@ module sge_tb;
       @(posedge core_clk);
   endtask
 
+  // A reset edge in the same time step as a rising clock edge races with it in simulation, and with
+  // periods on a common grid (0.8 and 1.0 ns) it can fall there, so it is moved on by 1 ps.
+  function automatic longint in_ps(realtime t);
+    return longint'(t * 1000.0);
+  endfunction
+
+  task automatic step_off_rising_edges();
+    while (in_ps($realtime) == in_ps(core_rise) || in_ps($realtime) == in_ps(mc_rise))
+      #0.001;
+  endtask
+
   task automatic reset_pulse(bit core, bit memory_side, real length_ns = 0.0);
     if (length_ns == 0.0)
       length_ns = reset_ns;
 
     // keep the assertion off the clock edges that the caller waited for
     #0.17;
+    step_off_rising_edges();
     if (core)
       core_rst_n = 1'b0;
     if (memory_side)
       mc_rst_n = 1'b0;
     #(length_ns);
+    step_off_rising_edges();
     core_rst_n = 1'b1;
     mc_rst_n = 1'b1;
   endtask
@@ -1919,6 +1936,7 @@ module sge_tb;
     armed = 1'b1;
     sge_macro_check::armed = 1;
     #(8.0 * slow_period);
+    step_off_rising_edges();
     core_rst_n = 1'b1;
     mc_rst_n = 1'b1;
     wait_core(8);
