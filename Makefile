@@ -336,6 +336,31 @@ bench-clocks: $(filter $(ECO_DESIGN),$(DESIGN_BENCH))
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# block interval of the 1.1 workload and the busy cycles of each unit a block, at each
+# pair of core_clk:mc_clk periods in ns; THROUGHPUT_ARGS adds run options
+THROUGHPUT_PAIRS ?= 0.909:1.25 0.8:1.0 0.833:1.111
+THROUGHPUT_ARGS ?=
+THROUGHPUT_DIR := $(BUILD_REAL)/throughput
+.PHONY: throughput
+throughput: eco-src
+	@rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
+	@echo "throughput: probe on $(ECO_DESIGN), log $(THROUGHPUT_DIR)/build.log"
+	@$(call build_bench,$(THROUGHPUT_DIR),throughput_probe_tb,$(ECO_RTL) $(ECO_BENCH) tests/throughput_probe_tb.sv) \
+	  || { grep -m 10 '%Error' $(THROUGHPUT_DIR)/build.log; exit 1; }
+	@failed=0; : > $(THROUGHPUT_DIR)/table.txt; for pair in $(THROUGHPUT_PAIRS); do \
+	  log=$(THROUGHPUT_DIR)/workload_$${pair/:/_}.log; \
+	  $(THROUGHPUT_DIR)/obj/bench +test=workload +period_ns=$${pair%:*} +mc_period_ns=$${pair#*:} $(THROUGHPUT_ARGS) \
+	    > $$log 2>&1 && grep '^THROUGHPUT ' $$log >> $(THROUGHPUT_DIR)/table.txt \
+	    || { grep -E -m 5 '^(PROBE FAIL|ERROR|BENCH FAIL)' $$log; echo "throughput: $$pair failed, log $$log"; failed=1; }; \
+	done; \
+	printf '%-12s %8s %6s %6s %6s | %6s %6s %6s %6s %7s %6s | %s\n' pair interval ns margin steady \
+	  front merger issue reads scatter packer bound; \
+	awk '{ bound = $$27; for (i = 28; i <= NF; i++) bound = bound " " $$i; \
+	  printf "%-12s %8s %6s %6s %6s | %6s %6s %6s %6s %7s %6s | %s\n", $$3 "/" $$5, $$7, $$9, $$11, $$13, \
+	    $$15, $$17, $$19, $$21, $$23, $$25, bound }' $(THROUGHPUT_DIR)/table.txt; \
+	echo "throughput: core cycles a block, read beats converted from mc_clk; steady is the rate at the merger"; \
+	test $$failed -eq 0
+
 # the project's checks on the ECO layout
 eco-checks: $(ECO_FINAL).gds
 	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO_DIR)/checks \
