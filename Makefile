@@ -281,6 +281,29 @@ eco-picture: $(ECO_FINAL).odb
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_eco.tcl > $(ECO_DIR)/pictures.log 2>&1
 	@test -s $(ECO_DIR)/pictures/eco.png || { grep '^picture:' $(ECO_DIR)/pictures.log; exit 1; }
 
+# a routed layout timed at a faster grade's clocks, with its failing paths sorted by class and lever.
+# The parasitics are extracted afresh as sign-off extracts them, because the router's own SPEF
+# reads about 10% more capacitance; GRADE_SPEF names a SPEF to read instead.
+.PHONY: grade-timing
+GRADE_LAYOUT ?= $(ECO_FINAL)
+GRADE_SDC ?= constraints/ddr5_8000/func.sdc
+GRADE_SPEF ?=
+GRADE_DIR ?= $(BUILD_REAL)/grade
+GRADE_PARASITICS = $(or $(GRADE_SPEF),$(GRADE_DIR)/$(notdir $(GRADE_LAYOUT)).spef)
+grade-timing: $(GRADE_LAYOUT).odb
+	@mkdir -p $(GRADE_DIR)
+	@if [ -z "$(GRADE_SPEF)" ]; then \
+	  echo "grade timing: extraction of $(GRADE_LAYOUT).def, log $(GRADE_DIR)/extract.log"; \
+	  source $(TECH_DIR)/tech.sh && DEF=$(GRADE_LAYOUT).def SPEF=$(GRADE_PARASITICS) \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(FLOW)/grade_extract.tcl > $(GRADE_DIR)/extract.log 2>&1 \
+	    || { tail -5 $(GRADE_DIR)/extract.log; exit 1; }; \
+	fi
+	@echo "grade timing: $(GRADE_SDC) on $(GRADE_PARASITICS), log $(GRADE_DIR)/grade_timing.log"
+	@$(call run_check,$(FLOW)/grade_timing.tcl,$(GRADE_DIR)/grade_timing.log,GRADE_DB=$(GRADE_LAYOUT).odb \
+	  GRADE_SPEF=$(GRADE_PARASITICS) SDC_FILE=$(GRADE_SDC) REPORT_DIR=$(GRADE_DIR))
+	@if grep -E '$(PNR_STOP)' $(GRADE_DIR)/grade_timing.log; then echo "grade timing: constraints name what is not there"; exit 1; fi
+	@cat $(GRADE_DIR)/summary.rpt
+
 # the ECO's bench on the patched copy, for CI
 eco-bench: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco1-bench
