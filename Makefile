@@ -51,6 +51,7 @@ help:
 	@echo "make synth | floorplan | place | equivalence | early | bench | ci | signoff  (results in $(BUILD))"
 	@echo "release 1.1 ECO: make eco | eco-bench | eco-checks | eco-paths | eco-picture; 1.0 alone: make signoff-1.0 | handoff-1.0"
 	@echo "views: make handoff | compare-lef; proofs: make prove-lane-credit"
+	@echo "DDR5-8000 grade: make bench-clocks CORE_PERIOD_NS=0.8 MC_PERIOD_NS=1.0 | throughput | grade-timing | grade-picture"
 
 # technology set-up
 TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl
@@ -303,6 +304,15 @@ grade-timing: $(GRADE_LAYOUT).odb
 	  GRADE_SPEF=$(GRADE_PARASITICS) SDC_FILE=$(GRADE_SDC) REPORT_DIR=$(GRADE_DIR))
 	@if grep -E '$(PNR_STOP)' $(GRADE_DIR)/grade_timing.log; then echo "grade timing: constraints name what is not there"; exit 1; fi
 	@cat $(GRADE_DIR)/summary.rpt
+
+# the registers at both ends of each failing path of grade-timing, marked by class on the layout
+.PHONY: grade-picture
+grade-picture: grade-timing
+	@mkdir -p $(GRADE_DIR)/pictures && rm -f $(GRADE_DIR)/pictures/grade.png
+	@source $(TECH_DIR)/tech.sh && DEF=$(GRADE_LAYOUT).def PATHS=$(GRADE_DIR)/setup_paths_ss.tsv PICTURE_DIR=$(GRADE_DIR)/pictures \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_grade.tcl > $(GRADE_DIR)/pictures.log 2>&1
+	@test -s $(GRADE_DIR)/pictures/grade.png || { grep '^picture:' $(GRADE_DIR)/pictures.log; exit 1; }
+	@grep '^picture:' $(GRADE_DIR)/pictures.log
 
 # the ECO's bench on the patched copy, for CI
 eco-bench: $(ECO_DESIGN)
