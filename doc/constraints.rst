@@ -178,3 +178,42 @@ flow document (:doc:`flow`) derives them from route-5.
 Hold repair keeps 5 ps beyond the 8 ps hold uncertainty from the clock tree
 on, because repair sees several corners in one session while sign-off times
 one at a time.
+
+DDR5-8000 grade
+---------------
+
+``constraints/ddr5_8000/func.sdc`` is the functional file of the faster grade,
+``core_clk`` at 800 ps and ``mc_clk`` at 1,000 ps. It is not yet read by the
+flow or by sign-off: ``make grade-timing`` times a layout with it. The
+uncertainties, drivers, loads and derates are those of release 1.1, and
+``shift`` is unchanged. Each budget keeps its release 1.1 share of its
+clock's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - DDR5-8000
+   * - ``core_clk`` period
+     - 909 ps
+     - 800 ps
+   * - ``mc_clk`` period
+     - 1,250 ps
+     - 1,000 ps
+   * - index stream and ``m_axis_tready`` input, core scan inputs
+     - 365 ps
+     - 321 ps
+   * - gathered stream and ``s_axis_tready`` output, core scan outputs
+     - 410 ps
+     - 361 ps
+   * - AXI read channels, chain 15
+     - 625 ps
+     - 500 ps
+   * - crossing and reset bound
+     - 800 ps
+     - 704 ps
+
+The crossing bound keeps 88% of the core period, because a ``core_clk``
+pointer then steps every 800 ps and its bits must arrive within one step of
+each other.

@@ -41,7 +41,10 @@ lengths, settle times, the return buffer lag, the reset sweep, time-outs and
 the watchdog are multiples of the slower period, so the times below hold at
 the default periods. ``make bench-clocks CORE_PERIOD_NS=0.8
 MC_PERIOD_NS=1.0`` runs every run of the release 1.1 bench at another pair
-(``DESIGN_BENCH=design.json`` for release 1.0). The bench drives every input 100 ps
+(``DESIGN_BENCH=design.json`` for release 1.0). A reset assertion or
+release that would fall in the same time step as a rising edge of either
+clock is moved on by 1 ps, so that no result depends on the order of events
+within one instant. The bench drives every input 100 ps
 after the clock edge and samples every output at the edge. Stimulus comes
 from a xorshift generator seeded by ``+seed`` (1 by default), so a run
 repeats exactly on any simulator. Nothing is read from or written to files.
@@ -413,6 +416,13 @@ The workload run prints these lines.
    * - ``idle_start_ns``, ``idle_end_ns``
      - 3,000 cycles with clocks running and no block in flight, starting
        500 cycles after the last block
+
+``make throughput`` runs the release 1.1 workload at several clock pairs
+inside ``tests/throughput_probe_tb.sv``, which wraps the unchanged bench and
+reads the units' state to count each unit's busy cycles a block over the
+same window. It shows which unit sets the block interval: the read beats at
+the release clocks, the merge passes at ``core_clk`` 800 ps with ``mc_clk``
+1,000 ps (run grade-1). It is an analysis and not one of the bench's runs.
 
 Release 1.1 bench
 -----------------

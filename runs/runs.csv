@@ -15,3 +15,4 @@ eco1-1,"1.1 ECO on the signoff-1 layout: whole cones copied, 857 cells added, 83
 eco1-2,"1.1 ECO: whole cones with weighted placement, 827 cells added, 836 removed","eco1 2_finish (sign-off goal nets_rerouted missed: 3,019)",57.4,354.7,0,5.0,not kept,0,not kept,eco1-2.rst
 eco1-3,"1.1 ECO: five pins rewired, 2 cells added, none removed","eco1 2_finish, whole sign-off of sge-eco1 (all pass but the first record)",64.3,354.4,0,4.6,"incremental, 7 nets",0,"22,994",eco1-3.rst
 signoff-2,"1.0: 61,327 cells; 1.1: 61,349 cells, ECO of 2 cells",whole sign-off of sge and sge-eco1 and own checks on the ECO layout from a clean checkout of 9cd6e7c (SIGNOFF PASS both),64.3,354.4,0,4.6,"1.0 as signoff-1; ECO incremental, 7 nets",0,"22,994",signoff-2.rst
+grade-1,"1.1 layout of signoff-2, read at core_clk 800 ps and mc_clk 1,000 ps","timing of the signed-off layout at the DDR5-8000 clocks (make grade-timing), no stage rerun",-45.1,139.9,-550.6,4.5,as signoff-2,as signoff-2,"22,994",grade-1.rst

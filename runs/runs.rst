@@ -17,6 +17,10 @@ but for eco1-3, whose ``core_clk`` setup and hold are sign-off's. Their
 global routes were incremental, and the overflow of the first two was not
 kept.
 
+The row grade-1 times the layout of signoff-2 at the DDR5-8000 grade's
+clocks (``core_clk`` 800 ps, ``mc_clk`` 1,000 ps), with a fresh extraction
+and no stage rerun. Its TNS is that of ``core_clk`` at SS.
+
 .. csv-table::
    :file: runs.csv
    :header-rows: 1

@@ -103,6 +103,28 @@ What stays open or unchecked:
 
 The run table and records are under [runs/](runs/runs.rst).
 
+## Groundwork for a DDR5-8000 grade
+
+A faster grade is planned at `core_clk` 800 ps and `mc_clk` 1,000 ps, with
+the release 1.1 function and targets. Release 1.1 itself is unchanged. Run
+grade-1 ([runs/grade-1.rst](runs/grade-1.rst)) read the 1.1 RTL and layout
+at that pair from commit `aaeb672`:
+
+- The testbench takes `mc_clk`'s period from `+mc_period_ns` (1.25 ns by
+  default), as it takes `core_clk`'s from `+period_ns`. All 12 runs of the
+  1.1 bench pass on the 1.1 RTL at 800/1,000 ps and at 833/1,111 ps, after
+  one bench fault (a reset edge in the same instant as a clock edge) was
+  mended. No RTL fault was found. At the default periods the sign-off bench
+  items and figures equal signoff-2's.
+- The workload takes 403.9 core cycles a block at 800/1,000 ps (323.1 ns,
+  against 448 cycles), set by the merge passes, and 424.5 at 833/1,111 ps,
+  set by the read beats.
+- The signed-off layout misses setup at SS by 45.1 ps on 36 `core_clk`
+  endpoints (TNS -550.6 ps) at the grade's clocks. `mc_clk` (+139.9 ps),
+  the crossings, the ports and hold pass. By the paths, a threshold-voltage
+  swap of at most 236 cells or useful skew closes every failing path, and
+  none needs an RTL change. The merge select loop passes with 321.8 ps.
+
 ## What the project needs
 
 - `signoff`, the installed sign-off command. Only its `SIGNOFF PASS` counts
@@ -140,7 +162,11 @@ signoff-2). `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`. `make signoff-1.0` signs off release 1.0 alone.
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
-`make bench`, `make pictures`, `make eco` (the ECO's layout, in
+`make bench`, `make bench-clocks` (every run of the bench at the periods
+`CORE_PERIOD_NS` and `MC_PERIOD_NS`, outside sign-off, which always gives
+the default), `make throughput` and `make grade-timing` with `make
+grade-picture` (the DDR5-8000 grade's readings), `make pictures`, `make eco`
+(the ECO's layout, in
 `build/eco1/`), `make eco-paths` and `make eco-picture`, `make
 prove-lane-credit`, and `make handoff` (Liberty at SS, TT and FF, LEF,
 netlist, SPEF, SDC and GDS of release 1.1 in `build/handoff/`, each model held
@@ -158,9 +184,9 @@ layout targets are called with the build's `NUM_CORES` (8 by default).
 | `rtl/` | synthesizable RTL of release 1.0, one module per file |
 | `eco/` | the release 1.1 changes of the RTL and testbench, as patches |
 | `models/` | simulation models of the four kit macros |
-| `tb/` | testbench and reference model |
+| `tb/` | testbench and reference model; `+period_ns` and `+mc_period_ns` set the clock periods |
 | `tests/` | benches, proofs and inputs of the project's own checks |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`), and `ddr5_8000/` for the faster grade |
 | `flow/` | technology set-up, the layout stages and the ECO stages |
 | `checks/` | the project's own checks |
 | `tools/` | the tool layer |
