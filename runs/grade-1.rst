@@ -44,8 +44,10 @@ every run passes:
    test=random,seed=1 PASS
    12 passed, 0 failed
 
-At 833 ps with 1,111 ps all 12 runs pass too (workload 424.5). No RTL fault
-was found at either pair. At the default pair the sign-off bench check on
+At 833 ps with 1,111 ps all 12 runs pass too (workload 424.5), and so do
+the 12 runs of the 1.0 bench on the 1.0 RTL at 800 ps with 1,000 ps
+(``DESIGN_BENCH=design.json``, workload 403.9). No RTL fault was found at
+either pair. At the default pair the sign-off bench check on
 ``signoff/sge.toml`` and ``signoff/sge_eco1.toml`` gives items and figures
 equal to signoff-2's, and ``make bench-clocks`` at 0.909 ns with 1.25 ns
 passes all 12 runs.
