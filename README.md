@@ -150,8 +150,8 @@ macro or an unconnected supply), an equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed DEF, the floorplan and
 scan check, and the project's checks (four-state reset, scan shift through
 every chain, SLVT share and gated-flop share). It ends with a line `N passed,
-N failed`; from a fresh clone of `9cd6e7c` it gave 12 passed, 0 failed in
-9.5 minutes on 8 cores.
+N failed`; from a fresh clone of `2a3971a` it gave 12 passed, 0 failed in
+about 9 minutes on 8 cores, with 26 of 30 and 18 of 20 mutants caught.
 
 `make signoff` builds the 1.0 layout to GDS and the 1.1 ECO on it, runs the
 whole sign-off of both configurations (`signoff/sge.toml`,
