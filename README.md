@@ -98,9 +98,8 @@ What stays open or unchecked:
 - The macros are black boxes with no layout, seen by DRC and LVS only as
   their LEF pins.
 - The project's checks on the routed layout (skew, idle power, correlation,
-  margins) time the router's own
-  extraction. On the 1.1 layout it holds about 10% more capacitance than the
-  extraction that sign-off makes, and reads `core_clk` setup at SS 6.9 ps
+  margins) time the router's own extraction. On the 1.1 layout it holds
+  about 10% more capacitance than the extraction that sign-off makes, and reads `core_clk` setup at SS 6.9 ps
   worse (+57.4 against +64.3 ps), so those checks' slack figures are on the
   pessimistic side of sign-off's (run grade-1, calibration).
 - The ECO's goals were set for a copy of the changed registers' whole cones.
