@@ -40,8 +40,16 @@ because no mode sets a clock-path slew limit. `make handoff` built the 1.1
 views from that build, with the timing models within 0.64 ps of the block's
 own timing. `signoff run signoff/sge_eco1.toml --release` on the same build
 ended `SIGNOFF PASS sge-eco1: 30 passed`, its record check within 2% of
-`runs/signoff.csv`. The figures below are those of signoff-2. Later commits
-change documents, run records and the recorded sign-off figures only.
+`runs/signoff.csv`. The figures below are those of signoff-2. The commits
+after `9cd6e7c` up to `6a65648` change documents, run records and the
+recorded sign-off figures only. The later ones lay the groundwork for the
+DDR5-8000 grade (below): they add the bench's `+mc_period_ns` option and
+its reset-edge rule, and new targets, and change no RTL, constraint, layout
+script or sign-off configuration of either release. At the default periods
+the bench's design and bench items and figures on both configurations equal
+signoff-2's, and CI's coverage and mutant checks gave the same figures; the
+whole sign-off, gate simulation included, was not run again with the
+changed bench.
 
 Release 1.0 is commit `a72c6a5`, signed off by run signoff-1 (`SIGNOFF PASS
 sge: 28 passed`, and 29 with `--release`). Its RTL, testbench, constraints and
