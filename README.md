@@ -47,9 +47,10 @@ DDR5-8000 grade (below): they add the bench's `+mc_period_ns` option and
 its reset-edge rule, and new targets, and change no RTL, constraint, layout
 script or sign-off configuration of either release. At the default periods
 the bench's design and bench items and figures on both configurations equal
-signoff-2's, and CI's coverage and mutant checks gave the same figures; the
-whole sign-off, gate simulation included, was not run again with the
-changed bench.
+signoff-2's, CI's coverage and mutant checks gave the same figures, and
+`signoff run signoff/sge_eco1.toml --only gatesim` passed its 24 items,
+equal to signoff-2's. The rest of the whole sign-off was not run again with
+the changed bench.
 
 Release 1.0 is commit `a72c6a5`, signed off by run signoff-1 (`SIGNOFF PASS
 sge: 28 passed`, and 29 with `--release`). Its RTL, testbench, constraints and
