@@ -50,8 +50,8 @@ the 12 runs of the 1.0 bench on the 1.0 RTL at 800 ps with 1,000 ps
 either pair. At the default pair the sign-off bench check on
 ``signoff/sge.toml`` and ``signoff/sge_eco1.toml`` gives items and figures
 equal to signoff-2's, ``make bench-clocks`` at 0.909 ns with 1.25 ns
-passes all 12 runs, and ``signoff run signoff/sge_eco1.toml --only
-gatesim`` with the changed bench passes its 24 items, equal to signoff-2's.
+passes all 12 runs, and ``signoff run --only gatesim`` with the changed
+bench passes 24 of 24 items on each configuration, equal to signoff-2's.
 
 Throughput
 ----------

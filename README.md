@@ -48,8 +48,8 @@ its reset-edge rule, and new targets, and change no RTL, constraint, layout
 script or sign-off configuration of either release. At the default periods
 the bench's design and bench items and figures on both configurations equal
 signoff-2's, CI's coverage and mutant checks gave the same figures, and
-`signoff run signoff/sge_eco1.toml --only gatesim` passed its 24 items,
-equal to signoff-2's. The rest of the whole sign-off was not run again with
+`signoff run --only gatesim` on both configurations passed 24 of 24 items
+each, equal to signoff-2's. The rest of the whole sign-off was not run again with
 the changed bench.
 
 Release 1.0 is commit `a72c6a5`, signed off by run signoff-1 (`SIGNOFF PASS
