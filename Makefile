@@ -51,7 +51,7 @@ help:
 	@echo "make synth | floorplan | place | equivalence | early | bench | ci | signoff  (results in $(BUILD))"
 	@echo "release 1.1 ECO: make eco | eco-bench | eco-checks | eco-paths | eco-picture; 1.0 alone: make signoff-1.0 | handoff-1.0"
 	@echo "views: make handoff | compare-lef; proofs: make prove-lane-credit"
-	@echo "DDR5-8000 grade: make bench-clocks CORE_PERIOD_NS=0.8 MC_PERIOD_NS=1.0 | throughput | grade-timing | grade-picture"
+	@echo "DDR5-8000 grade: make grade-place | grade-layout | grade-bench | grade-equivalence | grade-early | grade-checks; readings: make bench-clocks CORE_PERIOD_NS=0.8 MC_PERIOD_NS=1.0 | throughput | grade-timing | grade-picture"
 
 # technology set-up
 TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl
@@ -80,19 +80,31 @@ fit-rc: $(TECH_DIR)/tech.sh
 # synthesis
 SYNTH_INPUTS := $(DESIGN) $(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(MARGINS_TCL) $(TECH_DIR)/tech.sh
 
+# NO_SYNTHESIS=1 lays out a netlist synthesized by another build (SYNTH_DIR names its folder), as the
+# DDR5-8000 grade lays out release 1.1's.
+ifeq ($(NO_SYNTHESIS),)
 $(SYNTH_DIR)/inputs.sha: $(TECH_DIR)/tech.sh FORCE
 	@$(call stamp,$(SYNTH_INPUTS),$(TOP) $(TOP_PARAMS) $(TOOL_VERSIONS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(run_synthesis)
+else
+$(SYNTH_NETLIST):
+	@echo "make: $@ is not built, and this build does not synthesize"; exit 1
+endif
 
 synth: $(SYNTH_NETLIST)
 
 # layout stages, each from the database of the one before
-LAYOUT_INPUTS := $(FLOW)/settings.tcl $(FLOW)/common.tcl $(FLOW)/stage_check.tcl $(MARGINS_TCL) $(FUNC_SDC) $(SHIFT_SDC) $(TECH_DIR)/tech.sh tools/tools.mk
+# A grade's build names its own settings, read after flow/settings.tcl, and its own locked limits.
+GRADE_SETTINGS ?=
+LIMITS_TOML ?=
+export GRADE_SETTINGS LIMITS_TOML
+LAYOUT_INPUTS := $(FLOW)/settings.tcl $(GRADE_SETTINGS) $(FLOW)/common.tcl $(FLOW)/stage_check.tcl $(MARGINS_TCL) \
+  $(FUNC_SDC) $(SHIFT_SDC) $(LIMITS_TOML) $(TECH_DIR)/tech.sh tools/tools.mk
 
 define layout_stage
-$(LAYOUT_DIR)/$(1).sha: $(3) FORCE
+$(LAYOUT_DIR)/$(1).sha: $(3) $(TECH_DIR)/tech.sh FORCE
 	@test -f $(2) || { echo "make: $(2) is not written yet"; exit 1; }
 	@$$(call stamp,$(2) $(3) $(LAYOUT_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES))
 
@@ -574,3 +586,58 @@ compare-lef: $(HANDOFF_DIR)/sge.lef
 	@if diff <(tail -n +2 $(BUILD_REAL)/handoff-1.0/sge.lef) <(tail -n +2 $(HANDOFF_DIR)/sge.lef) > $(HANDOFF_DIR)/lef.diff; then \
 	  echo "compare-lef: the 1.0 and 1.1 abstracts are equal but for their first line"; \
 	else echo "compare-lef: the abstracts differ, $$(grep -c '^[<>]' $(HANDOFF_DIR)/lef.diff) lines, see $(HANDOFF_DIR)/lef.diff"; fi
+
+# release 1.2: the DDR5-8000 grade
+# Release 1.1's RTL and synthesized netlist, laid out by the release scripts in a build folder of its own
+# (build/ddr5_8000) with the grade's constraints, stage margins, settings and locked limits as their inputs.
+# Nothing is synthesized again.
+GRADE_BUILD := $(BUILD)/ddr5_8000
+GRADE_REAL := $(BUILD_REAL)/ddr5_8000
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_CONFIG := signoff/sge_ddr5_8000.toml
+GRADE_FUNC_SDC := constraints/ddr5_8000/func.sdc
+GRADE_SHIFT_SDC := constraints/ddr5_8000/shift.sdc
+GRADE_MARGINS := flow/tech/margins_ddr5_8000.tcl
+GRADE_SETTINGS_TCL := flow/settings_ddr5_8000.tcl
+GRADE_LIMITS := signoff/sge_ddr5_8000.limits.toml
+GRADE_CORE_NS := 0.8
+GRADE_MC_NS := 1.0
+GRADE_LAYOUT_DIR := $(GRADE_REAL)/layout
+GRADE_PLACED := $(GRADE_LAYOUT_DIR)/6_place
+GRADE_FINAL := $(GRADE_LAYOUT_DIR)/10_finish
+GRADE_CHECK_DIR := $(GRADE_REAL)/checks
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth NO_SYNTHESIS=1 \
+  FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) MARGINS_TCL=$(GRADE_MARGINS) GRADE_SETTINGS=$(GRADE_SETTINGS_TCL) \
+  LIMITS_TOML=$(GRADE_LIMITS) NUM_CORES=$(NUM_CORES)
+.PHONY: grade-design grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan grade-bench \
+  grade-layout grade-checks
+
+# the design description: release 1.1's with the grade's periods, every run at both
+$(GRADE_REAL)/design.sha: $(ECO_DESIGN) FORCE
+	@$(call stamp,$(ECO_DESIGN) flow/grade_design.py,$(GRADE_CORE_NS) $(GRADE_MC_NS))
+
+$(GRADE_DESIGN): $(GRADE_REAL)/design.sha
+	@python3 flow/grade_design.py $(ECO_DESIGN) $(GRADE_CORE_NS) $(GRADE_MC_NS) $@
+
+grade-design: $(GRADE_DESIGN)
+
+grade-place: $(GRADE_DESIGN) eco-synth
+	@$(GRADE_MAKE) place
+
+grade-equivalence: grade-place
+	@$(GRADE_MAKE) equivalence
+
+grade-early: grade-place
+	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) --early $(GRADE_PLACED).def --out $(GRADE_REAL)/signoff/early
+
+grade-floorplan-check: grade-place
+	@$(GRADE_MAKE) floorplan-check
+
+grade-check-scan: grade-place
+	@$(GRADE_MAKE) check-scan CHECK_DIR=$(GRADE_CHECK_DIR)
+
+grade-bench: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(GRADE_REAL)/signoff/bench
+
+grade-layout: $(GRADE_DESIGN) eco-synth
+	@$(GRADE_MAKE) $(GRADE_FINAL).gds

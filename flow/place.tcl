@@ -51,8 +51,12 @@ report_checks -path_delay max -group_path_count 20 -format end >> $reports_dir/p
 report_checks -path_delay max -group_path_count 5 -fields {capacitance slew fanout} >> $reports_dir/place_timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_electrical.rpt
 
-# static drop with the macro powers of the limits and default activity
-set limits [open [file dirname [info script]]/../signoff/sge.limits.toml]
+# static drop with the macro powers of the limits (LIMITS_TOML names a grade's) and default activity
+set limits_file [file dirname [info script]]/../signoff/sge.limits.toml
+if {[info exists ::env(LIMITS_TOML)] && $::env(LIMITS_TOML) ne ""} {
+  set limits_file $::env(LIMITS_TOML)
+}
+set limits [open $limits_file]
 set macro_power [regexp -all -inline {macro_mw\.(\w+)\s*=\s*([0-9.]+)} [read $limits]]
 close $limits
 foreach inst [[ord::get_db_block] getInsts] {

@@ -40,3 +40,8 @@ set scan_chains {core_clk 15 mc_clk 1}
 # placement
 set place_density 0.62
 set channel_density_limit 0.65
+
+# A grade's own settings, named by its build (GRADE_SETTINGS), come last and override these.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -28,31 +28,33 @@ set macros [get_lib_cells {*/fakeram7_64x256 */fakeram7_128x64 */fakeregfile_64x
 set_timing_derate -early 0.90 -cell_delay $macros
 set_timing_derate -late 1.10 -cell_delay $macros
 
-# Port budgets count from the mean clock arrival at the registers.
+# Port budgets count from the mean clock arrival at the registers. They are release 1.1's in picoseconds,
+# not scaled with the period: the host fabric's and the memory controller's clock-to-output and wire
+# do not shrink with this block's clocks.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set mc_outside [at_mean_arrival mc_clk]
 
 # core_clk: index stream
 set index_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser}]
-set_input_delay {*}$core_outside -max 321 $index_inputs
+set_input_delay {*}$core_outside -max 365 $index_inputs
 set_input_delay {*}$core_outside -min 0 $index_inputs
-set_output_delay {*}$core_outside -max 361 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -max 410 [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
 # core_clk: gathered stream
 set gathered_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
-set_output_delay {*}$core_outside -max 361 $gathered_outputs
+set_output_delay {*}$core_outside -max 410 $gathered_outputs
 set_output_delay {*}$core_outside -min 0 $gathered_outputs
-set_input_delay {*}$core_outside -max 321 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -max 365 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 
 # mc_clk: read address and read data channels
 set axi_inputs [get_ports {m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid}]
 set axi_outputs [get_ports {m_axi_araddr[*] m_axi_arvalid m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] m_axi_rready}]
-set_input_delay {*}$mc_outside -max 500 $axi_inputs
+set_input_delay {*}$mc_outside -max 625 $axi_inputs
 set_input_delay {*}$mc_outside -min 0 $axi_inputs
-set_output_delay {*}$mc_outside -max 500 $axi_outputs
+set_output_delay {*}$mc_outside -max 625 $axi_outputs
 set_output_delay {*}$mc_outside -min 0 $axi_outputs
 
 # scan chains 0 to 14 on core_clk, chain 15 on mc_clk
@@ -62,13 +64,13 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 321 $core_scan_inputs
+set_input_delay {*}$core_outside -max 365 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 361 $core_scan_outputs
+set_output_delay {*}$core_outside -max 410 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$mc_outside -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$mc_outside -max 625 [get_ports {scan_in[15]}]
 set_input_delay {*}$mc_outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$mc_outside -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$mc_outside -max 625 [get_ports {scan_out[15]}]
 set_output_delay {*}$mc_outside -min 0 [get_ports {scan_out[15]}]
 
 # crossings
