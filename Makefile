@@ -97,11 +97,13 @@ synth: $(SYNTH_NETLIST)
 
 # layout stages, each from the database of the one before
 # A grade's build names its own settings, read after flow/settings.tcl, and its own locked limits.
+# PIN_REFERENCE_DEF names a layout whose pins the floorplan takes as they are.
 GRADE_SETTINGS ?=
 LIMITS_TOML ?=
-export GRADE_SETTINGS LIMITS_TOML
+PIN_REFERENCE_DEF ?=
+export GRADE_SETTINGS LIMITS_TOML PIN_REFERENCE_DEF
 LAYOUT_INPUTS := $(FLOW)/settings.tcl $(GRADE_SETTINGS) $(FLOW)/common.tcl $(FLOW)/stage_check.tcl $(MARGINS_TCL) \
-  $(FUNC_SDC) $(SHIFT_SDC) $(LIMITS_TOML) $(TECH_DIR)/tech.sh tools/tools.mk
+  $(FUNC_SDC) $(SHIFT_SDC) $(LIMITS_TOML) $(PIN_REFERENCE_DEF) $(TECH_DIR)/tech.sh tools/tools.mk
 
 define layout_stage
 $(LAYOUT_DIR)/$(1).sha: $(3) $(TECH_DIR)/tech.sh FORCE
@@ -151,7 +153,8 @@ floorplan-check: $(PLACED).odb
 	$(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).odb,$(LAYOUT_DIR)/floorplan_check.log)
 
 # Every step runs, so that one report shows all that fails.
-CI_STEPS := bench eco-bench prove-lane-credit synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating
+CI_STEPS := bench eco-bench prove-lane-credit synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating \
+  grade-bench grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -179,15 +182,17 @@ $(FINAL).gds: $(FINAL).gds.sha
 	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
-# the whole sign-off of release 1.0 and of the 1.1 ECO, then the project's checks on the ECO's final
-# layout; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the whole sign-off of release 1.0, of the 1.1 ECO and of the DDR5-8000 grade, then the project's checks on
+# the ECO's and the grade's final layouts; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(FINAL).gds $(ECO_FINAL).gds
+signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout
 	@status=0; \
 	signoff run signoff/sge.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	echo "signoff: sign-off of both configurations and the own checks ended with status $$status"; exit $$status
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	echo "signoff: sign-off of the three configurations and the own checks ended with status $$status"; exit $$status
 
 # the project's checks beside sign-off, each with its result: passed, FAILED or not applicable with the reason
 OWN_CHECKS := check-xprop check-scan check-slvt check-gating check-skew check-clock-slew check-idle-power \
@@ -434,6 +439,8 @@ clean:
 CHECK_DIR := $(BUILD_REAL)/checks
 SCAN_NETLIST ?= $(PLACED).v
 XPROP_SOURCES ?= $(RTL)
+# clock periods of the four-state reset run, as +period_ns and +mc_period_ns
+XPROP_ARGS ?=
 SLVT_NETLIST ?= $(PLACED).v
 GATING_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -442,7 +449,7 @@ check-scan: $(SCAN_NETLIST)
 	  tclsh checks/scan_shift.tcl $< $(CHECK_DIR)/scan
 
 check-xprop: $(XPROP_SOURCES)
-	@FLOW_HOME=$(FLOW_HOME) SIMULATE='$(call simulate,$(CHECK_DIR)/xprop/files.f,reset_x_tb)' \
+	@FLOW_HOME=$(FLOW_HOME) SIMULATE='$(call simulate,$(CHECK_DIR)/xprop/files.f,reset_x_tb) $(XPROP_ARGS)' \
 	  tclsh checks/reset_x.tcl $(CHECK_DIR)/xprop $^
 
 check-slvt: $(SLVT_NETLIST)
@@ -479,8 +486,9 @@ ROUTED_SPEF ?= $(ROUTED).spef
 SKEW_SDC ?= $(FUNC_SDC)
 SLEW_SDC ?= $(wildcard constraints/*.sdc)
 POWER_NETLIST ?= $(ROUTED).v
-# bench files in place of those of design.json, for the power check
+# bench files in place of those of design.json, and a design description in place of design.json, for the power check
 POWER_BENCH ?=
+POWER_DESIGN ?=
 CORRELATION_RC ?= $(TECH_DIR)/rc.tcl
 CORRELATION_ESTIMATE ?= placement
 MARGIN_STAGES ?= synthesis=$(SYNTH_NETLIST) floorplan=$(LAYOUT_DIR)/3_pdn.odb place=$(PLACED).odb \
@@ -500,7 +508,7 @@ check-clock-slew: $(ROUTED).odb $(TECH_DIR)/tech.sh
 	if [ $$measured -eq 0 ]; then echo "check-clock-slew: not applicable: no SDC of $(SLEW_SDC) sets a clock-path slew limit"; fi
 
 check-idle-power: $(POWER_NETLIST) $(ROUTED).odb $(TECH_DIR)/tech.sh
-	@FLOW_HOME=$(FLOW_HOME) POWER_BENCH='$(POWER_BENCH)' SIMULATE_ACTIVITY='$(call simulate_activity,$(CHECK_DIR)/power/files.f,power_window_tb,power_window_tb.bench.dut)' \
+	@FLOW_HOME=$(FLOW_HOME) POWER_BENCH='$(POWER_BENCH)' POWER_DESIGN='$(POWER_DESIGN)' SIMULATE_ACTIVITY='$(call simulate_activity,$(CHECK_DIR)/power/files.f,power_window_tb,power_window_tb.bench.dut)' \
 	  tclsh checks/power_windows.tcl $(POWER_NETLIST) $(CHECK_DIR)/power
 	@$(call run_check,checks/idle_power.tcl,$(CHECK_DIR)/power/power.log,LAYOUT=$(ROUTED).odb SPEF=$(ROUTED_SPEF) SDC=$(FUNC_SDC) ACTIVITY=$(CHECK_DIR)/power)
 
@@ -590,7 +598,8 @@ compare-lef: $(HANDOFF_DIR)/sge.lef
 # release 1.2: the DDR5-8000 grade
 # Release 1.1's RTL and synthesized netlist, laid out by the release scripts in a build folder of its own
 # (build/ddr5_8000) with the grade's constraints, stage margins, settings and locked limits as their inputs.
-# Nothing is synthesized again.
+# Nothing is synthesized again. The pins are release 1.0's as placed, which release 1.1 kept and which no
+# later stage moves, so CI reaches them without routing; sign-off's frozen check holds them to the 1.1 layout.
 GRADE_BUILD := $(BUILD)/ddr5_8000
 GRADE_REAL := $(BUILD_REAL)/ddr5_8000
 GRADE_DESIGN := $(GRADE_BUILD)/design.json
@@ -608,7 +617,7 @@ GRADE_FINAL := $(GRADE_LAYOUT_DIR)/10_finish
 GRADE_CHECK_DIR := $(GRADE_REAL)/checks
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DESIGN) SYNTH_DIR=$(ECO_DIR)/synth NO_SYNTHESIS=1 \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) MARGINS_TCL=$(GRADE_MARGINS) GRADE_SETTINGS=$(GRADE_SETTINGS_TCL) \
-  LIMITS_TOML=$(GRADE_LIMITS) NUM_CORES=$(NUM_CORES)
+  LIMITS_TOML=$(GRADE_LIMITS) PIN_REFERENCE_DEF=$(PLACED).def NUM_CORES=$(NUM_CORES)
 .PHONY: grade-design grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan grade-bench \
   grade-layout grade-checks
 
@@ -621,7 +630,7 @@ $(GRADE_DESIGN): $(GRADE_REAL)/design.sha
 
 grade-design: $(GRADE_DESIGN)
 
-grade-place: $(GRADE_DESIGN) eco-synth
+grade-place: $(GRADE_DESIGN) eco-synth $(PLACED).odb
 	@$(GRADE_MAKE) place
 
 grade-equivalence: grade-place
@@ -639,5 +648,53 @@ grade-check-scan: grade-place
 grade-bench: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(GRADE_REAL)/signoff/bench
 
-grade-layout: $(GRADE_DESIGN) eco-synth
+grade-layout: $(GRADE_DESIGN) eco-synth $(PLACED).odb
 	@$(GRADE_MAKE) $(GRADE_FINAL).gds
+
+# the project's checks on the grade's final layout, at the grade's clocks and on its own workload
+grade-checks: grade-layout
+	@$(GRADE_MAKE) own-checks CHECK_DIR=$(GRADE_CHECK_DIR) \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(GRADE_CHECK_DIR) XPROP_SOURCES=$(GRADE_FINAL).v \
+	  XPROP_ARGS="+period_ns=$(GRADE_CORE_NS) +mc_period_ns=$(GRADE_MC_NS)" SCAN_NETLIST=$(GRADE_FINAL).v \
+	  SLVT_NETLIST=$(GRADE_FINAL).v GATING_NETLIST=$(GRADE_FINAL).v ROUTED=$(GRADE_FINAL) POWER_BENCH="$(ECO_BENCH)" \
+	  POWER_DESIGN=$(GRADE_DESIGN) SLEW_SDC="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)"'
+
+# the grade's views, from its final layout and its own constraints, each timing model held to the grade's timing
+GRADE_HANDOFF_DIR := $(GRADE_REAL)/handoff
+.PHONY: grade-handoff grade-compare-lef
+grade-handoff: grade-layout
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(GRADE_FINAL) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) \
+	  FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) POWER_LOG=$(GRADE_CHECK_DIR)/power/power.log
+
+# the grade's abstract against release 1.1's, line by line without the first line, which names the layout
+grade-compare-lef: $(HANDOFF_DIR)/sge.lef
+	@test -f $(GRADE_HANDOFF_DIR)/sge.lef || { echo "grade-compare-lef: make grade-handoff first"; exit 1; }
+	@if diff <(tail -n +2 $(HANDOFF_DIR)/sge.lef) <(tail -n +2 $(GRADE_HANDOFF_DIR)/sge.lef) > $(GRADE_HANDOFF_DIR)/lef.diff; then \
+	  echo "grade-compare-lef: the 1.1 and DDR5-8000 abstracts are equal but for their first line"; \
+	else echo "grade-compare-lef: the abstracts differ in $$(grep -c '^[<>]' $(GRADE_HANDOFF_DIR)/lef.diff) lines, see $(GRADE_HANDOFF_DIR)/lef.diff"; exit 1; fi
+
+# the grade's final layout, macros coloured by role as for release 1.0, and its SLVT cells
+.PHONY: grade-pictures
+grade-pictures: grade-layout
+	@mkdir -p $(GRADE_REAL)/pictures && rm -f $(GRADE_REAL)/pictures/macros.png
+	@source $(GRADE_REAL)/tech/tech.sh && DEF=$(GRADE_FINAL).def PICTURE_DIR=$(GRADE_REAL)/pictures \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_macros.tcl > $(GRADE_REAL)/pictures.log 2>&1
+	@test -s $(GRADE_REAL)/pictures/macros.png || { grep '^picture:' $(GRADE_REAL)/pictures.log; exit 1; }
+	@rm -f $(GRADE_REAL)/pictures/slvt.png
+	@source $(GRADE_REAL)/tech/tech.sh && DEF=$(GRADE_FINAL).def PICTURE_DIR=$(GRADE_REAL)/pictures \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_slvt.tcl >> $(GRADE_REAL)/pictures.log 2>&1
+	@test -s $(GRADE_REAL)/pictures/slvt.png || { grep '^picture:' $(GRADE_REAL)/pictures.log; exit 1; }
+	@grep '^picture:' $(GRADE_REAL)/pictures.log
+
+# leakage by threshold-voltage flavour on release 1.1's final layout and the grade's, with the change between them
+.PHONY: grade-leakage
+GRADE_LEAKAGE_DIR := $(GRADE_REAL)/leakage
+LEAKAGE_CORNERS ?= ss tt
+grade-leakage: $(ECO_FINAL).odb grade-layout $(TECH_DIR)/tech.sh
+	@mkdir -p $(GRADE_LEAKAGE_DIR)
+	@echo "grade leakage: $(ECO_FINAL) against $(GRADE_FINAL) at $(LEAKAGE_CORNERS), log $(GRADE_LEAKAGE_DIR)/leakage.log"
+	@$(call run_check,$(FLOW)/grade_leakage.tcl,$(GRADE_LEAKAGE_DIR)/leakage.log,BASE_DB=$(ECO_FINAL).odb \
+	  BASE_SPEF=$(ECO_FINAL).spef BASE_SDC=$(FUNC_SDC) GRADE_DB=$(GRADE_FINAL).odb GRADE_SPEF=$(GRADE_FINAL).spef \
+	  GRADE_SDC=$(GRADE_FUNC_SDC) CORNERS='$(LEAKAGE_CORNERS)' REPORT=$(GRADE_LEAKAGE_DIR)/leakage.rpt)
+	@if grep -E '$(PNR_STOP)' $(GRADE_LEAKAGE_DIR)/leakage.log; then echo "grade leakage: constraints name what is not there"; exit 1; fi
+	@cat $(GRADE_LEAKAGE_DIR)/leakage.rpt

@@ -19,8 +19,16 @@ if {![info exists ::env(SIMULATE_ACTIVITY)] || $::env(SIMULATE_ACTIVITY) eq ""} 
   exit 2
 }
 
-# bench, workload run and clock period as sign-off takes them
-set channel [open $here/../design.json]
+# bench, workload run and clock period as sign-off takes them, from POWER_DESIGN where a grade names its own
+set design_file $here/../design.json
+if {[info exists ::env(POWER_DESIGN)] && $::env(POWER_DESIGN) ne ""} {
+  set design_file $::env(POWER_DESIGN)
+}
+if {![file readable $design_file]} {
+  puts stderr "check-idle-power: cannot read $design_file"
+  exit 2
+}
+set channel [open $design_file]
 set design [json::json2dict [read $channel]]
 close $channel
 set bench [lmap file [dict get $design bench files] {file normalize $here/../$file}]

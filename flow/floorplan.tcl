@@ -192,5 +192,46 @@ foreach {ports edge from to} $pin_plan {
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
+# pins of a reference layout
+# A grade of the block keeps the footprint of the release it is built from, so
+# PIN_REFERENCE_DEF gives every signal pin its shape, place and status there.
+# The scan pins are fixed there, which keeps the stitch from moving them.
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  set channel [open $::env(PIN_REFERENCE_DEF)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pins_text]} {
+    error "floorplan: no PINS section in $::env(PIN_REFERENCE_DEF)"
+  }
+  set moved 0
+  set referenced {}
+  foreach entry [regexp -all -inline {\- [^;]+;} $pins_text] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
+        [string map {\n " "} $entry] -> name layer x1 y1 x2 y2 status x y]} {
+      error "floorplan: unread pin in $::env(PIN_REFERENCE_DEF): [string range $entry 0 80]"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $name of $::env(PIN_REFERENCE_DEF) is not a port of the design"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $pin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    dict set referenced $name 1
+    incr moved
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $referenced [$bterm getName]]} {
+      error "floorplan: port [$bterm getName] has no pin in $::env(PIN_REFERENCE_DEF)"
+    }
+  }
+  puts "floorplan: $moved pins placed as in $::env(PIN_REFERENCE_DEF)"
+}
+
 write_db $results_dir/1_floorplan.odb
 write_def $results_dir/1_floorplan.def

@@ -6,7 +6,10 @@ foreach name {GRADE_DB GRADE_SPEF SDC_FILE REPORT_DIR SS_LIB_FILES FF_LIB_FILES}
     error "grade timing: $name is not set"
   }
 }
-foreach file [concat $::env(GRADE_DB) $::env(GRADE_SPEF) $::env(SDC_FILE) $::env(SS_LIB_FILES) $::env(FF_LIB_FILES)] {
+# GRADE_SPEF=placement times a placed database on placement estimates with ideal clocks, as the placement stage
+# times it, without the stage's margin.
+set placed [expr {$::env(GRADE_SPEF) eq "placement"}]
+foreach file [concat $::env(GRADE_DB) [expr {$placed ? {} : $::env(GRADE_SPEF)}] $::env(SDC_FILE) $::env(SS_LIB_FILES) $::env(FF_LIB_FILES)] {
   if {![file readable $file]} {
     error "grade timing: missing file $file"
   }
@@ -28,7 +31,7 @@ foreach lib $::env(FF_LIB_FILES) {
 }
 read_db $::env(GRADE_DB)
 set setup_margin 0
-set ::clock_tree_built 1
+set ::clock_tree_built [expr {!$placed}]
 read_sdc $::env(SDC_FILE)
 foreach clock {core_clk mc_clk} {
   if {![llength [get_clocks -quiet $clock]]} {
@@ -38,49 +41,55 @@ foreach clock {core_clk mc_clk} {
 }
 
 # parasitics
-# Drivers that no SPEF net names are accepted only where nothing loads them
-# (unused macro outputs and unused cell outputs).
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(GRADE_SPEF)
-}
-report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set block [ord::get_db_block]
-set channel [open $reports/annotation.rpt]
-set found_lines 0
-set listed 0
-set loaded {}
-foreach line [split [read $channel] \n] {
-  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
-    incr found_lines
-    continue
+if {$placed} {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  puts "grade timing: placement estimates, ideal clocks"
+} else {
+  # Drivers that no SPEF net names are accepted only where nothing loads them
+  # (unused macro outputs and unused cell outputs).
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(GRADE_SPEF)
   }
-  if {[string trim $line] eq ""} continue
-  if {![regexp {^\s+(\S+)$} $line -> name]} {
-    error "grade timing: unparsed line in $reports/annotation.rpt: $line"
+  report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
+  set channel [open $reports/annotation.rpt]
+  set found_lines 0
+  set listed 0
+  set loaded {}
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      incr found_lines
+      continue
+    }
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      error "grade timing: unparsed line in $reports/annotation.rpt: $line"
+    }
+    incr listed
+    set name [string map {\\ {}} $name]
+    if {[string first / $name] >= 0} {
+      set term [$block findITerm $name]
+    } else {
+      set term [$block findBTerm $name]
+    }
+    if {$term eq "NULL" || $term eq ""} {
+      error "grade timing: $name of the annotation report is not in the layout"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded $name
+    }
   }
-  incr listed
-  set name [string map {\\ {}} $name]
-  if {[string first / $name] >= 0} {
-    set term [$block findITerm $name]
-  } else {
-    set term [$block findBTerm $name]
+  close $channel
+  if {$found_lines == 0} {
+    error "grade timing: $reports/annotation.rpt has no count of unannotated drivers"
   }
-  if {$term eq "NULL" || $term eq ""} {
-    error "grade timing: $name of the annotation report is not in the layout"
+  if {[llength $loaded]} {
+    error "grade timing: $::env(GRADE_SPEF) leaves [llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]"
   }
-  set net [$term getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend loaded $name
-  }
+  puts "grade timing: parasitics cover every loaded net ($listed unloaded drivers unannotated)"
 }
-close $channel
-if {$found_lines == 0} {
-  error "grade timing: $reports/annotation.rpt has no count of unannotated drivers"
-}
-if {[llength $loaded]} {
-  error "grade timing: $::env(GRADE_SPEF) leaves [llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]"
-}
-puts "grade timing: parasitics cover every loaded net ($listed unloaded drivers unannotated)"
 
 # Glob characters in a name are matched as themselves.
 proc exact {name} {

@@ -177,8 +177,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# A pin fixed by the floorplan keeps its place.
 proc place_free_pin {bterm x} {
   global taken pin_step die_bottom dbu
+  if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "FIRM"} {
+    return
+  }
   for {set step 0} {1} {incr step} {
     set candidate [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pin_step}]
     set free 1

@@ -2,8 +2,14 @@
 
 module reset_x_tb;
 
-  localparam real core_period = 0.909;
-  localparam real mc_period = 1.25;
+  // +period_ns and +mc_period_ns, as the testbench takes them
+  function automatic real period_option(string option, real default_ns);
+    real value;
+    return $value$plusargs(option, value) ? value : default_ns;
+  endfunction
+
+  real core_period = period_option("period_ns=%f", 0.909);
+  real mc_period = period_option("mc_period_ns=%f", 1.25);
   localparam real reset_ns = 24.0;
 
   // engines: both resets, then core_rst_n alone, then mc_rst_n alone
@@ -147,6 +153,7 @@ module reset_x_tb;
   endtask
 
   initial begin
+    $display("core period %.3f ns mc period %.3f ns", core_period, mc_period);
     idle(8);
     assert_reset(0, 1'b1);
     assert_reset(1, 1'b1);
