@@ -182,38 +182,56 @@ one at a time.
 DDR5-8000 grade
 ---------------
 
-``constraints/ddr5_8000/func.sdc`` is the functional file of the faster grade,
-``core_clk`` at 800 ps and ``mc_clk`` at 1,000 ps. It is not yet read by the
-flow or by sign-off: ``make grade-timing`` times a layout with it. The
-uncertainties, drivers, loads and derates are those of release 1.1, and
-``shift`` is unchanged. Each budget keeps its release 1.1 share of its
-clock's period.
+The DDR5-8000 grade has files of its own, ``constraints/ddr5_8000/func.sdc``
+and ``constraints/ddr5_8000/shift.sdc``, which the grade's layout stages and
+its sign-off configuration read in place of the two above. They differ from
+release 1.1's in the functional clock periods and in the bound of the
+crossings and reset inputs, and in nothing else. Uncertainties, drivers,
+loads, derates, the budgets and their reference to the mean clock arrival are
+those of release 1.1.
 
 .. list-table::
    :header-rows: 1
+   :widths: 46 27 27
 
    * - item
      - release 1.1
-     - DDR5-8000
-   * - ``core_clk`` period
+     - DDR5-8000 grade
+   * - ``core_clk`` period (func)
      - 909 ps
      - 800 ps
-   * - ``mc_clk`` period
+   * - ``mc_clk`` period (func)
      - 1,250 ps
      - 1,000 ps
    * - index stream and ``m_axis_tready`` input, core scan inputs
-     - 365 ps
-     - 321 ps
+     - 365 ps, 517 ps left inside
+     - 365 ps, 408 ps left inside
    * - gathered stream and ``s_axis_tready`` output, core scan outputs
-     - 410 ps
-     - 361 ps
-   * - AXI read channels, chain 15
-     - 625 ps
-     - 500 ps
-   * - crossing and reset bound
+     - 410 ps, 472 ps left inside
+     - 410 ps, 363 ps left inside
+   * - AXI read channels and chain 15, each way
+     - 625 ps, 587 ps left inside
+     - 625 ps, 337 ps left inside
+   * - crossing and reset bound, func and shift
      - 800 ps
      - 704 ps
 
-The crossing bound keeps 88% of the core period, because a ``core_clk``
-pointer then steps every 800 ps and its bits must arrive within one step of
-each other.
+The budgets stay at release 1.1's picoseconds because they stand for the
+host fabric's and the memory controller's clock-to-output and wire, which do
+not shrink with this block's period. The time left inside the block
+therefore falls by the whole change of period, 109 ps on the ``core_clk``
+ports and 250 ps on the AXI ports. Run grade-1 read release 1.1's layout with
+the budgets scaled by the period instead (321, 361 and 500 ps), which the
+grade does not use.
+
+The crossing bound keeps 88% of the core period. A ``core_clk`` pointer steps
+every 800 ps, so its bits must arrive within one step of each other, and
+704 ps leaves 96 ps for the spread of the launching flops. The reset inputs
+take the same bound. The grade's shift file differs from release 1.1's only
+in these bounds, because the functional crossings stay in place while
+shifting.
+
+The grade's stages add margins of their own (``flow/tech/margins_ddr5_8000.tcl``),
+which the flow document (:doc:`flow`) derives from release 1.1's losses.
+``make grade-timing`` also reads the grade's functional file, to time a
+routed layout at the grade's clocks.

@@ -137,3 +137,77 @@ sign-off check or the layout run that covers it. The runs are described in
        in the constraints; both registered at the port with skid buffers
      - sign-off timing (sdc, slack) and the port section of
        :doc:`constraints`
+
+A reading of the plan for the DDR5-8000 grade (:doc:`specification`, Release
+1.2: DDR5-8000 grade) and of its limits added G1 to G6. Each was fixed in
+the plan and the grade's limits before its first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The grade's port budgets were scaled with the period (321, 361 and
+       500 ps), but the host fabric's and the memory controller's
+       clock-to-output and wire do not shrink. An ``m_axis_tready`` path at
+       +30 ps in sign-off would be at -14 ps against the fabric's 365 ps,
+       and the AXI port paths would hide 125 ps.
+     - serious
+     - release 1.1's budgets kept in picoseconds: 365 ps in and 410 ps out
+       on the streams, 625 ps each way on the AXI ports
+     - sign-off port budgets and slack of ``sge_ddr5_8000`` in ``func``;
+       the port paths read at the grade's first placement (run grade-3)
+   * - G2
+     - The grade's macro powers for IR were release 1.1's, but the macros
+       cycle 13.6% faster on ``core_clk`` and up to 25% faster on the return
+       FIFO's ``mc_clk`` side, so the drop check would run 5.3 mW (16%)
+       light.
+     - serious
+     - macro powers of 4.55, 2.28, 2.28 and 1.88 mW in the grade's limits
+     - sign-off ``ir`` of ``sge_ddr5_8000`` (run grade-2: 1.33%)
+   * - G3
+     - No limit held the crossing bound, so a grade SDC that kept release
+       1.1's 800 ps would pass. At 800 ps that equals the core period, so
+       the bits of a ``core_clk`` Gray pointer could skew by a full step.
+     - minor
+     - a bound of 704 ps in the grade's limits, in every mode
+     - sign-off ``sdc`` and ``constrained`` of ``sge_ddr5_8000`` in
+       ``func`` and ``shift``
+   * - G4
+     - Useful skew of 19 ps for an 18.6 ps miss credits only 18.05 ps,
+       because the capture clock is derated 5% early at SS, so the end stays
+       at -0.55 ps. The added delay can cost up to 20.6 ps of hold at FF, and
+       scan paths into the same registers lose it in ``shift``, where the
+       block's worst hold is +4.5 ps.
+     - minor
+     - useful skew sized from derated figures; hold read at FF in ``func``
+       and ``shift`` on every sink whose clock moved
+     - sign-off slack of ``sge_ddr5_8000``, hold at FF in both modes; run
+       grade-3, in which no sink's clock was moved by hand, since no useful
+       skew was needed
+   * - G5
+     - The plan's classes of failing ends added up to 35 of 36, and one end,
+       a lane credit, had no lever.
+     - minor
+     - the lane credit joins the scatter's RVT chains and is closed by a
+       swap like them
+     - the class report at the grade's first placement (run grade-3: no
+       failing end in any class)
+   * - G6
+     - The grade was to be synthesized afresh at 800 ps in release 1.1's
+       outline. Each 1% of added cell area adds about 0.3 points of
+       utilization, so 3% more cells would start at 52.9% against the
+       specified 52%. The closure levers were also sized on the 1.1 layout,
+       which the grade does not reuse.
+     - serious
+     - the grade laid out from release 1.1's synthesized netlist, which
+       starts at 52.0% in the kept outline; its failing paths sorted into
+       classes again after its first placement
+     - the grade's floorplan and scan checks in CI (``make
+       grade-floorplan-check``, starting utilization 52.0%); the class
+       report in run grade-3

@@ -331,6 +331,11 @@ of the run former and scatter) have nets of 0.11 to 0.16 fF/um of tree, and thos
 underestimates by 6 to 9% (the element registers of the scatter banks) have
 nets of 0.21 to 0.24 fF/um, where the wires are packed tighter.
 
+The DDR5-8000 grade's stages use the same fitted values. On the grade's final
+layout (run grade-3) the placement estimate puts 971 of the 1,000 paths within
+5%, against 950 on release 1.1's layout (run signoff-2). The median is +0.7%,
+and the tenth and ninetieth percentiles are -0.6% and +2.3%.
+
 Stages
 ------
 
@@ -402,6 +407,26 @@ of any of its inputs changes.
      - fill, design rules, extraction, final timing
      - none
 
+The DDR5-8000 grade is built by the same scripts in a build folder of its own,
+``build/ddr5_8000`` (``make grade-layout``), with make variables that point
+them at the grade's inputs. ``NO_SYNTHESIS=1`` lays out release 1.1's
+synthesized netlist and runs no synthesis. ``FUNC_SDC``, ``SHIFT_SDC`` and
+``MARGINS_TCL`` name the grade's constraints and stage margins.
+``GRADE_SETTINGS`` names ``flow/settings_ddr5_8000.tcl``, which is read after
+``flow/settings.tcl`` and may override it, but sets nothing, since the
+floorplan is release 1.1's. ``LIMITS_TOML`` names the grade's limits, from
+which placement takes the macro powers of its drop estimate.
+
+``PIN_REFERENCE_DEF`` names release 1.0's placed DEF, whose pins release 1.1
+kept. The floorplan takes the layer, shape, place and status of every signal
+pin from it, and the scan stitch leaves a fixed pin where it is. The pin
+placer places each pin by the cells that it drives, so it follows the
+netlist, and on the 1.1 netlist it put 673 of the 748 pins elsewhere, which
+failed sign-off's frozen check of the grade's first layout (run grade-2).
+The release builds leave ``NO_SYNTHESIS``, ``GRADE_SETTINGS``,
+``LIMITS_TOML`` and ``PIN_REFERENCE_DEF`` empty, and their databases come out
+as before.
+
 Stage margins
 -------------
 
@@ -468,3 +493,60 @@ to ``u_scatter.loaded_read[2]``) is captured 61 ps earlier than it is
 launched once the tree is in. Hold repair keeps 5 ps beyond the 8 ps hold
 uncertainty from the clock tree stage on, because it sees both corners in one
 session while sign-off times one at a time.
+
+The DDR5-8000 grade has margins of its own (``flow/tech/margins_ddr5_8000.tcl``),
+set before its first layout in the same way from release 1.1's losses (run
+signoff-2): the worst loss over both clocks, at least 0, plus the allowance of
+20 ps, rounded up to 5 ps. The losses are taken in picoseconds and not scaled
+with the period, because they come from the clock tree and the wires, which do
+not shrink with the clock. Synthesis and the floorplan take the allowance
+alone, as in release 1.1, so no loss of release 1.1 is used for them. The
+grade's own losses were measured on its final layout at 800 ps (run grade-3),
+against a final setup slack of +60.5 ps on ``core_clk`` and +104.3 ps on
+``mc_clk`` on the router's extraction, and every margin covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 16 16 16
+
+   * - stage
+     - margin of release 1.1
+     - loss of release 1.1
+     - margin of the grade
+     - loss at 800 ps, ``core_clk``
+     - loss at 800 ps, ``mc_clk``
+   * - synthesis
+     - 20 ps
+     -
+     - 20 ps
+     - -522.2 ps
+     - -175.4 ps
+   * - floorplan
+     - 20 ps
+     -
+     - 20 ps
+     - -577.0 ps
+     - -194.1 ps
+   * - placement
+     - 65 ps
+     - 41.9 ps (``core_clk``)
+     - 65 ps
+     - 42.7 ps
+     - 46.9 ps
+   * - clock tree
+     - 25 ps
+     - -1.4 ps (``mc_clk``)
+     - 20 ps
+     - -10.4 ps
+     - 2.1 ps
+   * - global route
+     - 20 ps
+     - 0.7 ps (``mc_clk``)
+     - 25 ps
+     - -15.2 ps
+     - -1.6 ps
+
+Release 1.1's margins of the clock tree and the global route were set from
+route-5, and the grade's from release 1.1's own layout, which is why the two
+trade places. Placement still loses most, now on both clocks, and keeps
+about 18 ps of its margin.

@@ -10,6 +10,8 @@ every figure comes from run signoff-1 on the 1.0 layout and its hand-off
 views, which ``make handoff-1.0`` now builds, read by the figures script
 (``flow/integration_figures.tcl``, target ``integration-figures``). The section Release 1.1 gives what the ECO changed
 at the boundary, which is nothing that the top sees but the read-error rule.
+The section Release 1.2 gives the DDR5-8000 grade, a second part in the same
+footprint at faster clocks, with its own views and figures.
 
 Hand-off views
 --------------
@@ -72,6 +74,215 @@ check of the ECO). The stand-alone SDC of both modes are equal too. The
 Liberty models differ by at most 0.01 ps in a few table entries and by
 0.146 um2 in area. So a top built on the 1.0 views needs no change of
 placement, routing or timing, and takes the 1.1 models only for their area.
+
+Release 1.2: DDR5-8000 grade
+----------------------------
+
+Release 1.2 adds the DDR5-8000 grade (:doc:`specification`, Release 1.2:
+DDR5-8000 grade), release 1.1's function at faster clocks. A controller on
+DDR5-6400 memory takes release 1.1, and one on DDR5-8000 memory takes the
+grade. Both parts are the cell ``sge``, so a top holds one or the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 14 34
+
+   * - part
+     - memory
+     - ``core_clk``
+     - ``mc_clk``
+     - views
+   * - release 1.1
+     - DDR5-6400
+     - 909 ps
+     - 1,250 ps
+     - ``make handoff``, ``build/handoff/``
+   * - release 1.2, DDR5-8000 grade
+     - DDR5-8000
+     - 800 ps
+     - 1,000 ps
+     - ``make grade-handoff``, ``build/ddr5_8000/handoff/``
+
+The grade keeps release 1.1's outline, pins, pin order and power straps, so
+the sections Placement, Pins and Routing over the block and the strap table
+under Power hold for it as they stand. ``make grade-compare-lef`` found the
+grade's abstract equal to release 1.1's line for line but for its first line,
+which names the layout it came from (run grade-3). A top placed and routed for
+release 1.1 takes the grade without change of placement or routing, but its
+timing must be read again with the grade's models, because the grade's cells
+and clock tree are its own. Each reset must be held for at least 16 cycles of
+each clock, which is 16 ns at the grade's functional periods.
+
+Views
+~~~~~
+
+``make grade-handoff`` writes the grade's views into
+``build/ddr5_8000/handoff/`` from its final layout
+(``build/ddr5_8000/layout/10_finish.*``) and its own constraints. The files
+are those of release 1.1 (Hand-off views): GDS, LEF, the Liberty models at
+SS, TT and FF, the netlist, the SPEF, and the SDC of functional mode and scan
+shift, which carry the grade's periods, budgets and 704 ps bound.
+``check-liberty`` holds each model to the grade's own timing as for release
+1.1. Every figure of the 1,482 ports and conditions came within 2.0 ps at
+each corner, and the largest differences were 0.85 ps at SS (late
+clock-to-output of ``scan_out[5]``), 0.57 ps at TT and 0.58 ps at FF (run
+grade-3).
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The two clocks are asynchronous, as in release 1.1. Every path between them
+inside the block, and from each reset input, is bounded at 704 ps, and in
+scan shift both run at 10 ns. The grade's clock tree is its own, so the mean
+arrival at the registers, from which every port budget counts, moves by about
+10 ps on ``core_clk`` and about 2 ps on ``mc_clk``. The top must balance its
+clock to the grade's mean insertion delay below, not to release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - clock
+     - corner
+     - mean, grade (ps)
+     - mean, release 1.1 (ps)
+     - difference (ps)
+   * - ``core_clk``
+     - SS
+     - 333.0
+     - 323.6
+     - +9.4
+   * - ``core_clk``
+     - TT
+     - 241.2
+     - 231.3
+     - +9.9
+   * - ``core_clk``
+     - FF
+     - 189.8
+     - 179.3
+     - +10.5
+   * - ``mc_clk``
+     - SS
+     - 202.1
+     - 204.3
+     - -2.2
+   * - ``mc_clk``
+     - TT
+     - 144.8
+     - 146.9
+     - -2.1
+   * - ``mc_clk``
+     - FF
+     - 113.3
+     - 115.1
+     - -1.8
+
+The grade's figures come from run grade-3 and release 1.1's from the Clocks
+section below.
+
+Port slack
+~~~~~~~~~~
+
+The budgets outside the block are release 1.1's in picoseconds, so the
+block's own share of each port path is shorter by the change of period. The
+slacks below are the grade's, read as in Port budgets below on its final
+layout with its hand-off constraints (run grade-3). The last column gives
+release 1.1's setup slack at SS and hold slack at FF from that table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 12 12 12 12 14
+
+   * - ports
+     - budget outside (ps)
+     - setup slack SS (ps)
+     - hold slack SS (ps)
+     - hold slack TT (ps)
+     - hold slack FF (ps)
+     - release 1.1, setup SS and hold FF (ps)
+   * - ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser`` (in)
+     - 365
+     - 139.95
+     - 40.04
+     - 30.26
+     - 21.24
+     - 257.2, 18.4
+   * - ``s_axis_tready`` (out)
+     - 410
+     - 151.96
+     - 93.05
+     - 59.02
+     - 37.70
+     - 198.4, 52.5
+   * - ``m_axis_tdata``, ``tvalid``, ``tlast``, ``tuser`` (out)
+     - 410
+     - 124.37
+     - 78.46
+     - 48.71
+     - 29.68
+     - 192.0, 44.4
+   * - ``m_axis_tready`` (in)
+     - 365
+     - 62.05
+     - 36.80
+     - 29.47
+     - 27.45
+     - 116.0, 24.5
+   * - ``m_axi_arready``, ``m_axi_r*`` but ``rready`` (in)
+     - 625
+     - 104.98
+     - 46.24
+     - 27.53
+     - 14.42
+     - 354.5, 11.7
+   * - ``m_axi_ar*``, ``m_axi_rready`` (out)
+     - 625
+     - 126.10
+     - 69.65
+     - 40.07
+     - 21.52
+     - 381.4, 18.4
+   * - ``scan_in`` (in)
+     - 365, 625 (shift 4,000)
+     - 106.89
+     - 22.66
+     - 20.58
+     - 17.37
+     - 229.8, 22.7
+   * - ``scan_out`` (out)
+     - 410, 625 (shift 4,000)
+     - 109.09
+     - 79.39
+     - 52.04
+     - 35.73
+     - 199.6, 39.3
+
+Hold and derates
+~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's hold uncertainty of 8 ps and minimum port
+delays of 0, and hold is read at SS, TT and FF as above. Its worst boundary hold
+slack at FF is 14.42 ps, again on the AXI inputs, and the flat-timing caution
+of Port budgets applies, so the top should count on about 6 ps less there.
+The models' setup and hold arcs hold the grade's derates: 5% on-chip
+variation on cells and nets, and 10% on the macros, whose timing views are
+typical only, so every figure through a macro is an estimate. The
+clock-to-output arcs carry no derate, and the top derates the cell delays of
+the ``sge`` instance by 5%, as for release 1.1. The resets have a setup arc to
+each clock where the block bounds them by ``set_max_delay`` of 704 ps.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+At TT on the grade's workload at 800 and 1,000 ps, the standard cells take
+25.85 mW at full load and 1.02 mW with clocks running and no block in
+flight, 3.9% (run grade-3). Sign-off's power check gave 100.0 mW for the
+whole block on the grade's first layout (run grade-2). Its drop check on the
+final layout, with the grade's macro powers, reads 1.33% on VDD and 1.14% on
+VSS (run grade-3), against 1.10% and 0.95% for release 1.1, and that sets the
+top's share of the 3% as under Power. Both figures rest on the macros'
+estimated views and are estimates.
 
 Placement
 ---------

@@ -548,3 +548,96 @@ RTL stays as it is. The change is a patch in ``eco/``, applied to a copy, and
 the layout of release 1.0 takes it by the ECO of :doc:`eco1`, which adds two
 cells and moves five pins, so the outline, pins, clock tree and placement of
 release 1.0 stand.
+
+Release 1.2: DDR5-8000 grade
+----------------------------
+
+Release 1.2 adds a second part of the block for controllers on DDR5-8000
+memory, signed off as the level ``sge_ddr5_8000``. It is release 1.1's RTL,
+netlist and testbench run at ``core_clk`` 800 ps and ``mc_clk`` 1,000 ps, so
+it does at its ports what release 1.1 does (:doc:`interface`). Release 1.1
+remains the DDR5-6400 part at 909 and 1,250 ps.
+
+The grade keeps release 1.1's footprint. Its outline, pins and pin order are
+held to the 1.1 final layout by sign-off, and the same floorplan script
+places the macros and the power grid, so the controller takes either part in
+the same place. The cells, clock tree and wiring are laid out afresh from
+release 1.1's synthesized netlist (:doc:`flow`, Stages). A synthesis at
+800 ps would add cell area in the kept outline and start above the 52%
+utilization of the specification, whereas the 1.1 netlist starts at 52.0%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - item
+     - release 1.1 (DDR5-6400)
+     - release 1.2 (DDR5-8000)
+   * - ``core_clk`` in functional mode
+     - 909 ps
+     - 800 ps
+   * - ``mc_clk`` in functional mode
+     - 1,250 ps
+     - 1,000 ps
+   * - both clocks in scan shift
+     - 10 ns
+     - 10 ns
+   * - setup uncertainty, hold uncertainty
+     - 27 and 38 ps, 8 ps
+     - 27 and 38 ps, 8 ps
+   * - input delay of the index stream and ``m_axis_tready``
+     - 365 ps
+     - 365 ps
+   * - output delay of the gathered stream and ``s_axis_tready``
+     - 410 ps
+     - 410 ps
+   * - input and output delay of the AXI read channels
+     - 625 ps
+     - 625 ps
+   * - bound of the crossings and reset inputs, both modes
+     - 800 ps
+     - 704 ps
+   * - power for IR of each ``fakeram7_64x256``
+     - 4 mW
+     - 4.55 mW
+   * - power for IR of each ``fakeram7_128x64`` and ``fakeregfile_128x64``
+     - 2 mW
+     - 2.28 mW
+   * - power for IR of each ``fakeregfile_64x64``
+     - 1.5 mW
+     - 1.88 mW
+   * - block interval
+     - at most 448 ``core_clk`` cycles
+     - at most 448 ``core_clk`` cycles (358.4 ns)
+
+The port budgets are release 1.1's in picoseconds and are not scaled with
+the period. They stand for the host fabric's and the memory controller's own
+clock-to-output and wire, which do not become shorter when this block's
+clocks run faster. The block's own share of each port path shrinks by the
+whole change of period instead.
+
+The crossings and the reset inputs keep release 1.1's share of the core
+period. A ``core_clk`` Gray pointer steps every 800 ps, so every crossing path
+and both reset inputs are bounded at 704 ps in both modes, with
+``set_false_path -hold`` as before (:doc:`constraints`, DDR5-8000 grade). The
+minimum length of either reset stays 16 cycles of each clock.
+
+The macro powers for the drop analysis are release 1.1's estimates scaled by
+the rate at which each macro is clocked: 13.6% more for those on
+``core_clk`` and 25% more for the return FIFO, which is written on
+``mc_clk``. They remain estimates.
+
+At the grade's clocks the sort side sets the block interval, not the reads.
+The workload takes 403.9 ``core_clk`` cycles a block (323.1 ns), bound by
+the six merge passes with their pass changes and the merger's fill and drain
+(run grade-1). A 160-line block holds the R channel for 320 ``mc_clk``
+cycles, which at 1,000 ps are 400.0 ``core_clk`` cycles. The merger, which
+never sets the rate at release 1.1's clocks (Throughput), thus sets it here,
+44 cycles inside the limit of 448.
+
+Every other target is release 1.1's: setup at SS and hold at SS and FF with
+5% on-chip variation, skew within 80 ps in each domain, SLVT at most 35% of
+the cells, idle power at most 15% of full load, at least 90% of the flops
+behind clock gates, 16 scan chains, static IR drop at most 3% per rail,
+signals on M1 to M7, DRC and LVS, and the RC correlation and stage margins,
+which are measured again on the grade (:doc:`flow`).

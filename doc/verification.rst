@@ -450,6 +450,76 @@ The patched bench passes every run on the patched RTL. On the 1.0 RTL it
 fails ``+test=read_errors`` and ``+test=random +seed=1``, at the first element
 of an error beat that the 1.0 engine passes as returned.
 
+DDR5-8000 grade
+---------------
+
+The DDR5-8000 grade runs release 1.1's bench unchanged at its own clocks. Its
+design description (``build/ddr5_8000/design.json``, written by
+``flow/grade_design.py`` from release 1.1's) sets the periods to 0.8 and
+1.0 ns and adds ``+mc_period_ns=1.0`` to each of the 12 runs, and sign-off
+adds ``+period_ns=0.8`` itself. Every run prints both periods before its
+stimulus, so the workload's log shows the pair that its figure was measured
+at. ``make grade-bench`` runs ``signoff run`` on the grade's configuration
+(``signoff/sge_ddr5_8000.toml``) with the lock, design and bench checks. The
+workload gives 403.9 cycles a block against 448 (run grade-2). The grade's
+whole sign-off also ran the bench on the netlists, 24 of 24 items, and caught
+26 of the 30 mutants and 18 of the 20 in control logic, the same as release
+1.1 (run grade-2).
+
+The four-state reset check (``check-xprop``) runs on the grade's final
+netlist at 800 and 1,000 ps through ``make grade-checks``, and it fails
+there: ``m_axi_rready``, ``m_axi_arvalid`` and ``s_axis_tready`` are unknown
+from 37.4, 38.4 and 40.8 ns, 7 to 10 ns after both resets are released
+together (run grade-3). The same check fails on release 1.1's final netlist
+at 800 and 1,000 ps and at 833 and 1,111 ps, and passes on it at 909 and
+1,250 ps. The RTL passes at all three pairs. Releases 1.0 and 1.1 run the
+check on the RTL.
+
+The unknown comes from the pointer synchronizers of the address and return
+FIFOs, which have no reset and start unknown. Released together, the
+memory side leaves reset on its 4th ``mc_clk`` edge and samples the core's
+pointers there, and at 800 and 1,000 ps that edge comes 130 ps before the
+core clears them on its 5th edge. The synchronizers pass an unknown pointer
+into the ``mc_hold`` term, which makes the memory-side gate enables unknown
+for one cycle, and the gated pointers stay unknown. At 909 and 1,250 ps the
+order of the two edges is the other way by 50 ps, and moving the start of
+``mc_clk`` by 0.1 to 0.2 ns makes the 1.1 netlist fail there too. The RTL
+passes because its ``if`` takes the unknown compare as false. With the 12
+synchronizer inputs forced to zero, or to a non-zero pointer, until 34.5 ns
+and every other register unknown, the netlist passes at 800 and 1,000 ps,
+and so it does from known start states (every register 0, every register 1,
+three random draws). ``mc_hold`` only asks whether the pointer reads zero, so
+these two cases cover every power-up value, and the block leaves reset in
+either case. The miss therefore lies in four-state simulation of registers
+without reset, not in the netlist. The check is kept as it stands on the
+grade's netlist, and the miss stays listed (``signoff/pending``, row
+``grade-xprop-netlist``), because a change of its release order would leave
+the case of both resets released together unchecked.
+
+CI runs six steps of the grade after those of the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - make target
+     - what it checks
+   * - ``grade-bench``
+     - the bench on the RTL at the grade's clocks, through sign-off's lock,
+       design and bench checks
+   * - ``grade-place``
+     - release 1.1's synthesized netlist laid out through placement in
+       ``build/ddr5_8000``
+   * - ``grade-equivalence``
+     - the grade's placed netlist against release 1.1's RTL
+   * - ``grade-early``
+     - sign-off's early checks on the grade's placed DEF
+   * - ``grade-floorplan-check``
+     - the floorplan targets on the placed grade (starting utilization
+       52.0%, run grade-3)
+   * - ``grade-check-scan``
+     - shift through the 16 chains of the placed grade
+
 What is not checked
 -------------------
 

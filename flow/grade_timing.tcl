@@ -731,6 +731,44 @@ puts $summary [format "SLVT: %d of %d cells (%.1f%%); the 35%% cap leaves room f
   $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}] $slvt_room [dict size $all_swaps]]
 close $summary
 
+# port paths
+# The worst setup slack at SS of the paths from each input group and into each output group, as the
+# budgets of the SDC leave it.
+set port_groups {
+  index_stream    from {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser}
+  gathered_ready  from {m_axis_tready}
+  axi_inputs      from {m_axi_arready m_axi_rdata[*] m_axi_rresp[*] m_axi_rlast m_axi_rvalid}
+  index_ready     to   {s_axis_tready}
+  gathered_stream to   {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}
+  axi_outputs     to   {m_axi_araddr[*] m_axi_arvalid m_axi_arlen[*] m_axi_arsize[*] m_axi_arburst[*] m_axi_rready}
+}
+set channel [open $reports/ports.rpt w]
+puts $channel [format "%-16s %-5s %10s  %s" group way "slack ps" "worst path"]
+foreach {group way patterns} $port_groups {
+  set ports [get_ports $patterns]
+  if {![llength $ports]} {
+    error "grade timing: no port matches $patterns"
+  }
+  with_output_to_variable text [list report_checks -path_delay max -scenes ss -$way $ports -format end -group_path_count 1 -digits 2]
+  set file $reports/ports_$group.rpt
+  set part [open $file w]
+  puts $part $text
+  close $part
+  set worst ""
+  dict for {path_group ends} [read_ends $file] {
+    foreach item $ends {
+      if {$worst eq "" || [lindex $item 1] < [lindex $worst 1]} {
+        set worst $item
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "grade timing: no path $way the $group ports in $file"
+  }
+  puts $channel [format "%-16s %-5s %10.2f  %s" $group [expr {$way eq "from" ? "in" : "out"}] [lindex $worst 1] [lindex $worst 0]]
+}
+close $channel
+
 # merge select loop: from a select register through the take term to a
 # select register or a lane gate's enable, and into the select registers from
 # the comparators
@@ -793,7 +831,7 @@ puts $channel "grade timing: $::env(GRADE_DB) with $::env(SDC_FILE)"
 puts $channel "parasitics: $::env(GRADE_SPEF)"
 puts $channel [format "periods: core_clk %.0f ps, mc_clk %.0f ps" $period(core_clk) $period(mc_clk)]
 puts $channel ""
-foreach file {figures.rpt classes.rpt merge_select.rpt hold.rpt} {
+foreach file {figures.rpt ports.rpt classes.rpt merge_select.rpt hold.rpt} {
   set part [open $reports/$file]
   puts $channel [string trimright [read $part]]
   close $part

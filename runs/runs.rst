@@ -21,6 +21,11 @@ The row grade-1 times the layout of signoff-2 at the DDR5-8000 grade's
 clocks (``core_clk`` 800 ps, ``mc_clk`` 1,000 ps), with a fresh extraction
 and no stage rerun. Its TNS is that of ``core_clk`` at SS.
 
+The rows grade-2 and grade-3 are layouts of the DDR5-8000 grade in its own
+build folder, from release 1.1's synthesized netlist at ``core_clk`` 800 ps
+and ``mc_clk`` 1,000 ps. Grade-2's setup and hold are sign-off's. Grade-3's
+are those of ``make grade-timing``, which extracts as sign-off does.
+
 .. csv-table::
    :file: runs.csv
    :header-rows: 1
