@@ -124,7 +124,15 @@ Resets.
 The copies with one reset are judged only while it is held, because the
 domain that was never reset stays unknown. The figure counts each output of
 each copy that was seen unknown once judged. ``XPROP_SOURCES`` takes a netlist
-in place of the RTL.
+in place of the RTL, and ``XPROP_ARGS`` the clock periods as ``+period_ns``
+and ``+mc_period_ns``, which the bench prints first.
+
+On a gate netlist at 800 ps and 1,000 ps, as ``make grade-checks`` runs it
+for the DDR5-8000 grade, the check fails in the copy with both resets. The
+pointer synchronizers have no reset, and the memory side samples them before
+the core clears its pointers, so four-state simulation carries their unknown
+value into the memory-side gate enables. The verification document gives the
+cause in its section DDR5-8000 grade. The RTL passes at every pair of clocks.
 
 Not covered: resets during traffic, so unknown values from a block in flight
 or from a RAM read during reset are not seen; the data and address outputs;
@@ -198,7 +206,10 @@ line for each: passed, FAILED, or not applicable with the reason that the
 check gave. ``make signoff`` runs them on the final layout of the release 1.1
 ECO (``make eco-checks``, with ``ROUTED`` set to
 ``build/eco1/layout/2_finish``, the patched RTL and the patched bench), and
-``make signoff-1.0`` on the 1.0 final layout.
+on the DDR5-8000 grade's final layout (``make grade-checks``, with the
+grade's constraints, its design description and workload for the idle power,
+and the four-state reset on its final netlist at 800 ps and 1,000 ps).
+``make signoff-1.0`` runs them on the 1.0 final layout.
 
 .. list-table::
    :header-rows: 1
