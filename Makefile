@@ -623,10 +623,10 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) DESIGN=$(GRADE_DE
 
 # the design description: release 1.1's with the grade's periods, every run at both
 $(GRADE_REAL)/design.sha: $(ECO_DESIGN) FORCE
-	@$(call stamp,$(ECO_DESIGN) flow/grade_design.py,$(GRADE_CORE_NS) $(GRADE_MC_NS))
+	@$(call stamp,$(ECO_DESIGN) flow/grade_design.py,$(GRADE_CORE_NS) $(GRADE_MC_NS) $(GRADE_FUNC_SDC))
 
 $(GRADE_DESIGN): $(GRADE_REAL)/design.sha
-	@python3 flow/grade_design.py $(ECO_DESIGN) $(GRADE_CORE_NS) $(GRADE_MC_NS) $@
+	@python3 flow/grade_design.py $(ECO_DESIGN) $(GRADE_CORE_NS) $(GRADE_MC_NS) $(GRADE_FUNC_SDC) $@
 
 grade-design: $(GRADE_DESIGN)
 
