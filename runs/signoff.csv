@@ -35,3 +35,21 @@ sge-eco1,setup_slack_ns,0.064288
 sge-eco1,synth_cells,61335
 sge-eco1,timed_endpoints,98040
 sge-eco1,wire_length_um,605760
+sge_ddr5_8000,bench_block_interval_cycles,403.9
+sge_ddr5_8000,bench_idle_end_ns,8575.6
+sge_ddr5_8000,bench_idle_start_ns,6175.6
+sge_ddr5_8000,bench_load_end_ns,5129.2
+sge_ddr5_8000,bench_load_start_ns,1574
+sge_ddr5_8000,cell_area_um2,13844.4
+sge_ddr5_8000,core_area_um2,41632.8
+sge_ddr5_8000,die_area_um2,42537.2
+sge_ddr5_8000,excepted_endpoints,408
+sge_ddr5_8000,exceptions,14
+sge_ddr5_8000,hold_slack_ns,0.006387
+sge_ddr5_8000,max_delays_ns,0.704
+sge_ddr5_8000,period_ns,0.8
+sge_ddr5_8000,power_mw,99.8642
+sge_ddr5_8000,setup_slack_ns,0.061854
+sge_ddr5_8000,synth_cells,61335
+sge_ddr5_8000,timed_endpoints,98040
+sge_ddr5_8000,wire_length_um,625717
