@@ -18,3 +18,4 @@ signoff-2,"1.0: 61,327 cells; 1.1: 61,349 cells, ECO of 2 cells",whole sign-off 
 grade-1,"1.1 layout of signoff-2, read at core_clk 800 ps and mc_clk 1,000 ps","timing of the signed-off layout at the DDR5-8000 clocks (make grade-timing), no stage rerun",-45.1,139.9,-550.6,4.5,as signoff-2,as signoff-2,"22,994",grade-1.rst
 grade-2,"DDR5-8000 grade: 1.1 netlist (61,349 cells) laid out at 800/1,000 ps, pins by the pin placer","10_finish, whole sign-off of sge_ddr5_8000 (failed frozen pins and pin order, and record)",49.9,,0,6.7,,0,,grade-2.rst
 grade-3,"DDR5-8000 grade: as grade-2, pins of release 1.1 kept","10_finish, whole sign-off of sge_ddr5_8000 and own checks",64.2,105.7,0,6.4,69 tracks of the reserve in 116 gcells,0,"23,035",grade-3.rst
+signoff-3,1.0 and 1.1 as signoff-2; DDR5-8000 grade as grade-3,"whole sign-off of sge, sge-eco1 and sge_ddr5_8000 and own checks on the 1.1 and grade layouts from a clean checkout of 755fcde (SIGNOFF PASS all three; grade own check check-xprop FAILED, listed)",61.9,104.3,0,6.4,grade as grade-3,0,"23,035",signoff-3.rst

@@ -24,7 +24,9 @@ and no stage rerun. Its TNS is that of ``core_clk`` at SS.
 The rows grade-2 and grade-3 are layouts of the DDR5-8000 grade in its own
 build folder, from release 1.1's synthesized netlist at ``core_clk`` 800 ps
 and ``mc_clk`` 1,000 ps. Grade-2's setup and hold are sign-off's. Grade-3's
-are those of ``make grade-timing``, which extracts as sign-off does.
+are those of ``make grade-timing``, which extracts as sign-off does. The row
+signoff-3 gives the grade's figures: setup and hold from sign-off, ``mc_clk``
+from ``check-margins``.
 
 .. csv-table::
    :file: runs.csv

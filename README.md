@@ -5,7 +5,9 @@ memory-expansion controller. It takes blocks of up to 256 32-bit indices on a
 128-bit AXI4-Stream, reads every distinct 64-byte line that a block touches
 once over AXI4, in bank, row and column order, and returns the 8-byte elements
 in index order on a 256-bit AXI4-Stream. It is one flat hard block, `sge`, in
-ASAP7 with 14 SRAM macros, closed at 1.1 GHz at the SS corner.
+ASAP7 with 14 SRAM macros, closed at 1.1 GHz at the SS corner. From release
+1.2 it comes as two parts in one footprint: release 1.1 for DDR5-6400 memory,
+and the DDR5-8000 grade at 1.25 GHz (`core_clk` 800 ps, `mc_clk` 1,000 ps).
 
 ![Final layout of release 1.0 (run signoff-1), which release 1.1 keeps but
 for two cells: run buffers green, position and offset maps yellow, return FIFO
@@ -17,7 +19,98 @@ ECO [doc/eco1.rst](doc/eco1.rst), the flow's set-up for the next blocks
 [doc/flow.rst](doc/flow.rst), and the notes for the controller's top level
 [doc/integration.rst](doc/integration.rst).
 
-## Status: release 1.1, signed off
+## Status: release 1.2, the DDR5-8000 grade
+
+Release 1.2 adds a second part of the block for controllers on DDR5-8000
+memory, the DDR5-8000 grade, signed off as the level `sge_ddr5_8000`. It is
+release 1.1's function, RTL, synthesized netlist and testbench at `core_clk`
+800 ps and `mc_clk` 1,000 ps, in release 1.1's footprint: sign-off holds its
+ports, pins, pin order and outline to the 1.1 final layout, and its abstract
+equals release 1.1's but for its first line. Release 1.1 stays the DDR5-6400
+part at 909 ps and 1,250 ps. The grade is laid out afresh from the 1.1
+netlist by the release scripts in `build/ddr5_8000`, with its own
+constraints (`constraints/ddr5_8000/`), stage margins and locked limits
+([doc/specification.rst](doc/specification.rst), Release 1.2).
+
+Release 1.2 is **signed off**. One `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a fresh clone of commit `755fcde` with an empty
+build folder (run signoff-3, [runs/signoff-3.rst](runs/signoff-3.rst)) built
+release 1.0 (final DEF byte for byte that of signoff-1), the 1.1 ECO on it
+(that of signoff-2) and the grade, and ended `SIGNOFF PASS sge: 27 passed`,
+`SIGNOFF PASS sge-eco1: 28 passed` and `SIGNOFF PASS sge_ddr5_8000: 28
+passed`, the rest not applicable. The lock checks were not applicable there,
+because that clone sat away from the locked limits. `signoff run
+signoff/sge_ddr5_8000.toml --release` on the same build, from a clone of
+`b0a555b` (the recorded figures committed) beside the locked limits, ended
+`SIGNOFF PASS sge_ddr5_8000: 30 passed`, its lock check comparing the locked
+limits and its record check within 2% of `runs/signoff.csv`. The
+project's checks passed on release 1.1's layout and on the grade's, but for
+the four-state reset check on the grade's final netlist, a listed miss
+(below), so `make signoff` ends with status 1. `make grade-handoff` built the
+grade's views, each timing model within 0.85 ps of the grade's own timing.
+The figures below are those of signoff-3 and of run grade-3, whose layout is
+byte for byte the same. The commits after `755fcde` change documents, run
+records and the recorded figures, add a port section to `make grade-timing`,
+and make the grade's design description name its own functional SDC.
+
+![Final layout of the DDR5-8000 grade (run grade-3), each SLVT cell marked
+in yellow over the macros](runs/grade-3.png)
+
+| target | goal | DDR5-8000 grade | run | release 1.1 (signoff-2) |
+|---|---|---|---|---|
+| `core_clk` at SS, extracted | 800 ps (1.1: 909 ps) | +61.9 ps setup slack | signoff-3, sign-off | +64.3 ps |
+| `mc_clk` at SS, extracted | 1,000 ps (1.1: 1,250 ps) | +104.3 ps setup slack | signoff-3, check-margins | +354.4 ps |
+| hold at SS, TT and FF, `func` and `shift` | met | +6.4 ps worst (FF, both modes) | signoff-3, sign-off | +4.6 ps |
+| port budgets | 365 / 410 ps streams, 625 ps AXI | met, worst +66.1 ps (`m_axis_tready`) | grade-3, `make grade-timing` | met |
+| crossings and reset inputs | 704 ps (1.1: 800 ps) | +236.5 and +597.5 ps | grade-3, `make grade-timing` | met |
+| throughput, 160-line blocks, 40 cycles of read latency | 448 cycles a block | 403.9 (323.1 ns), bound by the merge passes | signoff-3, sign-off bench | 437.8, bound by the reads |
+| skew within each domain, every sink, SS/TT/FF | at most 80 ps | 59.6 ps `core_clk` (SS), 23.2 ps `mc_clk` (FF) | signoff-3, check-skew | 56.9 / 20.6 ps |
+| static IR drop, macro powers scaled by clock rate | at most 3% per rail | 1.33% VDD, 1.14% VSS | signoff-3, sign-off | 1.10% / 0.95% |
+| idle standard-cell power, own workload | at most 15% of full load | 3.9% | signoff-3, check-idle-power | 4.5% |
+| flops behind clock gates | at least 90% | 99.3% | signoff-3, check-gating | 99.3% |
+| SLVT share of cells | at most 35% | 3.5%, whose 1,007 added cells leak 81.7 uW more at SS | signoff-3, check-slvt; grade-3, `make grade-leakage` | 2.2% |
+| scan | 16 chains | 16 chains, all shift | signoff-3, check-scan | the same |
+| pre-route against extracted delay, 1,000 worst paths | 90% within 5% | 971 of 1,000 | signoff-3, check-correlation | 950 |
+| stage margins at 800 ps | every stage covered | covered; placement loses 46.9 ps against 65 | signoff-3, check-margins | covered |
+| four-state reset, final netlist at 800/1,000 ps | no control output unknown | 3 unknown (four-state pessimism, listed) | signoff-3, check-xprop | RTL: 0 |
+| DRC and LVS | clean | clean (DRC on 89 of 442 windows a draw, three draws) | signoff-3, sign-off | clean |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | signoff-3, sign-off | 26 of 30, 18 of 20 |
+| frozen ports, pins, pin order, outline against 1.1 | unchanged | 0 changes | signoff-3, sign-off | |
+| cells | at most 96,000 | 61,258 logic cells (75,872 placed, fill and taps apart) | signoff-3, sign-off | 61,349 |
+| outline | release 1.1's, 52% at the start | 42,537 um2, 52.0% at the start | signoff-3, sign-off; CI floorplan check | the same |
+| timing models against the grade's own timing | within 2 ps | 0.85 ps worst (SS) | grade-3, `make grade-handoff` | 0.64 ps |
+
+Run grade-1 ([runs/grade-1.rst](runs/grade-1.rst)) first read release 1.1's
+RTL and layout at the grade's clocks: every bench run passed, the workload
+took 403.9 cycles a block, set by the merge passes, and release 1.1's layout
+missed setup at SS by 45.1 ps on 36 ends. The grade's first layout (run
+grade-2, [runs/grade-2.rst](runs/grade-2.rst)) failed only sign-off's frozen
+pins, because the pin placer follows the netlist, and the 1.1 netlist is not
+the one whose pins release 1.0 placed. From grade-3 on the floorplan takes every
+signal pin from release 1.0's placed layout, whose pins release 1.1 kept.
+No failing path was left at the grade's first placement, in any of the
+classes that run grade-1 found on release 1.1's layout at 800 ps: the
+placement repair swapped threshold voltages and sized cells against the
+800 ps clock, and no useful skew, RTL change or ECO fix was needed, so no
+sink's clock was moved by hand ([runs/grade-3.rst](runs/grade-3.rst)).
+
+What stays open for the grade:
+
+- The project's four-state reset check fails on the grade's final netlist at
+  800 ps and 1,000 ps (three control outputs unknown from 37.4 ns), and on
+  release 1.1's netlist at those clocks too. The pointer synchronizers have
+  no reset, and with both resets released together the memory side samples
+  them 130 ps before the core clears the pointers, so four-state simulation
+  carries an unknown into the memory-side gate enables. Forced to zero or to
+  a non-zero pointer, and from known start states, the netlist passes, and
+  the RTL passes at every pair of clocks. The check stays on the netlist, as
+  a listed miss (`grade-xprop-netlist` in `signoff/pending`, and
+  [doc/verification.rst](doc/verification.rst), DDR5-8000 grade).
+- The grade's timing rests on the macros' typical-only views, and its power
+  and drop on their estimated powers, as release 1.1's do. Every item that
+  release 1.1 leaves open below holds for the grade too.
+
+## Release 1.1, signed off
 
 Release 1.1 delivers every element taken from a returned beat whose
 `m_axi_rresp` is not OKAY as zero, where release 1.0 passed the beat's data
@@ -40,17 +133,8 @@ because no mode sets a clock-path slew limit. `make handoff` built the 1.1
 views from that build, with the timing models within 0.64 ps of the block's
 own timing. `signoff run signoff/sge_eco1.toml --release` on the same build
 ended `SIGNOFF PASS sge-eco1: 30 passed`, its record check within 2% of
-`runs/signoff.csv`. The figures below are those of signoff-2. The commits
-after `9cd6e7c` up to `6a65648` change documents, run records and the
-recorded sign-off figures only. The later ones lay the groundwork for the
-DDR5-8000 grade (below): they add the bench's `+mc_period_ns` option and
-its reset-edge rule, and new targets, and change no RTL, constraint, layout
-script or sign-off configuration of either release. At the default periods
-the bench's design and bench items and figures on both configurations equal
-signoff-2's, CI's coverage and mutant checks gave the same figures, and
-`signoff run --only gatesim` on both configurations passed 24 of 24 items
-each, equal to signoff-2's. The rest of the whole sign-off was not run again with
-the changed bench.
+`runs/signoff.csv`. The figures below are those of signoff-2. Run signoff-3 signed release 1.1
+off again on the same layout, with the same recorded figures.
 
 Release 1.0 is commit `a72c6a5`, signed off by run signoff-1 (`SIGNOFF PASS
 sge: 28 passed`, and 29 with `--release`). Its RTL, testbench, constraints and
@@ -89,11 +173,12 @@ specification's size section gives the cells of each unit. Nothing was added
 or cut to reach a size. Power and the macro paths rest on the macros'
 estimated powers and typical-only timing views, so they are estimates.
 
-What stays open or unchecked:
+What stays open or unchecked in release 1.1, and in the grade:
 
 - A SPEF for each RC corner is not delivered. The kit's extraction rules have
   one corner, so one SPEF serves SS, TT and FF, as in sign-off's own timing.
-- Six mutants survive in both releases (listed in `signoff/pending`). The
+- Six mutants survive in every release and in the grade, whose RTL is release
+  1.1's (listed in `signoff/pending`). The
   lane credit mutant is equivalent, as `make prove-lane-credit` shows by
   induction, with the unit's clock gates taken as plain clocks. That proof
   also shows that the lane credit logic (four 3-bit registers and their
@@ -116,28 +201,6 @@ What stays open or unchecked:
   3,000, run eco1-2) before the ECO looked for the smallest edit.
 
 The run table and records are under [runs/](runs/runs.rst).
-
-## Groundwork for a DDR5-8000 grade
-
-A faster grade is planned at `core_clk` 800 ps and `mc_clk` 1,000 ps, with
-the release 1.1 function and targets. Release 1.1 itself is unchanged. Run
-grade-1 ([runs/grade-1.rst](runs/grade-1.rst)) read the 1.1 RTL and layout
-at that pair from commit `aaeb672`:
-
-- The testbench takes `mc_clk`'s period from `+mc_period_ns` (1.25 ns by
-  default), as it takes `core_clk`'s from `+period_ns`. All 12 runs of the
-  1.1 bench pass on the 1.1 RTL at 800/1,000 ps and at 833/1,111 ps, after
-  one bench fault (a reset edge in the same instant as a clock edge) was
-  mended. No RTL fault was found. At the default periods the sign-off bench
-  items and figures equal signoff-2's.
-- The workload takes 403.9 core cycles a block at 800/1,000 ps (323.1 ns,
-  against 448 cycles), set by the merge passes, and 424.5 at 833/1,111 ps,
-  set by the read beats.
-- The signed-off layout misses setup at SS by 45.1 ps on 36 `core_clk`
-  endpoints (TNS -550.6 ps) at the grade's clocks. `mc_clk` (+139.9 ps),
-  the crossings, the ports and hold pass. By the paths, a threshold-voltage
-  swap of at most 236 cells or useful skew closes every failing path, and
-  none needs an RTL change. The merge select loop passes with 321.8 ps.
 
 ## What the project needs
 
@@ -163,25 +226,39 @@ on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), an equivalence proof of the placed netlist
 against the RTL, `signoff run --early` on the placed DEF, the floorplan and
 scan check, and the project's checks (four-state reset, scan shift through
-every chain, SLVT share and gated-flop share). It ends with a line `N passed,
-N failed`; from a fresh clone of `2a3971a` it gave 12 passed, 0 failed in
-about 9 minutes on 8 cores, with 26 of 30 and 18 of 20 mutants caught.
+every chain, SLVT share and gated-flop share). For the DDR5-8000 grade it then
+runs sign-off's lock, design and bench checks at the grade's clocks, the
+grade's layout through placement, the equivalence proof of its placed
+netlist against the 1.1 RTL, `signoff run --early`, and the floorplan and
+scan checks on the placed grade. It ends with a line `N passed, N failed`;
+from a fresh clone of `b0a555b` it gave 18 passed, 0 failed in 14 minutes on
+8 cores.
 
-`make signoff` builds the 1.0 layout to GDS and the 1.1 ECO on it, runs the
-whole sign-off of both configurations (`signoff/sge.toml`,
-`signoff/sge_eco1.toml`), and then the project's checks on the ECO's final
-layout, with a line for each check: passed, FAILED, or not applicable with
-its reason. From an empty build folder it took 61 minutes on 8 cores (run
-signoff-2). `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`. `make signoff-1.0` signs off release 1.0 alone.
+`make signoff` builds the 1.0 layout to GDS, the 1.1 ECO on it and the
+DDR5-8000 grade, runs the whole sign-off of the three configurations
+(`signoff/sge.toml`, `signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`),
+and then the project's checks on the ECO's and the grade's final layouts,
+with a line for each check: passed, FAILED, or not applicable with its
+reason. From an empty build folder it took 84 minutes on 8 cores (run
+signoff-3). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
+signoff-1.0` signs off release 1.0 alone.
+
+The grade's targets: `make grade-place` and `make grade-layout` (the release
+layout stages on the 1.1 netlist in `build/ddr5_8000/`, with the grade's
+constraints, stage margins, settings and limits, and the pins of release 1.1),
+`make grade-bench`, `make grade-equivalence`, `make grade-early`, `make
+grade-floorplan-check`, `make grade-check-scan`, `make grade-checks` (the
+project's checks on its final layout at its clocks), `make grade-handoff`
+with `make grade-compare-lef` (its views, and its abstract against release
+1.1's), `make grade-leakage`, `make grade-pictures`, and `make grade-timing`
+with `make grade-picture` (failing paths by class on any layout, placed
+layouts with `GRADE_SPEF=placement`).
 
 Other targets: `make synth`, `make place`, `make equivalence`, `make early`,
 `make bench`, `make bench-clocks` (every run of the bench at the periods
 `CORE_PERIOD_NS` and `MC_PERIOD_NS`, outside sign-off, which always gives
-the default), `make throughput` and `make grade-timing` with `make
-grade-picture` (the DDR5-8000 grade's readings), `make pictures`, `make eco`
-(the ECO's layout, in
-`build/eco1/`), `make eco-paths` and `make eco-picture`, `make
+the default), `make throughput`, `make pictures`, `make eco` (the ECO's
+layout, in `build/eco1/`), `make eco-paths` and `make eco-picture`, `make
 prove-lane-credit`, and `make handoff` (Liberty at SS, TT and FF, LEF,
 netlist, SPEF, SDC and GDS of release 1.1 in `build/handoff/`, each model held
 to the block's own timing by `make check-liberty`, and the figures of
@@ -200,10 +277,10 @@ layout targets are called with the build's `NUM_CORES` (8 by default).
 | `models/` | simulation models of the four kit macros |
 | `tb/` | testbench and reference model; `+period_ns` and `+mc_period_ns` set the clock periods |
 | `tests/` | benches, proofs and inputs of the project's own checks |
-| `constraints/` | SDC by mode (`func`, `shift`), and `ddr5_8000/` for the faster grade |
-| `flow/` | technology set-up, the layout stages and the ECO stages |
+| `constraints/` | SDC by mode (`func`, `shift`), and `ddr5_8000/` for the DDR5-8000 grade |
+| `flow/` | technology set-up, the layout stages, the ECO stages, and the DDR5-8000 grade's settings, margins and readings |
 | `checks/` | the project's own checks |
 | `tools/` | the tool layer |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO and the DDR5-8000 grade, locked limits and the pending list |
 | `doc/` | specification, interface, unit descriptions, review table |
 | `runs/` | run table and run records |
