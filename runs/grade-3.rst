@@ -57,13 +57,13 @@ margin, the last on an extraction made as sign-off makes it.
      - 2,663 of 75,872 (3.5%)
 
 Every class is empty at the first placement and stays empty. Grade-1's misses
-came from release 1.1's own repair, which had returned the cells of paths
-with slack at 909 ps to RVT. The grade's netlist starts with the synthesized
-Vt mix, and the placement stage repairs against 800 ps with its 65 ps margin
-(``repair_timing`` resized 24,415 cells, 16,672 of them by a Vt swap). No
-useful skew, sizing by hand or ECO fix was needed, so no sink's clock was
-moved and no path is listed as moved. The lane credit ends of grade-1 close
-with the rest.
+were read on release 1.1's layout, whose repair had aimed at 909 ps. The
+grade starts from the same netlist, with 7.5% SLVT cells before repair, and
+its placement stage repairs against 800 ps with its 65 ps margin.
+Its timing repair resized 16,374 cells, 11,078 of them by a Vt swap, and
+replaced 1,570 buffers by 954. No useful skew, sizing by hand or ECO fix was
+needed, so no sink's clock was moved and no path is listed as moved. The
+lane credit ends of grade-1 close with the rest.
 
 Port paths at the grade's budgets
 ---------------------------------
