@@ -91,3 +91,14 @@ from a clone of ``b0a555b`` beside the locked limits, took 30 minutes:
 
 Its drop check read 1.33% on VDD and 1.14% on VSS, and its figures equal
 those recorded.
+
+The same ``--release`` run on the two release configurations, from the same
+clone and build, side by side with 6 threads each (34 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS sge-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both lock checks compared the locked limits, and both record checks passed
+20 of 20 items.

@@ -43,7 +43,9 @@ because that clone sat away from the locked limits. `signoff run
 signoff/sge_ddr5_8000.toml --release` on the same build, from a clone of
 `b0a555b` (the recorded figures committed) beside the locked limits, ended
 `SIGNOFF PASS sge_ddr5_8000: 30 passed`, its lock check comparing the locked
-limits and its record check within 2% of `runs/signoff.csv`. The
+limits and its record check within 2% of `runs/signoff.csv`, and the same
+run on the release configurations ended `SIGNOFF PASS sge-eco1: 30 passed`
+and `SIGNOFF PASS sge: 29 passed`. The
 project's checks passed on release 1.1's layout and on the grade's, but for
 the four-state reset check on the grade's final netlist, a listed miss
 (below), so `make signoff` ends with status 1. `make grade-handoff` built the
