@@ -93,7 +93,7 @@ Its drop check read 1.33% on VDD and 1.14% on VSS, and its figures equal
 those recorded.
 
 The same ``--release`` run on the two release configurations, from the same
-clone and build, side by side with 6 threads each (34 minutes):
+clone and build, side by side with 6 threads each (30 minutes):
 
 .. code-block:: text
 
