@@ -22,7 +22,7 @@ ECO [doc/eco1.rst](doc/eco1.rst), the flow's set-up for the next blocks
 ## Status: release 1.2, the DDR5-8000 grade
 
 Release 1.2 adds a second part of the block for controllers on DDR5-8000
-memory, the DDR5-8000 grade, signed off as the level `sge_ddr5_8000`. It is
+memory, the DDR5-8000 grade, judged by sign-off as the level `sge_ddr5_8000`. It is
 release 1.1's function, RTL, synthesized netlist and testbench at `core_clk`
 800 ps and `mc_clk` 1,000 ps, in release 1.1's footprint: sign-off holds its
 ports, pins, pin order and outline to the 1.1 final layout, and its abstract
@@ -32,7 +32,16 @@ netlist by the release scripts in `build/ddr5_8000`, with its own
 constraints (`constraints/ddr5_8000/`), stage margins and locked limits
 ([doc/specification.rst](doc/specification.rst), Release 1.2).
 
-Release 1.2 is **signed off**. One `make signoff NUM_CORES=8
+Release 1.2 is **not signed off**. The grade passes the sign-off command at
+all three levels, but the project's four-state reset check fails on its final
+netlist, and the project calls a part signed off only when one `make signoff`
+gives SIGNOFF PASS and every project check passes. Release 1.1's final
+netlist fails the same check when `mc_clk` starts 0.1 to 0.2 ns earlier or
+later than the check's default phase (run grade-3), so release 1.1 is not
+signed off either. Both misses stand in `signoff/pending` with their figures.
+The fault lies in the design's reset release, and release 1.3 mends it.
+
+Run signoff-3: One `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a fresh clone of commit `755fcde` with an empty
 build folder (run signoff-3, [runs/signoff-3.rst](runs/signoff-3.rst)) built
 release 1.0 (final DEF byte for byte that of signoff-1), the 1.1 ECO on it
@@ -100,19 +109,20 @@ What stays open for the grade:
 
 - The project's four-state reset check fails on the grade's final netlist at
   800 ps and 1,000 ps (three control outputs unknown from 37.4 ns), and on
-  release 1.1's netlist at those clocks too. The pointer synchronizers have
-  no reset, and with both resets released together the memory side samples
-  them 130 ps before the core clears the pointers, so four-state simulation
-  carries an unknown into the memory-side gate enables. Forced to zero or to
-  a non-zero pointer, and from known start states, the netlist passes, and
-  the RTL passes at every pair of clocks. The check stays on the netlist, as
-  a listed miss (`grade-xprop-netlist` in `signoff/pending`, and
-  [doc/verification.rst](doc/verification.rst), DDR5-8000 grade).
+  release 1.1's netlist at those clocks and at 909 and 1,250 ps with `mc_clk`
+  started 0.1 to 0.2 ns earlier or later. Each side leaves its crossing hold
+  on a zero test of a pointer synchronizer that has no reset and cannot yet
+  have sampled the other side's cleared pointers. That is a fault of the
+  design's reset release, not of four-state simulation: in silicon the
+  synchronizer holds a stale or random pointer at that moment. The RTL passes
+  because an `if` on an unknown takes the else branch there. Both misses are
+  listed (`grade-xprop-netlist` and `eco1-xprop-netlist` in
+  `signoff/pending`).
 - The grade's timing rests on the macros' typical-only views, and its power
   and drop on their estimated powers, as release 1.1's do. Every item that
   release 1.1 leaves open below holds for the grade too.
 
-## Release 1.1, signed off
+## Release 1.1
 
 Release 1.1 delivers every element taken from a returned beat whose
 `m_axi_rresp` is not OKAY as zero, where release 1.0 passed the beat's data
@@ -124,7 +134,9 @@ are patches in `eco/`, and the ECO script found that five pins reading
 (an AND4 and an inverter), moved five pins, removed nothing and rerouted
 seven nets ([runs/eco1-3.rst](runs/eco1-3.rst)).
 
-Release 1.1 is **signed off**. One `make signoff NUM_CORES=8
+Release 1.1 passed the sign-off command in run signoff-2, but it is **not
+signed off**: its final netlist fails the project's four-state reset check at
+other `mc_clk` phases (above). One `make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record` from a fresh clone of commit `9cd6e7c` with an empty
 build folder (run signoff-2, [runs/signoff-2.rst](runs/signoff-2.rst))
 rebuilt the 1.0 layout, byte for byte that of signoff-1, built the ECO on it,
