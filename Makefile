@@ -698,3 +698,40 @@ grade-leakage: $(ECO_FINAL).odb grade-layout $(TECH_DIR)/tech.sh
 	  GRADE_SDC=$(GRADE_FUNC_SDC) CORNERS='$(LEAKAGE_CORNERS)' REPORT=$(GRADE_LEAKAGE_DIR)/leakage.rpt)
 	@if grep -E '$(PNR_STOP)' $(GRADE_LEAKAGE_DIR)/leakage.log; then echo "grade leakage: constraints name what is not there"; exit 1; fi
 	@cat $(GRADE_LEAKAGE_DIR)/leakage.rpt
+
+# release 1.3: the reset release ECO (eco2)
+# The patches of eco/ are applied after release 1.1's to a copy, which is synthesized by the release
+# script. One ECO script makes the smallest edit that gives the changed and the new registers the new
+# netlist's logic, on release 1.1's final database (sge-eco2) and on the grade's (sge_ddr5_8000-eco2).
+ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_rtl.patch
+ECO2_DIR := $(BUILD_REAL)/eco2
+ECO2_SRC := $(BUILD)/eco2/src
+ECO2_DESIGN := $(BUILD)/eco2/design.json
+ECO2_SYNTH := $(ECO2_DIR)/synth/$(TOP).v
+ECO2_CONFIG := signoff/sge_eco2.toml
+ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN))
+ECO2_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO2_DESIGN))
+.PHONY: eco2-src eco2-synth eco2-bench eco2-equivalence
+
+$(ECO2_DIR)/src.sha: FORCE
+	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(DESIGN) $(ECO2_PATCHES) eco/design.py,)
+
+$(ECO2_DESIGN): $(ECO2_DIR)/src.sha
+	@echo "eco2: $(ECO2_PATCHES) onto a copy in $(ECO2_SRC)"
+	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && cp -r rtl tb $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@python3 eco/design.py $(DESIGN) $(ECO2_SRC) $@
+
+eco2-src: $(ECO2_DESIGN)
+
+eco2-synth: $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory synth DESIGN=$(ECO2_DESIGN) BUILD=$(BUILD)/eco2 NUM_CORES=$(NUM_CORES)
+
+# the synthesized netlist against the patched RTL, for CI
+eco2-equivalence: eco2-synth
+	@$(MAKE) --no-print-directory synth-equivalence DESIGN=$(ECO2_DESIGN) BUILD=$(BUILD)/eco2 NUM_CORES=$(NUM_CORES)
+
+.PHONY: synth-equivalence
+synth-equivalence: EQ_DIR := $(BUILD_REAL)/equivalence-synth
+synth-equivalence: $(SYNTH_NETLIST)
+	$(call run_equivalence,$(SYNTH_NETLIST))

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Writes the design description of the patched copy: the files of design.json
-# that the copy holds are taken from it, the rest stay where they are.
+# that the copy holds are taken from it, the rest stay where they are, and RTL
+# files that the patches add are listed ahead of the top.
 import json
 import os
 import sys
@@ -15,6 +16,12 @@ def moved(path):
 
 
 design["files"] = [moved(path) for path in design["files"]]
+
+# RTL files that only the copy holds go ahead of the top's file
+listed = {os.path.basename(path) for path in design["files"]}
+added = sorted(os.path.join(copy, "rtl", name) for name in os.listdir(os.path.join(copy, "rtl"))
+               if name.endswith(".sv") and name not in listed)
+design["files"][-1:-1] = added
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
 with open(output, "w") as out:
