@@ -735,3 +735,34 @@ eco2-equivalence: eco2-synth
 synth-equivalence: EQ_DIR := $(BUILD_REAL)/equivalence-synth
 synth-equivalence: $(SYNTH_NETLIST)
 	$(call run_equivalence,$(SYNTH_NETLIST))
+
+# the grade's 1.3 design description: release 1.3's with the grade's periods, every run at both
+GRADE_ECO2_DESIGN := $(GRADE_BUILD)/eco2/design.json
+GRADE_ECO2_CONFIG := signoff/sge_ddr5_8000_eco2.toml
+.PHONY: grade-eco2-design grade-eco2-bench
+
+$(GRADE_REAL)/eco2/design.sha: $(ECO2_DESIGN) FORCE
+	@$(call stamp,$(ECO2_DESIGN) flow/grade_design.py,$(GRADE_CORE_NS) $(GRADE_MC_NS) $(GRADE_FUNC_SDC))
+
+$(GRADE_ECO2_DESIGN): $(GRADE_REAL)/eco2/design.sha
+	@python3 flow/grade_design.py $(ECO2_DESIGN) $(GRADE_CORE_NS) $(GRADE_MC_NS) $(GRADE_FUNC_SDC) $@
+
+grade-eco2-design: $(GRADE_ECO2_DESIGN)
+
+# the 1.3 bench on the patched copy at each part's clocks, for CI
+eco2-bench: $(ECO2_DESIGN)
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco2-bench
+
+grade-eco2-bench: $(GRADE_ECO2_DESIGN)
+	signoff run $(GRADE_ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(GRADE_REAL)/signoff/eco2-bench
+
+# constraints of the ECO levels, which CI does not place, on their synthesized netlists
+.PHONY: eco-early eco2-early grade-eco2-early
+eco-early: eco-synth
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --early $(ECO_SYNTH) --out $(SIGNOFF_DIR)/eco1-early
+
+eco2-early: eco2-synth
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --early $(ECO2_SYNTH) --out $(SIGNOFF_DIR)/eco2-early
+
+grade-eco2-early: eco2-synth $(GRADE_ECO2_DESIGN)
+	signoff run $(GRADE_ECO2_CONFIG) -j $(NUM_CORES) --early $(ECO2_SYNTH) --out $(GRADE_REAL)/signoff/eco2-early

@@ -434,6 +434,35 @@ since the previous reset, the pointers are not yet zero, and ``m_axi_rready``
 rises at the later of the edge above and the fourth ``mc_clk`` edge after
 that clear.
 
+From release 1.3 the memory side leaves its hold on the core's
+pointers-cleared status instead of a zero test of the core's pointers
+(:doc:`specification`, Release 1.3), so ``m_axi_rready`` rises later, and
+the pointers' values before the reset no longer matter. The paragraph above
+holds up to release 1.2 only. In release 1.3 ``m_axi_rready`` rises at the
+third ``mc_clk`` edge after S, the first ``mc_clk`` edge after the status
+rises at ``core_clk`` edge 5 (``core_rst_n`` alone) or 6 (``mc_rst_n`` alone
+or both), but not before ``mc_clk`` edge 5 (``core_rst_n`` alone or both) or
+4 (``mc_rst_n`` alone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - reset released, release 1.3
+     - ``m_axi_rready``
+     - ``s_axis_tready``
+   * - ``core_rst_n`` alone
+     - ``mc_clk`` edge 8
+     - ``core_clk`` edge 5 after the memory side is ready
+   * - ``mc_rst_n`` alone
+     - ``mc_clk`` edge 7, 8 or 9 (8 or 9 at 800 and 1,000 ps)
+     - ``core_clk`` edge 4 after the memory side is ready
+   * - both in the same instant
+     - ``mc_clk`` edge 8 or 9
+     - ``core_clk`` edge 5 after the memory side is ready
+
+Each synchronizer can take one edge more in silicon, as above.
+
 The memory side is ready at the ``mc_clk`` edge at which ``m_axi_rready``
 rises or, when reads issued before a core reset are still returning, at the
 second ``mc_clk`` edge after the last of their beats is taken.

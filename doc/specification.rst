@@ -641,3 +641,165 @@ the cells, idle power at most 15% of full load, at least 90% of the flops
 behind clock gates, 16 scan chains, static IR drop at most 3% per rail,
 signals on M1 to M7, DRC and LVS, and the RC correlation and stage margins,
 which are measured again on the grade (:doc:`flow`).
+
+Release 1.3: reset release
+--------------------------
+
+Release 1.3 changes how the crossing logic leaves reset after either reset,
+in both parts: ``sge-eco2`` is release 1.1 with the change, at 909 and
+1,250 ps, and ``sge_ddr5_8000-eco2`` is the DDR5-8000 grade with it, at 800
+and 1,000 ps. Nothing else changes, at the ports or inside.
+
+Up to release 1.2, each side left its crossing hold when the other side's
+pointers read zero through its pointer synchronizers. Those synchronizers
+have no reset. In the first cycles after the release they can still hold a
+pointer sampled before the other side cleared its pointers, a stale pointer
+after a reset in traffic or a random one after power-up, and a hold and the
+gate enables behind it were then decided from it. Four-state simulation of
+the final netlists shows the fault where the memory side samples the core's
+pointers less than one ``core_clk`` cycle before they are cleared. RTL
+simulation does not, because an ``if`` on an unknown takes its else branch.
+
+From release 1.3, no hold and no gate enable reads a pointer synchronizer
+before that synchronizer has sampled the other side's cleared pointers. Each
+side sends a pointers-cleared status instead, and each hold is released on
+the other side's status. A pointer that has crossed is used as it stands and
+never tested for zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - status
+     - direction
+     - behaviour
+   * - ``core_status``
+     - core to mc
+     - Rises one ``core_clk`` edge after the core clears its pointers, and
+       falls at the edge after either reset reaches the core domain. It
+       crosses through ``u_status_sync``, a two-flop synchronizer whose
+       stages the memory side's crossing reset clears.
+   * - ``mc_ready``
+     - mc to core
+     - The memory side's ready level, as before. It rises only after the
+       memory side has cleared its pointers, left its hold and drained, and
+       it falls at the edge after either reset reaches the memory side, so
+       it serves as the memory side's status. Its synchronizer
+       ``u_ready_sync`` is now cleared by the core's crossing reset.
+
+The release order is kept. The memory side leaves its hold first, on
+``core_status``, and the core leaves its own hold only once it sees
+``mc_ready``. Neither side writes a crossing pointer before the other side
+has left its hold: the core pushes a line address only after it has left
+its hold, and the memory side pops one or returns a beat of a new read only
+after the core has pushed.
+
+After a release, each domain's crossing logic goes through these steps
+(``cN`` and ``mN`` are the Nth edges of ``core_clk`` and ``mc_clk`` after the
+release, an edge in the same instant not counted):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - step
+     - ``core_rst_n`` alone
+     - ``mc_rst_n`` alone
+     - both
+   * - core crossing reset ends
+     - c3
+     - c4
+     - c4
+   * - core pointers cleared, ``core_cleared`` set
+     - c4
+     - c5
+     - c5
+   * - ``core_status`` rises
+     - c5
+     - c6
+     - c6
+   * - memory-side crossing reset ends
+     - m4
+     - m3
+     - m4
+   * - memory-side pointers cleared, ``mc_cleared`` set
+     - m5
+     - m4
+     - m5
+   * - first stage of ``u_status_sync`` takes the status (S)
+     - first ``mc_clk`` edge after c5, not before m5
+     - first after c6, not before m4
+     - first after c6, not before m5
+   * - ``mc_hold`` falls
+     - S + 2
+     - S + 2
+     - S + 2
+   * - ``m_axi_rready`` and ``mc_ready`` rise (memory side ready)
+     - S + 3
+     - S + 3
+     - S + 3
+   * - core leaves its hold
+     - third ``core_clk`` edge after the memory side is ready
+     - the same
+     - the same
+
+At both pairs of clocks S falls on m5 after ``core_rst_n`` alone, on m5 or m6
+after both, and on m4, m5 or m6 after ``mc_rst_n`` alone (m4 only at 909 and
+1,250 ps). ``m_axi_rready`` therefore rises at ``mc_clk`` edge 8 after
+``core_rst_n`` alone, 8 or 9 after both, and 7, 8 or 9 after ``mc_rst_n``
+alone, against 7, 7 and 6 up to release 1.2. In silicon each synchronizer
+can take one edge more. The core side after the memory side is ready is unchanged
+(:doc:`interface`, Ready after a reset).
+
+The minimum length of each reset is derived again. A reset must reach the
+other domain, open every unit gate there and give every gated flop one edge
+of synchronous reset: two further assertion stages, one cycle for the gate
+enable register and one for the gate's latch, and one edge of reset, which
+with the release synchronizer is seven cycles of the slower clock, as before.
+The statuses add no length. A status falls at the third edge of its own
+clock after the assertion at most (the two assertion stages and the status
+register), and the receiving synchronizer is held clear until at least the
+third edge of its clock after the release, so a stale status can never be
+taken. That needs a reset of at least three ``mc_clk`` less three
+``core_clk`` cycles, 1.0 ns at 909 and 1,250 ps and 0.6 ns at 800 and
+1,000 ps, far inside the seven cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - reset
+     - what sets its length
+     - 909 / 1,250 ps
+     - 800 / 1,000 ps
+   * - ``core_rst_n`` alone
+     - seven ``mc_clk`` cycles in the memory side
+     - 8.75 ns
+     - 7.0 ns
+   * - ``mc_rst_n`` alone
+     - seven ``mc_clk`` cycles
+     - 8.75 ns
+     - 7.0 ns
+   * - both
+     - seven ``mc_clk`` cycles
+     - 8.75 ns
+     - 7.0 ns
+   * - specified minimum, each reset
+     - 16 cycles of each clock
+     - 20 ns
+     - 16 ns
+
+The specified minimum stays 16 cycles of each clock, and 160 ns in scan
+shift. The drain after a core reset and the status handshake happen after
+the release, with ``s_axis_tready`` low, so they do not add to it.
+
+The change adds three flops, ``u_reset_ctrl.core_status`` on ``core_clk`` and
+the two stages of ``u_reset_ctrl.u_status_sync`` on ``mc_clk``, and removes
+the four peer-zero comparators. The three flops are scan flops, each in a
+chain of its own domain, and none of those chains ends on the synchronizer's
+first stage. Their clock pins join existing leaf nets of the ungated tree of
+their domain. The new crossing is bounded as every crossing of its part is,
+800 ps in release 1.1's part and 704 ps in the grade's, and it is listed in
+each part's sign-off configuration as a synchronizer whose stages the
+memory side's crossing reset clears. How the change is made on the two
+routed databases is given in :doc:`eco2`.

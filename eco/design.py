@@ -1,13 +1,22 @@
 #!/usr/bin/env python3
 # Writes the design description of the patched copy: the files of design.json
 # that the copy holds are taken from it, the rest stay where they are, and RTL
-# files that the patches add are listed ahead of the top.
+# files that the patches add are listed ahead of the top. A fourth argument
+# names a file of runs that the patched bench adds.
 import json
 import os
 import sys
 
 source, copy, output = sys.argv[1:4]
 design = json.load(open(source))
+
+# runs that the patched bench adds, one line of plusargs each
+if len(sys.argv) > 4:
+    with open(sys.argv[4]) as runs:
+        added_runs = [line.strip() for line in runs if line.strip() and not line.startswith("#")]
+    if not added_runs:
+        sys.exit(f"design.py: {sys.argv[4]} names no runs")
+    design["bench"]["plusargs"] += added_runs
 
 
 def moved(path):

@@ -1,0 +1,27 @@
+include = ["signoff/sge_ddr5_8000.limits.toml", "signoff/sge_ddr5_8000_base.toml"]
+name = "sge_ddr5_8000-eco2"
+design = "build/ddr5_8000/eco2/design.json"
+
+[files]
+synth = "build/eco2/synth/sge.v"
+def = "build/ddr5_8000/eco2/layout/2_finish.def"
+gds = "build/ddr5_8000/eco2/layout/2_finish.gds"
+
+# the core's pointers-cleared status and the memory side's ready level, each through a
+# two-flop synchronizer that the receiving side's crossing reset clears
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_status"]
+gated_by = ["u_reset_ctrl.mc_rst", "u_reset_ctrl.core_into_mc_stage"]
+reason = "core pointers-cleared status into the memory side, whose crossing reset clears both stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.mc_ready"]
+gated_by = ["u_reset_ctrl.core_rst", "u_reset_ctrl.mc_into_core_stage"]
+reason = "memory side ready level, whose synchronizer the core's crossing reset clears from release 1.3"
+
+[frozen]
+start = "build/ddr5_8000/layout/10_finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.3 changes the next state of the two crossing holds and the ready synchronizer, and adds the core's status register and its synchronizer"
