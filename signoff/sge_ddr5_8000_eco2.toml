@@ -25,3 +25,20 @@ reason = "memory side ready level, whose synchronizer the core's crossing reset 
 start = "build/ddr5_8000/layout/10_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.3 changes the next state of the two crossing holds and the ready synchronizer, and adds the core's status register and its synchronizer"
+
+# goals on the frozen figures, set from the estimate in the ECO's document before the first run
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
