@@ -766,3 +766,65 @@ eco2-early: eco2-synth
 
 grade-eco2-early: eco2-synth $(GRADE_ECO2_DESIGN)
 	signoff run $(GRADE_ECO2_CONFIG) -j $(NUM_CORES) --early $(ECO2_SYNTH) --out $(GRADE_REAL)/signoff/eco2-early
+
+# release 1.3: the ECO's layout on both parts
+# eco_cones.py and the eco2 scripts make the edit on a start database: release 1.1's final layout into
+# build/eco2/layout, and the grade's into build/ddr5_8000/eco2/layout through the grade's make, with its
+# set-up, constraints and margins. ECO2_START names the start without its suffix. A make that is called
+# with the new netlist already in place sets ECO2_NETLIST_STEP empty.
+ECO2_START ?= $(ECO_FINAL)
+ECO2_LAYOUT ?= $(ECO2_DIR)/layout
+ECO2_NETLIST ?= $(ECO2_SYNTH)
+ECO2_NETLIST_STEP ?= eco2-synth
+ECO2_FINAL = $(ECO2_LAYOUT)/2_finish
+GRADE_ECO2_LAYOUT := $(GRADE_REAL)/eco2/layout
+.PHONY: eco2 eco2-layout grade-eco2
+
+# The scan outputs are left out: synthesis ties them low, and the chains drive them in the layout.
+$(ECO2_LAYOUT)/cones.sha: $(ECO2_START).v $(ECO2_NETLIST_STEP) FORCE
+	@$(call stamp,$(ECO2_START).v $(ECO2_NETLIST) $(FLOW)/eco_cones.py $(TECH_DIR)/tech.sh,eco2)
+
+$(ECO2_LAYOUT)/cones.tcl: $(ECO2_LAYOUT)/cones.sha
+	@echo "eco2: changed points, new registers and the logic that mends them, log $(ECO2_LAYOUT)/cones.log"
+	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/eco_cones.py --leave='scan_out*' --prefix=eco2 $(ECO2_START).v $(ECO2_NETLIST) \
+	  $(ECO2_LAYOUT) $$SS_LIB_FILES > $(ECO2_LAYOUT)/cones.log 2>&1 || { cat $(ECO2_LAYOUT)/cones.log; exit 1; }
+	@cat $(ECO2_LAYOUT)/cones.log
+
+define run_eco2
+	@echo "layout: $(1), log $(2)"
+	@$(call run_check,$(1),$(2),RESULTS_DIR=$(ECO2_LAYOUT) REPORTS_DIR=$(ECO2_LAYOUT)/reports START_DB=$(ECO2_START).odb \
+	  CONES_TCL=$(ECO2_LAYOUT)/cones.tcl SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) MARGINS_TCL=$(MARGINS_TCL) FLOW_HOME=$(FLOW_HOME))
+	@if grep -E '$(PNR_STOP)' $(2); then echo "layout: constraints name what is not there"; exit 1; fi
+	@grep -h '^eco ' $(2)
+endef
+
+$(ECO2_LAYOUT)/1_patch.sha: $(ECO2_LAYOUT)/cones.tcl $(ECO2_START).odb FORCE
+	@$(call stamp,$(ECO2_LAYOUT)/cones.tcl $(ECO2_START).odb $(FLOW)/eco2_patch.tcl $(LAYOUT_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(ECO2_LAYOUT)/1_patch.odb: $(ECO2_LAYOUT)/1_patch.sha
+	$(call run_eco2,$(FLOW)/eco2_patch.tcl,$(ECO2_LAYOUT)/1_patch.log)
+
+$(ECO2_FINAL).sha: $(ECO2_LAYOUT)/1_patch.odb FORCE
+	@$(call stamp,$(ECO2_LAYOUT)/1_patch.odb $(FLOW)/eco2_finish.tcl $(LAYOUT_INPUTS),$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(ECO2_FINAL).odb: $(ECO2_FINAL).sha
+	$(call run_eco2,$(FLOW)/eco2_finish.tcl,$(ECO2_FINAL).log)
+
+$(ECO2_FINAL).gds.sha: $(ECO2_FINAL).odb FORCE
+	@$(call stamp,$(ECO2_FINAL).def $(FLOW)/gds.py $(TECH_DIR)/tech.sh,)
+
+$(ECO2_FINAL).gds: $(ECO2_FINAL).gds.sha
+	@echo "gds: $(FLOW)/gds.py, log $(ECO2_FINAL).gds.log"
+	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(ECO2_FINAL).def $@ > $(ECO2_FINAL).gds.log 2>&1 \
+	  || { tail -20 $(ECO2_FINAL).gds.log; exit 1; }
+
+$(ECO2_FINAL).v $(ECO2_FINAL).def: $(ECO2_FINAL).odb
+
+eco2-layout: $(ECO2_FINAL).gds
+
+# DDR5-6400: release 1.1's final layout
+eco2: eco2-layout
+
+# DDR5-8000: the grade's final layout
+grade-eco2: grade-layout $(ECO2_NETLIST_STEP)
+	@$(GRADE_MAKE) eco2-layout ECO2_START=$(GRADE_FINAL) ECO2_LAYOUT=$(GRADE_ECO2_LAYOUT) ECO2_NETLIST=$(ECO2_SYNTH) ECO2_NETLIST_STEP=

@@ -4,14 +4,16 @@
 # changed and the part of the new netlist's fan-in cones of them that the
 # layout does not already hold.
 #
-#   eco_cones.py LAYOUT.v NEW.v OUT_DIR LIB...
+#   eco_cones.py [--leave=PORT_PATTERN]... [--prefix=NAME] LAYOUT.v NEW.v OUT_DIR LIB...
 #
 # Registers, clock gates, macros and ports are the points and the leaves,
 # matched by name. The logic between them is simulated with random words on
-# the leaves. A point whose words differ has changed. A net of a new cone whose
-# words equal those of a net of the layout is taken from the layout and not
-# copied. Equal words do not prove two nets equal: the equivalence checks of
-# the ECO's sign-off do that on the final netlist.
+# the leaves. A point whose words differ has changed. A register of the new
+# netlist that the layout lacks is written out as a new register, with its
+# data cone and a clock reference. A net of a new cone whose words equal
+# those of a net of the layout is taken from the layout and not copied. Equal
+# words do not prove two nets equal: the equivalence checks of the ECO's
+# sign-off do that on the final netlist.
 
 import fnmatch
 import hashlib
@@ -48,6 +50,8 @@ def read_liberty(paths):
                         pin = cell["pins"].setdefault(name, {"direction": None, "function": None, "clock": None})
                     elif kind in ("ff", "latch", "statetable", "memory", "ff_bank", "latch_bank") and cell is not None:
                         cell["sequential"] = True
+                        if kind == "ff":
+                            cell["flop"] = True
                 attribute = re.match(r'\s*(direction|function|clock)\s*:\s*"?([^";]*)"?\s*;', line)
                 if attribute and pin is not None and stack and stack[-1] in ("pin", "bus"):
                     pin[attribute.group(1)] = attribute.group(2).strip()
@@ -402,11 +406,76 @@ def plain(word):
     return ones < PLAIN or ones > WIDTH - PLAIN
 
 
+# The clock of a new register is given by a register of the layout on the
+# same clock net of the new netlist, the nearest by hierarchy, or else by the
+# clock port that the net comes from through buffers and inverters.
+def clock_reference(new, name, layout_names):
+    master, pins = new.instances[name]
+    clocks = [net for pin, net in pins.items() if new.is_clock_pin(master, pin)]
+    if len(clocks) != 1:
+        sys.exit(f"eco cones: new register {name} has {len(clocks)} clock pins")
+    net = clocks[0]
+    sharing = []
+    for other, (other_master, other_pins) in new.instances.items():
+        if other == name or other not in layout_names or not new.cells[other_master].get("flop"):
+            continue
+        if any(other_net == net and new.is_clock_pin(other_master, pin) for pin, other_net in other_pins.items()):
+            sharing.append(other)
+    if sharing:
+        parts = name.split(".")
+
+        def common(other):
+            count = 0
+            for mine, theirs in zip(parts, other.split(".")):
+                if mine != theirs:
+                    break
+                count += 1
+            return count
+
+        return ("register", sorted(sharing, key=lambda other: (-common(other), other))[0])
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        source = new.driver.get(net)
+        if source is None:
+            break
+        if source[0] == "port":
+            return ("port", source[1])
+        if not new.combinational(source[0]) or len(new.inputs_of(source[0])) != 1:
+            break
+        net = new.inputs_of(source[0])[0][1]
+    sys.exit(f"eco cones: new register {name} has no clock path from a register of the layout or a clock port")
+
+
+# cells of the layout that drive nothing once the given pins leave their nets
+def dead_cells(old, moved):
+    gone = set(moved)
+    dead = set()
+    stack = [old.instances[name][1][pin] if name != "port" else pin for name, pin in moved]
+    while stack:
+        net = stack.pop()
+        source = old.driver.get(net)
+        if source is None or source[0] == "port" or source[0] in dead or not old.combinational(source[0]):
+            continue
+        outputs = [output for pin, output in old.outputs_of(source[0])]
+        if any(output in old.ports["output"] and ("port", output) not in gone for output in outputs):
+            continue
+        if any(sink[0] not in dead and sink not in gone for output in outputs for sink in old.sinks().get(output, [])):
+            continue
+        dead.add(source[0])
+        stack += [net for pin, net in old.inputs_of(source[0])]
+    return dead
+
+
 def main():
-    arguments = [a for a in sys.argv[1:] if not a.startswith("--leave=")]
-    left_out = [a.split("=", 1)[1] for a in sys.argv[1:] if a.startswith("--leave=")]
-    if len(arguments) < 4:
-        sys.exit("usage: eco_cones.py [--leave=PORT_PATTERN]... LAYOUT.v NEW.v OUT_DIR LIB...")
+    options = [a for a in sys.argv[1:] if a.startswith("--")]
+    arguments = [a for a in sys.argv[1:] if not a.startswith("--")]
+    left_out = [a.split("=", 1)[1] for a in options if a.startswith("--leave=")]
+    prefixes = [a.split("=", 1)[1] for a in options if a.startswith("--prefix=")]
+    prefix = prefixes[-1] if prefixes else "eco1"
+    unknown = [a for a in options if not a.startswith(("--leave=", "--prefix="))]
+    if len(arguments) < 4 or unknown or not re.fullmatch(r"[A-Za-z]\w*", prefix):
+        sys.exit("usage: eco_cones.py [--leave=PORT_PATTERN]... [--prefix=NAME] LAYOUT.v NEW.v OUT_DIR LIB...")
     old_path, new_path, out_dir = arguments[:3]
     cells = read_liberty(arguments[3:])
     old = Netlist(old_path, cells)
@@ -418,9 +487,19 @@ def main():
     if flipped:
         sys.exit(f"eco cones: {len(flipped)} flops of the layout store their value inverted, which this script does not match")
 
+    # registers that the layout lacks
+    added = {}
+    for name, (master, pins) in sorted(new.instances.items()):
+        if name in old.instances or new.combinational(name):
+            continue
+        if not cells[master].get("flop"):
+            sys.exit(f"eco cones: the layout has no {master} {name}, and only a register can be added")
+        added[name] = master
+
     # points of the new netlist, found in the layout by name
     new_points = {point: net for point, net in new.points().items()
-                  if not (point[0] == "port" and any(fnmatch.fnmatchcase(point[1], pattern) for pattern in left_out))}
+                  if not (point[0] == "port" and any(fnmatch.fnmatchcase(point[1], pattern) for pattern in left_out))
+                  and point[0] not in added}
     old_points = {}
     for point in new_points:
         name, pin = point
@@ -436,7 +515,11 @@ def main():
     if not changed:
         sys.exit("eco cones: no point changed, so there is nothing to patch")
 
-    substitution = find_substitution(old, new, old_points, new_points, changed)
+    if added:
+        substitution = None
+        print(f"eco cones: {len(added)} new registers, so the search for one signal that mends every changed point is skipped")
+    else:
+        substitution = find_substitution(old, new, old_points, new_points, changed)
 
     # nets of the layout that a new cone may take as they are
     old_cone = old.cone([old_points[point] for point in changed])
@@ -474,7 +557,7 @@ def main():
             for pin, input_net in pins.items():
                 if direction_of(cells, master, pin) == "input":
                     net_word(input_net)
-        made.setdefault(net, f"eco1_net_{len(made)}")
+        made.setdefault(net, f"{prefix}_net_{len(made)}")
         return "made " + made[net]
 
     extra = []
@@ -486,8 +569,8 @@ def main():
         return " ".join(tcl_word(part) for part in ("pin",) + source)
 
     def extra_cell(master, connections):
-        output = f"eco1_net_gate_{len(extra)}"
-        extra.append((f"eco1_gate_{len(extra)}", master, connections + [("Y", "made " + output)]))
+        output = f"{prefix}_net_gate_{len(extra)}"
+        extra.append((f"{prefix}_gate_{len(extra)}", master, connections + [("Y", "made " + output)]))
         return "made " + output
 
     def replacement_word(replacement):
@@ -514,7 +597,18 @@ def main():
     else:
         rewires = []
         roots = {point: net_word(new_points[point]) for point in changed}
-        print(f"eco cones: no one net mends every changed point, so their whole cones are copied")
+        if not added:
+            print(f"eco cones: no one net mends every changed point, so their whole cones are copied")
+        dead = dead_cells(old, changed)
+        print(f"eco cones: {len(dead)} cells of the layout will drive nothing once the changed points move")
+
+    registers = []
+    for name, master in added.items():
+        connections = [(pin, net_word(net)) for pin, net in sorted(new.inputs_of(name))
+                       if not new.is_clock_pin(master, pin)]
+        reference = clock_reference(new, name, old.instances)
+        registers.append((name, master, connections, reference))
+        print(f"eco cones: new register {name} ({master}), clocked as {reference[0]} {reference[1]}")
     print(f"eco cones: {len(copied)} cells are copied and {len(taken)} nets of the layout taken as they are; "
           f"the layout's cones of the changed points hold {len(old_cone)} cells")
 
@@ -533,7 +627,7 @@ def main():
         for index, name in enumerate(sorted(copied)):
             master, pins = new.instances[name]
             connections = " ".join(f"{{{tcl_word(pin)} {{{net_word(net)}}}}}" for pin, net in sorted(pins.items()))
-            out.write(f"  {{eco1_cell_{index} {master} {{{connections}}}}}\n")
+            out.write(f"  {{{prefix}_cell_{index} {master} {{{connections}}}}}\n")
         for name, master, connections in extra:
             joined = " ".join(f"{{{pin} {{{spec}}}}}" for pin, spec in connections)
             out.write(f"  {{{name} {master} {{{joined}}}}}\n")
@@ -542,10 +636,19 @@ def main():
         for master in sorted(m for m, cell in cells.items() if not cell["sequential"]):
             out.write(f"  {master}\n")
         out.write("}\n")
+        if prefix != "eco1":
+            out.write(f"set eco_prefix {prefix}\n")
+        if registers:
+            out.write("set eco_registers {\n")
+            for name, master, connections, reference in registers:
+                joined = " ".join(f"{{{tcl_word(pin)} {{{spec}}}}}" for pin, spec in connections)
+                out.write(f"  {{{tcl_word(name)} {master} {{{joined}}} {{{reference[0]} {tcl_word(reference[1])}}}}}\n")
+            out.write("}\n")
     with open(os.path.join(out_dir, "changed.txt"), "w") as out:
         for name, pin in changed:
             out.write(f"{name} {pin}\n")
-    print(f"eco cones: {len(changed)} changed points, {len(copied) + len(extra)} new cells, "
+    print(f"eco cones: {len(changed)} changed points, {f'{len(added)} new registers, ' if added else ''}"
+          f"{len(copied) + len(extra)} new cells, "
           f"{len(made) + len(extra)} new nets, {len(leaves)} leaf nets, {len(taken)} nets taken from the layout, "
           f"{len(rewires)} pins rewired, in {out_dir}/cones.tcl")
 
