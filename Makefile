@@ -182,17 +182,24 @@ $(FINAL).gds: $(FINAL).gds.sha
 	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
-# the whole sign-off of release 1.0, of the 1.1 ECO and of the DDR5-8000 grade, then the project's checks on
-# the ECO's and the grade's final layouts; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# the whole sign-off of release 1.0, of the 1.1 ECO, of the DDR5-8000 grade and of both 1.3 parts, then the
+# project's checks on the final layouts of the 1.1 ECO, the grade and both 1.3 parts; SIGNOFF_ARGS=--record
+# renews runs/signoff.csv. Each step's result is summed up at the end.
 SIGNOFF_ARGS ?=
-signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout
-	@status=0; \
-	signoff run signoff/sge.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(GRADE_CONFIG) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	echo "signoff: sign-off of the three configurations and the own checks ended with status $$status"; exit $$status
+SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG)
+SIGNOFF_CHECKS := eco-checks grade-checks eco2-checks grade-eco2-checks
+signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2
+	@status=0; summary=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  if signoff run $$config -j $(NUM_CORES) $(SIGNOFF_ARGS); then result=passed; else result=FAILED; status=1; fi; \
+	  summary="$$summary  $$config: $$result"$$'\n'; \
+	done; \
+	for checks in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$checks; then result=passed; else result=FAILED; status=1; fi; \
+	  summary="$$summary  $$checks: $$result"$$'\n'; \
+	done; \
+	printf 'signoff: sign-off of the five configurations and the own checks:\n%s' "$$summary"; \
+	echo "signoff: ended with status $$status"; exit $$status
 
 # the project's checks beside sign-off, each with its result: passed, FAILED or not applicable with the reason
 OWN_CHECKS := check-xprop check-scan check-slvt check-gating check-skew check-clock-slew check-idle-power \
@@ -414,7 +421,7 @@ throughput: eco-src
 # the project's checks on the ECO layout
 eco-checks: $(ECO_FINAL).gds
 	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO_DIR)/checks \
-	  OWN_CHECK_ARGS='CHECK_DIR=$(ECO_DIR)/checks XPROP_SOURCES="$(ECO_RTL)" SCAN_NETLIST=$(ECO_FINAL).v \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(ECO_DIR)/checks XPROP_SOURCES=$(ECO_FINAL).v SCAN_NETLIST=$(ECO_FINAL).v \
 	  SLVT_NETLIST=$(ECO_FINAL).v GATING_NETLIST=$(ECO_FINAL).v ROUTED=$(ECO_FINAL) POWER_BENCH="$(ECO_BENCH)"'
 
 # pictures of the placed and the routed layout, drawn by OpenROAD
@@ -828,3 +835,46 @@ eco2: eco2-layout
 # DDR5-8000: the grade's final layout
 grade-eco2: grade-layout $(ECO2_NETLIST_STEP)
 	@$(GRADE_MAKE) eco2-layout ECO2_START=$(GRADE_FINAL) ECO2_LAYOUT=$(GRADE_ECO2_LAYOUT) ECO2_NETLIST=$(ECO2_SYNTH) ECO2_NETLIST_STEP=
+
+# the project's checks on both 1.3 final layouts, each at its part's clocks and on the 1.3 workload
+.PHONY: eco2-checks grade-eco2-checks
+eco2-checks: eco2
+	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO2_DIR)/checks \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(ECO2_DIR)/checks XPROP_SOURCES=$(ECO2_FINAL).v SCAN_NETLIST=$(ECO2_FINAL).v \
+	  SLVT_NETLIST=$(ECO2_FINAL).v GATING_NETLIST=$(ECO2_FINAL).v ROUTED=$(ECO2_FINAL) POWER_BENCH="$(ECO2_BENCH)"'
+
+GRADE_ECO2_FINAL := $(GRADE_ECO2_LAYOUT)/2_finish
+GRADE_ECO2_CHECK_DIR := $(GRADE_REAL)/eco2/checks
+grade-eco2-checks: grade-eco2
+	@$(GRADE_MAKE) own-checks CHECK_DIR=$(GRADE_ECO2_CHECK_DIR) \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(GRADE_ECO2_CHECK_DIR) XPROP_SOURCES=$(GRADE_ECO2_FINAL).v \
+	  XPROP_ARGS="+period_ns=$(GRADE_CORE_NS) +mc_period_ns=$(GRADE_MC_NS)" SCAN_NETLIST=$(GRADE_ECO2_FINAL).v \
+	  SLVT_NETLIST=$(GRADE_ECO2_FINAL).v GATING_NETLIST=$(GRADE_ECO2_FINAL).v ROUTED=$(GRADE_ECO2_FINAL) POWER_BENCH="$(ECO2_BENCH)" \
+	  POWER_DESIGN=$(GRADE_ECO2_DESIGN) SLEW_SDC="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)"'
+
+# hand-off views of both 1.3 parts, each abstract compared with its start's
+ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
+GRADE_ECO2_HANDOFF_DIR := $(GRADE_REAL)/eco2/handoff
+.PHONY: eco2-handoff grade-eco2-handoff eco2-compare-lef grade-eco2-compare-lef
+eco2-handoff: eco2
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF_DIR) \
+	  POWER_LOG=$(ECO2_DIR)/checks/power/power.log
+
+grade-eco2-handoff: grade-eco2
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(GRADE_ECO2_FINAL) HANDOFF_DIR=$(GRADE_ECO2_HANDOFF_DIR) \
+	  FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) POWER_LOG=$(GRADE_ECO2_CHECK_DIR)/power/power.log
+
+# an abstract against its start's, line by line without the first line, which names the layout: $(call compare_lef,START,NEW,NAME)
+define compare_lef
+	@test -f $(1) || { echo "$(3): $(1) is not built; make the start's hand-off first"; exit 1; }
+	@test -f $(2) || { echo "$(3): $(2) is not built"; exit 1; }
+	@if diff <(tail -n +2 $(1)) <(tail -n +2 $(2)) > $(dir $(2))lef.diff; then \
+	  echo "$(3): $(2) equals $(1) but for its first line"; \
+	else echo "$(3): the abstracts differ in $$(grep -c '^[<>]' $(dir $(2))lef.diff) lines, see $(dir $(2))lef.diff"; exit 1; fi
+endef
+
+eco2-compare-lef:
+	$(call compare_lef,$(HANDOFF_DIR)/sge.lef,$(ECO2_HANDOFF_DIR)/sge.lef,eco2-compare-lef)
+
+grade-eco2-compare-lef:
+	$(call compare_lef,$(GRADE_HANDOFF_DIR)/sge.lef,$(GRADE_ECO2_HANDOFF_DIR)/sge.lef,grade-eco2-compare-lef)

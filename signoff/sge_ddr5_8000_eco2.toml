@@ -24,7 +24,31 @@ reason = "memory side ready level, whose synchronizer the core's crossing reset 
 [frozen]
 start = "build/ddr5_8000/layout/10_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.3 changes the next state of the two crossing holds and the ready synchronizer, and adds the core's status register and its synchronizer"
+reason = "release 1.3 changes the next state of the two crossing holds and the ready synchronizer, and adds the core's status register and its synchronizer. The three new flops join the clock tree's leaf nets, which the clock tree item counts as changes, and the 19 cells of the four peer-zero comparators and the old hold logic, which drive nothing once the holds read the status, are removed, which the placement item counts"
+except = [
+  "u_reset_ctrl.core_status$_DFF_P_",
+  "u_reset_ctrl.u_status_sync.stage1$_DFF_P_",
+  "u_reset_ctrl.u_status_sync.stage2$_DFF_P_",
+  "_064849_",
+  "_065211_",
+  "_065212_",
+  "_065213_",
+  "_065478_",
+  "_065480_",
+  "_065481_",
+  "_065482_",
+  "_065483_",
+  "_066334_",
+  "_099218_",
+  "_099219_",
+  "_099220_",
+  "_099221_",
+  "_099285_",
+  "_100074_",
+  "_100195_",
+  "rebuffer2421",
+  "rebuffer6669"
+]
 
 # goals on the frozen figures, set from the estimate in the ECO's document before the first run
 [[goal]]

@@ -24,7 +24,28 @@ reason = "memory side ready level, whose synchronizer the core's crossing reset 
 [frozen]
 start = "build/eco1/layout/2_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.3 changes the next state of the two crossing holds and the ready synchronizer, and adds the core's status register and its synchronizer"
+reason = "release 1.3 changes the next state of the two crossing holds and the ready synchronizer, and adds the core's status register and its synchronizer. The three new flops join the clock tree's leaf nets, which the clock tree item counts as changes, and the 16 cells of the four peer-zero comparators and the old hold logic, which drive nothing once the holds read the status, are removed, which the placement item counts"
+except = [
+  "u_reset_ctrl.core_status$_DFF_P_",
+  "u_reset_ctrl.u_status_sync.stage1$_DFF_P_",
+  "u_reset_ctrl.u_status_sync.stage2$_DFF_P_",
+  "_083857_",
+  "_091413_",
+  "_091414_",
+  "_091415_",
+  "_091416_",
+  "_091417_",
+  "_091418_",
+  "_091419_",
+  "_091435_",
+  "_091436_",
+  "_091437_",
+  "_091438_",
+  "_091439_",
+  "_091440_",
+  "_091910_",
+  "_091973_"
+]
 
 # goals on the frozen figures, set from the estimate in the ECO's document before the first run
 [[goal]]
