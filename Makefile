@@ -448,6 +448,11 @@ SCAN_NETLIST ?= $(PLACED).v
 XPROP_SOURCES ?= $(RTL)
 # clock periods of the four-state reset run, as +period_ns and +mc_period_ns
 XPROP_ARGS ?=
+# mc_clk offsets in ps to run alone (every offset when empty), the seed of the release times,
+# and the simulator processes, one thread each, since a process gains nothing from more
+XPROP_OFFSETS ?=
+XPROP_SEED ?= 1
+XPROP_PROCESSES ?= $(NUM_CORES)
 SLVT_NETLIST ?= $(PLACED).v
 GATING_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -456,7 +461,8 @@ check-scan: $(SCAN_NETLIST)
 	  tclsh checks/scan_shift.tcl $< $(CHECK_DIR)/scan
 
 check-xprop: $(XPROP_SOURCES)
-	@FLOW_HOME=$(FLOW_HOME) SIMULATE='$(call simulate,$(CHECK_DIR)/xprop/files.f,reset_x_tb) $(XPROP_ARGS)' \
+	@FLOW_HOME=$(FLOW_HOME) SIMULATE='$(let NUM_CORES,1,$(call simulate,$(CHECK_DIR)/xprop/files.f,reset_x_tb))' \
+	  XPROP_ARGS='$(XPROP_ARGS)' XPROP_OFFSETS='$(XPROP_OFFSETS)' XPROP_SEED='$(XPROP_SEED)' XPROP_PROCESSES='$(XPROP_PROCESSES)' \
 	  tclsh checks/reset_x.tcl $(CHECK_DIR)/xprop $^
 
 check-slvt: $(SLVT_NETLIST)
