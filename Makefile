@@ -716,7 +716,8 @@ grade-leakage: $(ECO_FINAL).odb grade-layout $(TECH_DIR)/tech.sh
 # The patches of eco/ are applied after release 1.1's to a copy, which is synthesized by the release
 # script. One ECO script makes the smallest edit that gives the changed and the new registers the new
 # netlist's logic, on release 1.1's final database (sge-eco2) and on the grade's (sge_ddr5_8000-eco2).
-ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_rtl.patch
+ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_rtl.patch eco/eco2_bench.patch
+ECO2_RUNS := eco/eco2_runs
 ECO2_DIR := $(BUILD_REAL)/eco2
 ECO2_SRC := $(BUILD)/eco2/src
 ECO2_DESIGN := $(BUILD)/eco2/design.json
@@ -727,13 +728,13 @@ ECO2_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 .PHONY: eco2-src eco2-synth eco2-bench eco2-equivalence
 
 $(ECO2_DIR)/src.sha: FORCE
-	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(DESIGN) $(ECO2_PATCHES) eco/design.py,)
+	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(DESIGN) $(ECO2_PATCHES) $(ECO2_RUNS) eco/design.py,)
 
 $(ECO2_DESIGN): $(ECO2_DIR)/src.sha
 	@echo "eco2: $(ECO2_PATCHES) onto a copy in $(ECO2_SRC)"
 	@rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC) && cp -r rtl tb $(ECO2_SRC)/
 	@for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
-	@python3 eco/design.py $(DESIGN) $(ECO2_SRC) $@
+	@python3 eco/design.py $(DESIGN) $(ECO2_SRC) $@ $(ECO2_RUNS)
 
 eco2-src: $(ECO2_DESIGN)
 

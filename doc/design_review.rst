@@ -211,3 +211,64 @@ the plan and the grade's limits before its first layout.
      - the grade's floorplan and scan checks in CI (``make
        grade-floorplan-check``, starting utilization 52.0%); the class
        report in run grade-3
+
+A reading of the plan for the reset release ECO (:doc:`specification`,
+Release 1.3), hunting faults at resets, clock phases and the ECO on two
+routed databases, added E1 to E4. Each was fixed in the plan before the RTL
+patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - With a pointers-cleared status, a memory-side reset alone in
+       mid-traffic at 800 and 1,000 ps: the core leaves its hold first and
+       writes a line address at its first free edge, the write pointer
+       reaches the memory side before that side tests it for zero, reads 1,
+       and the memory side never leaves its hold. Cleared-in-reset pointers
+       fail the same way if the core writes in its first cycle out of hold.
+     - serious
+     - the status falls when a reset of either domain begins, and its
+       synchronizer is cleared by the receiving side's crossing reset; a
+       hold released on the status uses the crossed pointer as it stands;
+       the memory side leaves its hold first and the core waits for its
+       ready
+     - bench runs ``reset_traffic``, ``reset_again`` and ``release_phase``
+       of the 1.3 bench at both clock pairs (sign-off bench of ``sge-eco2``
+       and ``sge_ddr5_8000-eco2``); the counterexample at gate level on
+       both 1.3 final netlists (run xprop-1)
+   * - E2
+     - Eight ``mc_clk`` offsets 156 ps apart (80 + 156k ps) miss both
+       100 ps failing windows of release 1.1's netlist at 909 and 1,250 ps,
+       so the check passes on the faulty netlist.
+     - serious
+     - offsets stepped by 25 ps over one whole ``mc_clk`` period for both
+       resets together, the release drawn within one ``core_clk`` period
+       for each run
+     - four-state check on the final netlists of release 1.1, the grade and
+       both 1.3 parts, seen to fail on the first two (run xprop-1)
+   * - E3
+     - A reset of one domain alone from an unknown start leaves the other
+       domain's registers unknown by design, so ``m_axi_arvalid`` and
+       ``m_axi_rready`` stay unknown after ``core_rst_n`` alone on every
+       netlist.
+     - minor
+     - each single-reset run starts from the state after a full reset,
+       with the reset domain's flops and every synchronizer set unknown
+     - four-state check, single-reset runs at eight offsets (run xprop-1)
+   * - E4
+     - The unknown-value fault is invisible in RTL simulation, so the
+       directed bench run passes on release 1.1's RTL and a mutant that
+       restores 1.1's hold logic survives every RTL run.
+     - minor
+     - the counterexample also runs at gate level on both 1.3 netlists
+       with the synchronizers unknown; such a survivor is listed with its
+       reason, and the netlist check is its test
+     - the gate-level counterexample run (run xprop-1); the mutant draws of
+       both 1.3 levels (run signoff-4)

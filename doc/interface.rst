@@ -461,7 +461,12 @@ or both), but not before ``mc_clk`` edge 5 (``core_rst_n`` alone or both) or
      - ``mc_clk`` edge 8 or 9
      - ``core_clk`` edge 5 after the memory side is ready
 
-Each synchronizer can take one edge more in silicon, as above.
+Each synchronizer can take one edge more in silicon, as above. Where an
+``mc_clk`` edge falls in the same instant as the ``core_clk`` edge at which the
+status rises, S is that edge or the next. When ``mc_rst_n`` is asserted while
+the memory side is still draining after a core reset, ``s_axis_tready`` rises
+at ``core_clk`` edge 5 after the memory side is ready, as after a core reset,
+in every release.
 
 The memory side is ready at the ``mc_clk`` edge at which ``m_axi_rready``
 rises or, when reads issued before a core reset are still returning, at the

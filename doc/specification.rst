@@ -385,8 +385,9 @@ flops, so that it asserts there on a clock edge. Logic that must survive the
 other domain's reset then never sees that reset change inside its setup window.
 
 The crossing logic on both sides is held in reset while either reset is
-asserted, and each side stays in reset until the other side's pointer reads
-zero through its synchronizer. Every unit clock gate of a domain is forced
+asserted. Up to release 1.2 each side stays in reset until the other side's
+pointer reads zero through its synchronizer; from release 1.3 it waits for
+the other side's pointers-cleared status instead (Release 1.3). Every unit clock gate of a domain is forced
 open while either reset is asserted in that domain and until its crossing
 logic has left reset, and the gates behind it while their unit's reset is
 asserted (Clock gating and test), so that a synchronous reset reaches every

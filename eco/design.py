@@ -2,7 +2,7 @@
 # Writes the design description of the patched copy: the files of design.json
 # that the copy holds are taken from it, the rest stay where they are, and RTL
 # files that the patches add are listed ahead of the top. A fourth argument
-# names a file of runs that the patched bench adds.
+# names a file that lists every run of the patched bench.
 import json
 import os
 import sys
@@ -10,13 +10,13 @@ import sys
 source, copy, output = sys.argv[1:4]
 design = json.load(open(source))
 
-# runs that the patched bench adds, one line of plusargs each
+# the runs of the patched bench, one line of plusargs each, in place of design.json's
 if len(sys.argv) > 4:
     with open(sys.argv[4]) as runs:
-        added_runs = [line.strip() for line in runs if line.strip() and not line.startswith("#")]
-    if not added_runs:
+        bench_runs = [line.strip() for line in runs if line.strip() and not line.startswith("#")]
+    if not bench_runs:
         sys.exit(f"design.py: {sys.argv[4]} names no runs")
-    design["bench"]["plusargs"] += added_runs
+    design["bench"]["plusargs"] = bench_runs
 
 
 def moved(path):
