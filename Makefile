@@ -465,6 +465,16 @@ check-xprop: $(XPROP_SOURCES)
 	  XPROP_ARGS='$(XPROP_ARGS)' XPROP_OFFSETS='$(XPROP_OFFSETS)' XPROP_SEED='$(XPROP_SEED)' XPROP_PROCESSES='$(XPROP_PROCESSES)' \
 	  tclsh checks/reset_x.tcl $(CHECK_DIR)/xprop $^
 
+# The bench's workload in four states on a netlist that starts unknown: both resets are released together
+# with every synchronizer unknown, and every block is then checked in full.
+RESET_BLOCK_NETLIST ?= $(PLACED).v
+RESET_BLOCK_BENCH ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN))
+RESET_BLOCK_ARGS ?=
+.PHONY: check-reset-block
+check-reset-block: $(RESET_BLOCK_NETLIST)
+	@FLOW_HOME=$(FLOW_HOME) SIMULATE='$(call simulate,$(CHECK_DIR)/reset_block/files.f,sge_tb) +test=workload $(RESET_BLOCK_ARGS)' \
+	  tclsh checks/reset_block.tcl $(CHECK_DIR)/reset_block $(RESET_BLOCK_NETLIST) $(RESET_BLOCK_BENCH)
+
 check-slvt: $(SLVT_NETLIST)
 	@tclsh checks/slvt_share.tcl $<
 
@@ -846,18 +856,21 @@ grade-eco2: grade-layout $(ECO2_NETLIST_STEP)
 # the project's checks on both 1.3 final layouts, each at its part's clocks and on the 1.3 workload
 .PHONY: eco2-checks grade-eco2-checks
 eco2-checks: eco2
-	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO2_DIR)/checks \
+	@$(MAKE) --no-print-directory own-checks CHECK_DIR=$(ECO2_DIR)/checks OWN_CHECKS="$(OWN_CHECKS) check-reset-block" \
 	  OWN_CHECK_ARGS='CHECK_DIR=$(ECO2_DIR)/checks XPROP_SOURCES=$(ECO2_FINAL).v SCAN_NETLIST=$(ECO2_FINAL).v \
-	  SLVT_NETLIST=$(ECO2_FINAL).v GATING_NETLIST=$(ECO2_FINAL).v ROUTED=$(ECO2_FINAL) POWER_BENCH="$(ECO2_BENCH)"'
+	  SLVT_NETLIST=$(ECO2_FINAL).v GATING_NETLIST=$(ECO2_FINAL).v ROUTED=$(ECO2_FINAL) POWER_BENCH="$(ECO2_BENCH)" \
+	  RESET_BLOCK_NETLIST=$(ECO2_FINAL).v RESET_BLOCK_BENCH="$(ECO2_BENCH)"'
 
 GRADE_ECO2_FINAL := $(GRADE_ECO2_LAYOUT)/2_finish
 GRADE_ECO2_CHECK_DIR := $(GRADE_REAL)/eco2/checks
 grade-eco2-checks: grade-eco2
-	@$(GRADE_MAKE) own-checks CHECK_DIR=$(GRADE_ECO2_CHECK_DIR) \
+	@$(GRADE_MAKE) own-checks CHECK_DIR=$(GRADE_ECO2_CHECK_DIR) OWN_CHECKS="$(OWN_CHECKS) check-reset-block" \
 	  OWN_CHECK_ARGS='CHECK_DIR=$(GRADE_ECO2_CHECK_DIR) XPROP_SOURCES=$(GRADE_ECO2_FINAL).v \
 	  XPROP_ARGS="+period_ns=$(GRADE_CORE_NS) +mc_period_ns=$(GRADE_MC_NS)" SCAN_NETLIST=$(GRADE_ECO2_FINAL).v \
 	  SLVT_NETLIST=$(GRADE_ECO2_FINAL).v GATING_NETLIST=$(GRADE_ECO2_FINAL).v ROUTED=$(GRADE_ECO2_FINAL) POWER_BENCH="$(ECO2_BENCH)" \
-	  POWER_DESIGN=$(GRADE_ECO2_DESIGN) SLEW_SDC="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)"'
+	  POWER_DESIGN=$(GRADE_ECO2_DESIGN) SLEW_SDC="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)" \
+	  RESET_BLOCK_NETLIST=$(GRADE_ECO2_FINAL).v RESET_BLOCK_BENCH="$(ECO2_BENCH)" \
+	  RESET_BLOCK_ARGS="+period_ns=$(GRADE_CORE_NS) +mc_period_ns=$(GRADE_MC_NS)"'
 
 # hand-off views of both 1.3 parts, each abstract compared with its start's
 ECO2_HANDOFF_DIR := $(ECO2_DIR)/handoff
