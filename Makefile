@@ -154,7 +154,8 @@ floorplan-check: $(PLACED).odb
 
 # Every step runs, so that one report shows all that fails.
 CI_STEPS := bench eco-bench prove-lane-credit synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating \
-  grade-bench grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan
+  grade-bench grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan \
+  eco-early eco2-bench eco2-equivalence eco2-early eco2-xprop grade-eco2-bench grade-eco2-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -779,6 +780,14 @@ eco2-bench: $(ECO2_DESIGN)
 
 grade-eco2-bench: $(GRADE_ECO2_DESIGN)
 	signoff run $(GRADE_ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(GRADE_REAL)/signoff/eco2-bench
+
+# the four-state reset check on the synthesized 1.3 netlist at a few offsets of each part's clocks, among
+# them offsets where release 1.1's and the grade's final netlists fail (run xprop-1), for CI
+.PHONY: eco2-xprop
+eco2-xprop: eco2-synth
+	@$(MAKE) --no-print-directory check-xprop XPROP_SOURCES=$(ECO2_SYNTH) XPROP_OFFSETS="25 325 475" CHECK_DIR=$(ECO2_DIR)/ci-xprop-6400
+	@$(MAKE) --no-print-directory check-xprop XPROP_SOURCES=$(ECO2_SYNTH) XPROP_OFFSETS="0 125 375" CHECK_DIR=$(ECO2_DIR)/ci-xprop-8000 \
+	  XPROP_ARGS="+period_ns=$(GRADE_CORE_NS) +mc_period_ns=$(GRADE_MC_NS)"
 
 # constraints of the ECO levels, which CI does not place, on their synthesized netlists
 .PHONY: eco-early eco2-early grade-eco2-early
