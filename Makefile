@@ -52,6 +52,7 @@ help:
 	@echo "release 1.1 ECO: make eco | eco-bench | eco-checks | eco-paths | eco-picture; 1.0 alone: make signoff-1.0 | handoff-1.0"
 	@echo "views: make handoff | compare-lef; proofs: make prove-lane-credit"
 	@echo "DDR5-8000 grade: make grade-place | grade-layout | grade-bench | grade-equivalence | grade-early | grade-checks; readings: make bench-clocks CORE_PERIOD_NS=0.8 MC_PERIOD_NS=1.0 | throughput | grade-timing | grade-picture"
+	@echo "release 1.3: make eco2 | grade-eco2 | eco2-bench | grade-eco2-bench | eco2-equivalence | eco2-xprop | eco2-checks | grade-eco2-checks | eco2-handoff | grade-eco2-handoff | eco2-compare-lef | grade-eco2-compare-lef"
 
 # technology set-up
 TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl

@@ -25,10 +25,16 @@ line).
      - ``scan_chains_passed``
      - 16 of 16
    * - ``check-xprop``
-     - ``checks/reset_x.tcl``, ``tests/reset_x_tb.sv``
+     - ``checks/reset_x.tcl``, ``checks/reset_x_flops.tcl``,
+       ``tests/reset_x_tb.sv``
      - ``XPROP_SOURCES``, the RTL
-     - ``unknown_control_outputs``
+     - ``reset_x_failed_runs``
      - 0
+   * - ``check-reset-block``
+     - ``checks/reset_block.tcl`` and the bench
+     - ``RESET_BLOCK_NETLIST``, ``layout/6_place.v``
+     - ``blocks checked exactly``
+     - 16 of 16, ``BENCH PASS``
    * - ``check-slvt``
      - ``checks/slvt_share.tcl``
      - ``SLVT_NETLIST``, ``layout/6_place.v``
@@ -89,54 +95,60 @@ not here. There is no test generation or fault coverage.
 Reset from an unknown state
 ---------------------------
 
-The bench holds three copies of the engine, each from an all-unknown start,
-with the inputs idle (valid low, ready high). Each reset is held for 24 ns,
-longer than 16 cycles of either clock at its functional period. An output is
-read at the falling edge of its own clock and is judged from the second edge
-of its own clock after its own domain's reset is asserted, and from the fifth
-after the other domain's reset, as the interface specification states under
-Resets.
+The check runs on a netlist, normally a final one, at the clock periods that
+``XPROP_ARGS`` gives as ``+period_ns`` and ``+mc_period_ns``. Each run is one
+copy of the engine with idle inputs (valid low, ready high) and its own
+``mc_clk``, started at an offset from ``core_clk``. Each reset is held for
+19.2 cycles of the slower clock (24 ns at 909 and 1,250 ps), longer than the
+specified 16 cycles of each clock, and every release instant is drawn within
+one ``core_clk`` period from a printed seed (``XPROP_SEED``), so a run repeats.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 30 26
+   :widths: 18 22 60
 
-   * - copy
-     - resets
-     - outputs judged
-     - until
-   * - both
-     - ``core_rst_n``, then ``mc_rst_n`` 0.53 ns later; after 64 idle
-       cycles ``core_rst_n`` alone, then ``mc_rst_n`` alone
-     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
-       ``m_axis_tuser``, ``m_axi_arvalid``, ``m_axi_rready``
-     - the end of the run
-   * - core alone
-     - ``core_rst_n``
-     - the four ``core_clk`` outputs
-     - the release
-   * - mc alone
-     - ``mc_rst_n``
-     - ``m_axi_arvalid``, ``m_axi_rready``, and from the fifth ``core_clk``
-       edge ``s_axis_tready`` and ``m_axis_tvalid``
-     - the release
+   * - runs
+     - ``mc_clk`` offsets
+     - start and reset
+   * - both resets
+     - every 25 ps over one ``mc_clk`` period (50 at 1,250 ps, 40 at
+       1,000 ps)
+     - every flop unknown, as the simulator starts a netlist; both resets
+       asserted and released together
+   * - ``core_rst_n`` alone, ``mc_rst_n`` alone
+     - eight, spread over one period
+     - a full reset of both first, which must leave the engine idle; then the
+       single reset, and at the fifth edge of each clock after its assertion
+       every flop of the reset domain and every flop of the data
+       synchronizers (``sge_sync`` and ``sge_sync_clear``) set unknown
 
-The copies with one reset are judged only while it is held, because the
-domain that was never reset stays unknown. The figure counts each output of
-each copy that was seen unknown once judged. ``XPROP_SOURCES`` takes a netlist
-in place of the RTL, and ``XPROP_ARGS`` the clock periods as ``+period_ns``
-and ``+mc_period_ns``, which the bench prints first.
+The unknowns of a single-reset run are set only once both sides' crossing
+logic is held, because before that edge the other domain still runs on the
+values that its synchronizers hold, which are known in silicon, and an
+unknown there would stand for a state that silicon cannot reach. The flops
+of a domain are found by tracing every flop's clock pin through buffers,
+inverters and clock gates to a clock port (``checks/reset_x_flops.tcl``). The
+reset synchronizers, which have an asynchronous reset, keep their values.
 
-On a gate netlist at 800 ps and 1,000 ps, as ``make grade-checks`` runs it
-for the DDR5-8000 grade, the check fails in the copy with both resets. The
-pointer synchronizers have no reset, and the memory side samples them before
-the core clears its pointers, so four-state simulation carries their unknown
-value into the memory-side gate enables. The verification document gives the
-cause in its section DDR5-8000 grade. The RTL passes at every pair of clocks.
+Every control output (``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tuser``, ``m_axi_arvalid``, ``m_axi_rready``) is read at the falling
+edge of its own clock, from the second edge after the reset or the unknowns
+reached it to the end of the run, 64 cycles of the slower clock after the
+release. ``s_axis_tready`` and ``m_axi_rready`` must also rise again after the
+release, which catches a deadlock. The runs go side by side in one-thread
+simulator processes, at most ``XPROP_PROCESSES`` at once, and a process that
+gives no result fails the check. ``XPROP_OFFSETS`` runs only the listed
+offsets, with the same release instants. The figure is the count of failed
+runs. On RTL the domains cannot be listed, so the single-reset runs set only
+the synchronizer registers unknown, by name.
 
-Not covered: resets during traffic, so unknown values from a block in flight
-or from a RAM read during reset are not seen; the data and address outputs;
-and phase relations of the clocks other than the one of the bench.
+``check-reset-block`` runs the bench's workload in four states on a netlist
+that starts unknown: the bench's power-up releases both resets together with
+every synchronizer unknown, and all 16 blocks are then checked in full. It
+passes when the bench ends ``BENCH PASS``.
+
+Not covered: the data and address outputs, and unknown values from a block
+in flight or from a RAM read during a reset.
 
 SLVT share
 ----------
@@ -179,10 +191,15 @@ the first line that matches a pattern into a copy.
        check-scan SCAN_NETLIST=build/bad/6_place.v``
      - ``scan_chains_passed 15 of 16``, chain 1 fails
    * - ``check-xprop``
-     - ``rtl/sge_ingress.sv`` without the reset of ``tready_q``, made by
-       ``tests/corrupt.tcl`` with the pattern ``tready_q <= 1'b0;`` and put
-       in its place in ``XPROP_SOURCES``
-     - ``s_axis_tready`` unknown after the second edge
+     - release 1.1's final netlist (``build/eco1/layout/2_finish.v``) at 909
+       and 1,250 ps, and the grade's at 800 and 1,000 ps; a netlist without
+       synchronizers, one without flops, an offset that is not in the table,
+       a refused simulator option and a killed simulator process
+     - 21 of 66 and 38 of 56 runs failed (run xprop-1); the others stop
+       with a message and exit 1 or 2
+   * - ``check-reset-block``
+     - release 1.1's final netlist with the 1.3 bench
+     - 0 blocks checked, the bench times out (run xprop-1)
    * - ``check-slvt``
      - ``tests/cases/slvt_heavy.v``
      - ``slvt_percent 50.0``

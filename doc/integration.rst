@@ -284,6 +284,54 @@ VSS (run grade-3), against 1.10% and 0.95% for release 1.1, and that sets the
 top's share of the 3% as under Power. Both figures rest on the macros'
 estimated views and are estimates.
 
+Release 1.3: reset release
+--------------------------
+
+Release 1.3 changes only how the block leaves reset (:doc:`specification`,
+Release 1.3), and comes as two parts, each made from the part it replaces by
+the ECO of :doc:`eco2`. A controller on DDR5-6400 memory takes ``sge-eco2``
+in place of release 1.1, and one on DDR5-8000 memory takes
+``sge_ddr5_8000-eco2`` in place of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 14 14 30
+
+   * - part
+     - replaces
+     - ``core_clk``
+     - ``mc_clk``
+     - views
+   * - ``sge-eco2``, DDR5-6400
+     - release 1.1
+     - 909 ps
+     - 1,250 ps
+     - ``make eco2-handoff``, ``build/eco2/handoff/``
+   * - ``sge_ddr5_8000-eco2``, DDR5-8000
+     - release 1.2
+     - 800 ps
+     - 1,000 ps
+     - ``make grade-eco2-handoff``, ``build/ddr5_8000/eco2/handoff/``
+
+What the top sees at a reset:
+
+* ``m_axi_rready`` rises one or two ``mc_clk`` cycles later after a release
+  than in releases 1.1 and 1.2: at edge 8 after ``core_rst_n`` alone, 8 or 9
+  after both, and 7, 8 or 9 after ``mc_rst_n`` alone (:doc:`interface`,
+  Ready after a reset). ``s_axis_tready`` follows the memory side's ready as
+  before, so it rises later by the same amount.
+* The minimum length of each reset stays 16 cycles of each clock: 20 ns at
+  909 and 1,250 ps, 16 ns at 800 and 1,000 ps, and 160 ns in scan shift. The
+  reset release needs seven ``mc_clk`` cycles of it (8.75 ns and 7.0 ns).
+* Nothing else changes at the ports: the outcome of each reset, the
+  interface's rules and the port budgets are those of the part replaced.
+
+Each part keeps the footprint, pins and power straps of the part it
+replaces, and the ECO moved no start cell and no clock buffer, so a top
+placed and routed for release 1.1 or 1.2 takes the 1.3 part without change.
+Its timing should be read again with the 1.3 models, which differ from the
+replaced part's only at the three new flops and the gates around them.
+
 Placement
 ---------
 

@@ -472,29 +472,23 @@ there: ``m_axi_rready``, ``m_axi_arvalid`` and ``s_axis_tready`` are unknown
 from 37.4, 38.4 and 40.8 ns, 7 to 10 ns after both resets are released
 together (run grade-3). The same check fails on release 1.1's final netlist
 at 800 and 1,000 ps and at 833 and 1,111 ps, and passes on it at 909 and
-1,250 ps. The RTL passes at all three pairs. Releases 1.0 and 1.1 run the
-check on the RTL.
+1,250 ps. The RTL passes at all three pairs. Release 1.0 runs the check on
+its RTL, and from release 1.3 the checks of release 1.1 run it on 1.1's
+final netlist, where it fails (run xprop-1).
 
 The unknown comes from the pointer synchronizers of the address and return
-FIFOs, which have no reset and start unknown. Released together, the
-memory side leaves reset on its 4th ``mc_clk`` edge and samples the core's
-pointers there, and at 800 and 1,000 ps that edge comes 130 ps before the
-core clears them on its 5th edge. The synchronizers pass an unknown pointer
-into the ``mc_hold`` term, which makes the memory-side gate enables unknown
-for one cycle, and the gated pointers stay unknown. At 909 and 1,250 ps the
-order of the two edges is the other way by 50 ps, and moving the start of
-``mc_clk`` by 0.1 to 0.2 ns makes the 1.1 netlist fail there too. The RTL
-passes because its ``if`` takes the unknown compare as false. With the 12
-synchronizer inputs forced to zero, or to a non-zero pointer, until 34.5 ns
-and every other register unknown, the netlist passes at 800 and 1,000 ps,
-and so it does from known start states (every register 0, every register 1,
-three random draws). ``mc_hold`` only asks whether the pointer reads zero, so
-these two cases cover every power-up value, and the block leaves reset in
-either case. The miss therefore lies in four-state simulation of registers
-without reset, not in the netlist. The check is kept as it stands on the
-grade's netlist, and the miss stays listed (``signoff/pending``, row
-``grade-xprop-netlist``), because a change of its release order would leave
-the case of both resets released together unchecked.
+FIFOs, which have no reset and start unknown. Released together, the memory
+side leaves reset on its 4th ``mc_clk`` edge and samples the core's pointers
+there, and at 800 and 1,000 ps that edge comes 130 ps before the core clears
+them on its 5th edge. The synchronizers pass an unknown pointer into the
+``mc_hold`` term, which makes the memory-side gate enables unknown for one
+cycle, and the gated pointers stay unknown. The RTL passes because its
+``if`` takes the unknown compare as false. Run grade-3 read this as a miss
+of four-state simulation, since the netlist passes with those inputs forced
+to zero or to a non-zero pointer. That reading was wrong: in silicon the
+synchronizers hold a stale or random pointer at that edge, and the hold is
+decided on a value that the reset has not cleared. It is a fault of the
+reset release, which release 1.3 mends (below).
 
 CI runs six steps of the grade after those of the release:
 
@@ -519,6 +513,53 @@ CI runs six steps of the grade after those of the release:
        52.0%, run grade-3)
    * - ``grade-check-scan``
      - shift through the 16 chains of the placed grade
+
+Release 1.3
+-----------
+
+Release 1.3's bench is release 1.1's with ``eco/eco2_bench.patch``, written
+from the specification's Release 1.3 section. Its ready check holds
+``m_axi_rready`` to the third ``mc_clk`` edge after the status synchronizer
+takes the core's status, and three runs replace the three reset sweeps and
+add two, so that the bench keeps sign-off's twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it checks
+   * - ``reset_sweep +reset=all``
+     - the three reset sweeps of release 1.1 in turn
+   * - ``release_phase +reset=all``
+     - each reset kind released at ``mc_clk`` phases stepped by 25 ps over
+       one period (50 rounds at 1,250 ps, 40 at 1,000 ps), each round with
+       stale non-zero pointer synchronizers from an odd count of crossed
+       lines and every other round with reads in flight, the reset at the
+       minimum length in most rounds, and one block checked in full after
+       each release
+   * - ``reset_release``
+     - 32 resets of each domain alone in mid-traffic, each followed by a
+       block checked in full; then a second reset of either domain at 14
+       delays up to 15 ``mc_clk`` cycles after the release of a first one,
+       watched for a deadlock (``s_axis_tready`` back within 3,000 cycles)
+       and followed by a block checked in full
+
+The bench takes no signal from inside the design. At 909 and 1,250 ps every
+run passes on the 1.3 RTL in 19 s in all, and at 800 and 1,000 ps in 16 s.
+On release 1.1's RTL every run fails on the ready check, and with that check
+turned off all pass, as the plan expects: the fault does not show in RTL
+simulation.
+
+The fault shows at gate level. The four-state reset check runs on the final
+netlists of release 1.1, the grade and both 1.3 parts (run xprop-1). It fails
+on the first two, 21 of 66 runs and 38 of 56, and passes on both 1.3 final
+netlists and on the synthesized 1.3 netlist at both pairs of clocks. The
+gate-level counterexample, ``check-reset-block``, runs the workload from an
+unknown start on a final netlist: both 1.3 netlists pass with 16 blocks
+checked exactly, and release 1.1's and the grade's never raise
+``s_axis_tready``. A mutant that gave the holds back their 1.1 form would
+survive every RTL run, so the netlist checks are its test.
 
 What is not checked
 -------------------
