@@ -35,6 +35,24 @@ sge-eco1,setup_slack_ns,0.064288
 sge-eco1,synth_cells,61335
 sge-eco1,timed_endpoints,98040
 sge-eco1,wire_length_um,605760
+sge-eco2,bench_block_interval_cycles,437.8
+sge-eco2,bench_idle_end_ns,10256.7
+sge-eco2,bench_idle_start_ns,7529.7
+sge-eco2,bench_load_end_ns,6275.28
+sge-eco2,bench_load_start_ns,1901.17
+sge-eco2,cell_area_um2,13803.6
+sge-eco2,core_area_um2,41632.8
+sge-eco2,die_area_um2,42537.2
+sge-eco2,excepted_endpoints,412
+sge-eco2,exceptions,14
+sge-eco2,hold_slack_ns,0.00455
+sge-eco2,max_delays_ns,0.8
+sge-eco2,period_ns,0.909
+sge-eco2,power_mw,86.7053
+sge-eco2,setup_slack_ns,0.064288
+sge-eco2,synth_cells,61529
+sge-eco2,timed_endpoints,98052
+sge-eco2,wire_length_um,605912
 sge_ddr5_8000,bench_block_interval_cycles,403.9
 sge_ddr5_8000,bench_idle_end_ns,8575.6
 sge_ddr5_8000,bench_idle_start_ns,6175.6
@@ -53,3 +71,21 @@ sge_ddr5_8000,setup_slack_ns,0.061854
 sge_ddr5_8000,synth_cells,61335
 sge_ddr5_8000,timed_endpoints,98040
 sge_ddr5_8000,wire_length_um,625717
+sge_ddr5_8000-eco2,bench_block_interval_cycles,403.5
+sge_ddr5_8000-eco2,bench_idle_end_ns,8575.6
+sge_ddr5_8000-eco2,bench_idle_start_ns,6175.6
+sge_ddr5_8000-eco2,bench_load_end_ns,5129.2
+sge_ddr5_8000-eco2,bench_load_start_ns,1578
+sge_ddr5_8000-eco2,cell_area_um2,13844.9
+sge_ddr5_8000-eco2,core_area_um2,41632.8
+sge_ddr5_8000-eco2,die_area_um2,42537.2
+sge_ddr5_8000-eco2,excepted_endpoints,412
+sge_ddr5_8000-eco2,exceptions,14
+sge_ddr5_8000-eco2,hold_slack_ns,0.006387
+sge_ddr5_8000-eco2,max_delays_ns,0.704
+sge_ddr5_8000-eco2,period_ns,0.8
+sge_ddr5_8000-eco2,power_mw,99.8727
+sge_ddr5_8000-eco2,setup_slack_ns,0.062985
+sge_ddr5_8000-eco2,synth_cells,61529
+sge_ddr5_8000-eco2,timed_endpoints,98052
+sge_ddr5_8000-eco2,wire_length_um,625993
