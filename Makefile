@@ -909,3 +909,15 @@ eco2-compare-lef:
 
 grade-eco2-compare-lef:
 	$(call compare_lef,$(GRADE_HANDOFF_DIR)/sge.lef,$(GRADE_ECO2_HANDOFF_DIR)/sge.lef,grade-eco2-compare-lef)
+
+# each 1.3 final layout with the ECO's cells and their nets marked
+.PHONY: eco2-pictures
+eco2-pictures: eco2 grade-eco2
+	@for part in $(ECO2_LAYOUT):DDR5-6400 $(GRADE_ECO2_LAYOUT):DDR5-8000; do \
+	  title="release 1.3 ECO, $${part#*:}"; part=$${part%:*}; \
+	  mkdir -p $$part/pictures && rm -f $$part/pictures/eco.png; \
+	  source $(TECH_DIR)/tech.sh && PICTURE_TITLE="$$title" DEF=$$part/2_finish.def NEW_CELLS=$$part/reports/eco2_finish_new_cells.txt PICTURE_DIR=$$part/pictures \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_eco.tcl > $$part/pictures.log 2>&1; \
+	  test -s $$part/pictures/eco.png || { grep '^picture:' $$part/pictures.log; exit 1; }; \
+	  echo "picture: $$part/pictures/eco.png"; \
+	done

@@ -54,7 +54,7 @@ foreach layer {M8 M9} {
   gui::set_display_controls "Layers/$layer" visible false
 }
 add_label -position [list [expr {$x_middle - $half_width + 0.5}] [expr {$y_middle + $half_height - 1}]] \
-  -anchor "left center" -color white -size 11 "release 1.1 ECO: [llength $cells] new cells in green, their nets in yellow"
+  -anchor "left center" -color white -size 11 "[expr {[info exists ::env(PICTURE_TITLE)] ? $::env(PICTURE_TITLE) : "release 1.1 ECO"}]: [llength $cells] new cells in green, their nets in yellow"
 
 save_image -area $area -width 800 $::env(PICTURE_DIR)/eco.png
 } message]} {

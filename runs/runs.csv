@@ -19,3 +19,6 @@ grade-1,"1.1 layout of signoff-2, read at core_clk 800 ps and mc_clk 1,000 ps","
 grade-2,"DDR5-8000 grade: 1.1 netlist (61,349 cells) laid out at 800/1,000 ps, pins by the pin placer","10_finish, whole sign-off of sge_ddr5_8000 (failed frozen pins and pin order, and record)",49.9,,0,6.7,,0,,grade-2.rst
 grade-3,"DDR5-8000 grade: as grade-2, pins of release 1.1 kept","10_finish, whole sign-off of sge_ddr5_8000 and own checks",64.2,105.7,0,6.4,69 tracks of the reserve in 116 gcells,0,"23,035",grade-3.rst
 signoff-3,1.0 and 1.1 as signoff-2; DDR5-8000 grade as grade-3,"whole sign-off of sge, sge-eco1 and sge_ddr5_8000 and own checks on the 1.1 and grade layouts from a clean checkout of 755fcde (SIGNOFF PASS all three; grade own check check-xprop FAILED, listed)",61.9,104.3,0,6.4,grade as grade-3,0,"23,035",signoff-3.rst
+xprop-1,"release 1.1, grade and 1.3 netlists","four-state reset check across the clock phases and the gate-level counterexample (1.1 and grade fail, 1.3 passes)",,,,,,,,xprop-1.rst
+eco2-1,"release 1.3, DDR5-6400: 1.1 final layout with 14 cells added, 16 removed","2_finish, whole sign-off of sge-eco2 (mutants 25 of 30, listed) and own checks",64.3,354.4,0,4.6,"incremental, 75 nets",0,"as 1.1, 14 cells more",eco2-1.rst
+grade-eco2-1,"release 1.3, DDR5-8000: grade final layout with 14 cells added, 19 removed","2_finish, whole sign-off of sge_ddr5_8000-eco2 (mutants 25 of 30, listed) and own checks",63.0,104.3,0,6.4,"incremental, 79 nets",0,"as the grade, 14 cells more",eco2-1.rst
