@@ -6,8 +6,9 @@ memory-expansion controller. It takes blocks of up to 256 32-bit indices on a
 once over AXI4, in bank, row and column order, and returns the 8-byte elements
 in index order on a 256-bit AXI4-Stream. It is one flat hard block, `sge`, in
 ASAP7 with 14 SRAM macros, closed at 1.1 GHz at the SS corner. From release
-1.2 it comes as two parts in one footprint: release 1.1 for DDR5-6400 memory,
-and the DDR5-8000 grade at 1.25 GHz (`core_clk` 800 ps, `mc_clk` 1,000 ps).
+1.2 it comes as two parts in one footprint: one for DDR5-6400 memory, and the
+DDR5-8000 grade at 1.25 GHz (`core_clk` 800 ps, `mc_clk` 1,000 ps). Release
+1.3 gives each part a corrected reset release, by one ECO on both layouts.
 
 ![Final layout of release 1.0 (run signoff-1), which release 1.1 keeps but
 for two cells: run buffers green, position and offset maps yellow, return FIFO
@@ -15,11 +16,88 @@ orange, permutation buffer pink, standard-cell rows navy](runs/route-6.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 behaviour at the ports [doc/interface.rst](doc/interface.rst), the release 1.1
-ECO [doc/eco1.rst](doc/eco1.rst), the flow's set-up for the next blocks
+ECO [doc/eco1.rst](doc/eco1.rst), the release 1.3 ECO
+[doc/eco2.rst](doc/eco2.rst), the flow's set-up for the next blocks
 [doc/flow.rst](doc/flow.rst), and the notes for the controller's top level
 [doc/integration.rst](doc/integration.rst).
 
-## Status: release 1.2, the DDR5-8000 grade
+## Status: release 1.3, the reset release
+
+Release 1.3 mends a fault of the reset release in both parts. Up to release
+1.2, each side of the clock crossing left its hold on a zero test of the
+other side's pointers through synchronizers that have no reset, which in the
+first cycles after a release can still hold a stale or random pointer. From
+release 1.3 each side leaves its hold on the other side's pointers-cleared
+status instead ([doc/specification.rst](doc/specification.rst), Release 1.3).
+`m_axi_rready` rises one or two `mc_clk` cycles later after a reset; nothing
+else changes at the ports, and the minimum reset length stays 16 cycles of
+each clock. The change is one functional ECO ([doc/eco2.rst](doc/eco2.rst)),
+made by the same script on release 1.1's final layout (level `sge-eco2`,
+DDR5-6400) and on the grade's (level `sge_ddr5_8000-eco2`, DDR5-8000): three
+flops and 11 other cells added to each, 16 and 19 cells removed, no start
+cell moved.
+
+Release 1.3 is **not signed off**. Both levels pass every sign-off check but
+the mutant bar: 25 of 30 mutants are caught against 26 needed (run eco2-1,
+[runs/eco2-1.rst](runs/eco2-1.rst)). The new survivor takes the reset from
+the first stage of the memory side's own reset synchronizer, which ends the
+memory-side reset one `mc_clk` edge early. Release 1.1's bench caught it
+through the ready edge; in release 1.3 the memory side waits for the core's
+status, which at both parts' clocks arrives later than its own reset chain
+ends, so no port shows the change. Both levels' mutant items are listed in
+`signoff/pending`, so sign-off ends `SIGNOFF OPEN` there. Every project
+check passes on both 1.3 layouts, the four-state reset check and its
+gate-level counterexample among them.
+
+Releases 1.1 and 1.2 fail the rebuilt four-state reset check
+([runs/xprop-1.rst](runs/xprop-1.rst)), so neither is signed off, though
+each passes the sign-off command at its level. Their misses stand in
+`signoff/pending` (`eco1-xprop-netlist`, `grade-xprop-netlist`).
+
+![The DDR5-6400 part of release 1.3 (run eco2-1): its 14 new cells in green
+and their nets in yellow, in the corner of the memory side](runs/eco2-1.png)
+
+The figures below come from run eco2-1: the layouts that `make eco2` and
+`make grade-eco2` build from commit `7868533`, signed off with the
+configurations and bench of commit `e34c715` and checked with the project's
+checks of commit `4721425`.
+
+| target | goal | DDR5-6400, `sge-eco2` | release 1.1 | DDR5-8000, `sge_ddr5_8000-eco2` | grade | run |
+|---|---|---|---|---|---|---|
+| four-state reset, final netlist, every `mc_clk` phase | no run fails | 0 of 66 runs fail | 21 of 66 fail | 0 of 56 fail | 38 of 56 fail | xprop-1, check-xprop |
+| workload from an unknown start, gate level | every block checked | 16 of 16 | 0 of 16 | 16 of 16 | 0 of 16 | xprop-1, check-reset-block |
+| bench, 12 runs with the new reset runs | all pass | 16 of 16 items | | 16 of 16 items | | eco2-1, sign-off |
+| `core_clk` setup at SS, extracted | 909 / 800 ps | +64.3 ps | +64.3 ps | +63.0 ps | +61.9 ps | eco2-1, sign-off |
+| hold at SS, TT and FF, both modes | met | +4.6 ps (FF) | +4.6 ps | +6.4 ps (FF) | +6.4 ps | eco2-1, sign-off |
+| new crossing (status into the memory side) | 800 / 704 ps bound | +581.2 ps | | +453.7 ps | | eco2-1, `eco1_paths.tcl` |
+| throughput | 448 cycles a block | 437.8 | 437.8 | 403.5 | 403.9 | eco2-1, sign-off bench |
+| skew within each domain | at most 80 ps | 56.9 / 19.4 ps (SS) | 56.9 / 20.6 | 59.6 / 13.1 ps (SS) | 59.6 / 23.2 | eco2-1, check-skew |
+| static IR drop | at most 3% | 1.10% | 1.10% | 1.33% | 1.33% | eco2-1, sign-off |
+| idle standard-cell power | at most 15% | 4.5% | 4.5% | 4.0% | 3.9% | eco2-1, check-idle-power |
+| flops behind clock gates, SLVT share | 90% or more, 35% or less | 99.3%, 2.2% | 99.3%, 2.2% | 99.3%, 3.5% | 99.3%, 3.5% | eco2-1, own checks |
+| scan | 16 chains | 16, all shift | 16 | 16, all shift | 16 | eco2-1, check-scan |
+| RC correlation, stage margins | 90% within 5%, covered | 953 of 1,000, covered | 950 | 969 of 1,000, covered | 971 | eco2-1, own checks |
+| DRC and LVS | clean | clean | clean | clean | clean | eco2-1, sign-off |
+| mutants | 85% of 30, 70% of 20 | 25 of 30, 18 of 20 (listed) | 26, 18 | 25 of 30, 18 of 20 (listed) | 26, 18 | eco2-1, sign-off |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 0 other changes | | 0 other changes | | eco2-1, sign-off |
+| ECO: cells added, removed, moved; nets rerouted | at most 60, 60, 0; 300 | 14, 16, 0; 75 | | 14, 19, 0; 79 | | eco2-1, sign-off |
+| timing models against the part's own timing | within 2 ps | 0.64 ps worst | | 0.85 ps worst | | eco2-1, `make eco2-handoff` |
+| abstract against its start's | equal | equal but for the first line | | equal but for the first line | | eco2-1, `make eco2-compare-lef` |
+
+What stays open in release 1.3:
+
+- The mutant bar at both 1.3 levels (above), listed. No bench run at the
+  parts' clocks can show the survivor; a run at a slower `mc_clk`, where the
+  specification's lower bound on the ready edge binds, is the test that
+  could, and is not in the bench.
+- A weakness seen by the four-state simulator but not by Verilator: after a
+  core reset's drain that included a read error with an early RLAST,
+  `s_axis_tready` rose one `core_clk` edge later than the interface says.
+  It shows in release 1.1's RTL with its own bench too (random run, seed 3),
+  so it is not new; its cause has not been traced.
+- The open items of releases 1.1 and 1.2 below hold for both 1.3 parts.
+
+## Release 1.2, the DDR5-8000 grade
 
 Release 1.2 adds a second part of the block for controllers on DDR5-8000
 memory, the DDR5-8000 grade, judged by sign-off as the level `sge_ddr5_8000`. It is
@@ -244,18 +322,32 @@ every chain, SLVT share and gated-flop share). For the DDR5-8000 grade it then
 runs sign-off's lock, design and bench checks at the grade's clocks, the
 grade's layout through placement, the equivalence proof of its placed
 netlist against the 1.1 RTL, `signoff run --early`, and the floorplan and
-scan checks on the placed grade. It ends with a line `N passed, N failed`;
-from a fresh clone of `b0a555b` it gave 18 passed, 0 failed in 14 minutes on
-8 cores.
+scan checks on the placed grade. For release 1.3 it
+runs the 1.3 bench at both parts' clocks, the equivalence proof of the
+synthesized 1.3 netlist against its RTL, `signoff run --early` of the three
+ECO levels on their synthesized netlists, and the four-state reset check of
+the synthesized 1.3 netlist at offsets where release 1.1's and the grade's
+netlists fail (`make eco2-xprop`). It ends with a line `N passed, N failed`;
+from a fresh clone of `b0a555b` (18 steps, before release 1.3) it gave 18
+passed, 0 failed in 14 minutes on 8 cores.
 
-`make signoff` builds the 1.0 layout to GDS, the 1.1 ECO on it and the
-DDR5-8000 grade, runs the whole sign-off of the three configurations
-(`signoff/sge.toml`, `signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`),
-and then the project's checks on the ECO's and the grade's final layouts,
-with a line for each check: passed, FAILED, or not applicable with its
-reason. From an empty build folder it took 84 minutes on 8 cores (run
-signoff-3). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
+`make signoff` builds the 1.0 layout to GDS, the 1.1 ECO on it, the
+DDR5-8000 grade and the 1.3 ECO on both parts, runs the whole sign-off of the
+five configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`,
+`signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`,
+`signoff/sge_ddr5_8000_eco2.toml`), and then the project's checks on the
+final layouts of release 1.1, the grade and both 1.3 parts, with a line for
+each check and a summary of every step. Before release 1.3 it took 84
+minutes on 8 cores from an empty build folder (run signoff-3). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
 signoff-1.0` signs off release 1.0 alone.
+
+Release 1.3's targets: `make eco2` and `make grade-eco2` (the ECO on each
+part, in `build/eco2/` and `build/ddr5_8000/eco2/`), `make eco2-bench`, `make
+grade-eco2-bench`, `make eco2-equivalence`, `make eco2-xprop`, `make
+eco2-checks` and `make grade-eco2-checks` (every project check and the
+gate-level counterexample, `check-reset-block`, on each final layout), `make
+eco2-handoff` and `make grade-eco2-handoff` with `make eco2-compare-lef` and
+`make grade-eco2-compare-lef`, and `make eco2-pictures`.
 
 The grade's targets: `make grade-place` and `make grade-layout` (the release
 layout stages on the 1.1 netlist in `build/ddr5_8000/`, with the grade's
