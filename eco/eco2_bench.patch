@@ -1,7 +1,27 @@
 diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 --- a/tb/sge_tb.sv
 +++ b/tb/sge_tb.sv
-@@ -553,66 +553,85 @@
+@@ -28,6 +28,7 @@
+ 
+   real    core_period = period_option("period_ns=%f", 0.909);
+   real    mc_period = period_option("mc_period_ns=%f", 1.25);
++  real    given_mc_period = period_option("mc_period_ns=%f", 1.25);
+   real    slow_period = slower_period();
+   real    reset_ns = 16.0 * slower_period();
+   realtime core_rise = 0.0;
+@@ -55,9 +56,9 @@
+     real high;
+     real low;
+     #0.37;
+-    high = $floor(mc_period * 500.0 + 0.5) / 1000.0;
+-    low = $floor(mc_period * 1000.0 + 0.5) / 1000.0 - high;
+     forever begin
++      high = $floor(mc_period * 500.0 + 0.5) / 1000.0;
++      low = $floor(mc_period * 1000.0 + 0.5) / 1000.0 - high;
+       mc_clk = 1'b1;
+       #(high);
+       mc_clk = 1'b0;
+@@ -553,66 +554,98 @@
    always @(negedge mc_clk)
      sge_macro_check::mc_idle = engine_idle();
  
@@ -45,26 +65,36 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
  
 -  bit     beat_since_reset = 1;
    realtime last_config_time = 0.0;
--
++  int      ready_checks = 0;
++  realtime last_checked_release = 0.0;
++  int      rready_edges[int];
+ 
 -  bit pointers_zero = 0;
--
++  always @(posedge core_clk)
++    if (armed && s_axis_tvalid && s_axis_tready && s_axis_tuser)
++      last_config_time = $realtime;
+ 
 -  // no line or beat crossed since the pointers were last cleared
 -  always @(negedge core_rst_n or negedge mc_rst_n) begin
 -    pointers_zero = !beat_since_reset && outputs.size() == 0 && reads.size() == 0;
 -    beat_since_reset = 0;
 -  end
-+  int      ready_checks = 0;
-+  realtime last_checked_release = 0.0;
-+  int      rready_edges[int];
++  // The first core_clk edge after a release that sees s_axis_tready high is kept, because with a
++  // slow mc_clk the port can be ready before the mc_clk edge that shows m_axi_rready high.
++  realtime tready_seen_time = 0.0;
++  bit      tready_waiting = 0;
  
    always @(posedge core_clk)
 -    if (armed && s_axis_tvalid && s_axis_tready) begin
 -      beat_since_reset = 1;
 -      if (s_axis_tuser)
 -        last_config_time = $realtime;
--    end
-+    if (armed && s_axis_tvalid && s_axis_tready && s_axis_tuser)
-+      last_config_time = $realtime;
++    if (!core_rst_n || !mc_rst_n) begin
++      tready_waiting = 1;
++    end else if (tready_waiting && s_axis_tready) begin
++      tready_seen_time = $realtime;
++      tready_waiting = 0;
+     end
  
 -  // Edges are counted from the release, and an edge in the same time step does not count.
 +  // Edges are counted from the release, and an edge in the same time step does not count. The memory
@@ -117,7 +147,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
        end
        begin
          rise = -1;
-@@ -630,19 +649,26 @@
+@@ -630,19 +663,26 @@
      join
      if (!core_rst_n || !mc_rst_n || serial != core_resets + mc_resets)
        return;
@@ -156,7 +186,18 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
  
      // the memory side is ready once the beats of every read issued before the reset are in
      count = rise + 1;
-@@ -673,6 +699,8 @@
+@@ -664,15 +704,17 @@
+ 
+     // s_axis_tready, counted from the memory side's ready
+     tready_expected = core ? TREADY_AFTER_CORE : TREADY_AFTER_MC;
+-    @(posedge core_clk iff (s_axis_tready || !core_rst_n || !mc_rst_n));
++    wait (!tready_waiting || !core_rst_n || !mc_rst_n);
+     tready_rise = 0;
+     foreach (core_edge_log[i])
+-      if (core_edge_log[i] > drained_time && core_edge_log[i] < $realtime)
++      if (core_edge_log[i] > drained_time && core_edge_log[i] < tready_seen_time)
+         tready_rise++;
+     if (!core_rst_n || !mc_rst_n || serial != core_resets + mc_resets)
        return;
      if (exact_tready ? tready_rise != tready_expected : tready_rise < tready_expected)
        fail($sformatf("s_axis_tready rose at core_clk edge %0d after the memory side was ready, not %0d", tready_rise, tready_expected));
@@ -165,7 +206,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
    endtask
  
    always @(posedge core_rst_n or posedge mc_rst_n) begin
-@@ -1641,7 +1669,7 @@
+@@ -1641,7 +1683,7 @@
      send_random_block(c, 120);
      wait_quiet();
  
@@ -174,7 +215,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
      wait_core(200);
      reset_pulse(1, 0);
      wait_core(100);
-@@ -1817,15 +1845,12 @@
+@@ -1817,15 +1859,12 @@
    endtask
  
    // reset at successive offsets after a handshake that starts a crossing
@@ -191,7 +232,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
      core = kind == "core" || kind == "both";
      memory_side = kind == "mc" || kind == "both";
      for (int channel = 0; channel < 3; channel++) begin
-@@ -1856,6 +1881,229 @@
+@@ -1856,6 +1895,229 @@
      end
    endtask
  
@@ -282,7 +323,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +
 +  // Lines and beats cross before each reset, so the pointer synchronizers of both sides hold stale
 +  // pointers at the release. Odd line counts keep the pointers of both FIFOs off zero.
-+  task automatic test_release_phase(string kind);
++  task automatic test_release_phase(string kind, int step_ps);
 +    bit          core;
 +    bit          memory_side;
 +    config_t     c;
@@ -296,7 +337,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +    core = kind == "core" || kind == "both";
 +    memory_side = kind == "mc" || kind == "both";
 +    mc_ps = in_ps(mc_period);
-+    rounds = int'((mc_ps + 24) / 25);
++    rounds = int'((mc_ps + step_ps - 1) / step_ps);
 +    c = make_config(40'h0d_0000_0000, 4, 4, 8, 18, 0, 4, 32);
 +    send_config(c);
 +    send_random_block(c, odd_lines(3, 31));
@@ -315,11 +356,11 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +                       lines_crossed, beats_crossed));
 +      end
 +
-+      // release 12 + 25 * round ps after an mc_clk edge
++      // release 12 + step * round ps after an mc_clk edge
 +      length_ps = longint'(reset_length() * 1000.0);
 +      repeat (random.range(1, 4))
 +        @(posedge mc_clk);
-+      release_ps = in_ps($realtime) + (length_ps / mc_ps + 2) * mc_ps + (12 + 25 * round) % mc_ps;
++      release_ps = in_ps($realtime) + (length_ps / mc_ps + 2) * mc_ps + (12 + step_ps * round) % mc_ps;
 +      config_and_block(beats, c, odd_lines(3, 31));
 +      checked = blocks_checked;
 +      checks = ready_checks;
@@ -331,8 +372,8 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +      if (ready_checks != checks + 1)
 +        fail($sformatf("release_phase round %0d: the ready rise after the release was not checked", round));
 +    end
-+    $display("release_phase: %s resets released at %0d mc_clk phases, m_axi_rready rise edge:count%s",
-+             kind, rounds, edge_counts());
++    $display("release_phase: %s resets released at %0d mc_clk phases, mc_clk period %0.3f ns, m_axi_rready rise edge:count%s",
++             kind, rounds, mc_period, edge_counts());
 +  endtask
 +
 +  // each reset alone while lines and beats cross, at quarter mc_clk steps after a beat is taken
@@ -421,7 +462,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
    function automatic config_t random_config();
      config_t c;
      int      width[3];
-@@ -1979,9 +2227,40 @@
+@@ -1979,9 +2241,61 @@
      wait_quiet(60000);
    endtask
  
@@ -443,11 +484,32 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +  // watchdog starts again with it.
 +  realtime part_start = 0.0;
 +
-+  task automatic start_part(string name, bit first);
++  // The mc_clk period changes only while both resets are held, and the reset then lasts the
++  // specified minimum at the new period, counted from the first edge that has it.
++  task automatic change_mc_period(real period_ns);
++    #0.17;
++    step_off_rising_edges();
++    core_rst_n = 1'b0;
++    mc_rst_n = 1'b0;
++    @(posedge mc_clk);
++    mc_period = period_ns;
++    slow_period = core_period > mc_period ? core_period : mc_period;
++    reset_ns = 16.0 * slow_period;
++    @(posedge mc_clk);
++    #(reset_ns);
++    step_off_rising_edges();
++    core_rst_n = 1'b1;
++    mc_rst_n = 1'b1;
++  endtask
++
++  task automatic start_part(string name, bit first, real part_mc_period = 0.0);
 +    if (!first) begin
 +      finish_part();
 +      slave_defaults();
-+      reset_pulse(1, 1);
++      if (part_mc_period > 0.0 && part_mc_period != mc_period)
++        change_mc_period(part_mc_period);
++      else
++        reset_pulse(1, 1);
 +      wait_ready_again(name);
 +      wait_core(8);
 +    end
@@ -462,7 +524,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
  
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -2018,7 +2297,28 @@
+@@ -2018,7 +2332,35 @@
        "backpressure": test_backpressure();
        "idle":         test_idle();
        "reset_alone":  test_reset_alone();
@@ -478,7 +540,14 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +        reset_kinds(kinds, "both");
 +        foreach (kinds[i]) begin
 +          start_part({"release_phase ", kinds[i]}, i == 0);
-+          test_release_phase(kinds[i]);
++          test_release_phase(kinds[i], 25);
++        end
++
++        // With mc_clk below half the core_clk rate, the core's status rises before the memory
++        // side's own release allows it to be taken, so the ready edge is set by that release.
++        foreach (kinds[i]) begin
++          start_part({"release_phase slow ", kinds[i]}, 0, 3.0 * given_mc_period);
++          test_release_phase(kinds[i], 250);
 +        end
 +      end
 +      "reset_traffic": test_reset_traffic();
@@ -492,7 +561,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
        "random":       test_random();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -2029,13 +2329,14 @@
+@@ -2029,13 +2371,14 @@
      real limit_ns;
      if (!$value$plusargs("watchdog_ns=%f", limit_ns))
        limit_ns = 120000.0 * slow_period;
@@ -509,7 +578,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
      wait_quiet();
      wait_core(400);
      if (input_queue.size() > 0 || outputs.size() > 0)
-@@ -2045,6 +2346,10 @@
+@@ -2045,6 +2388,10 @@
          fail($sformatf("%s: only %0d reads seen at the end", describe(reads[i]), reads[i].reads_seen));
      if (slave.outstanding() != 0)
        fail($sformatf("%0d reads still outstanding at the end", slave.outstanding()));
