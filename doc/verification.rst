@@ -537,7 +537,10 @@ add two, so that the bench keeps sign-off's twelve runs.
        stale non-zero pointer synchronizers from an odd count of crossed
        lines and every other round with reads in flight, the reset at the
        minimum length in most rounds, and one block checked in full after
-       each release
+       each release; then the three kinds again with ``mc_clk`` at three
+       times its given period and phases 250 ps apart, where the
+       specification's lower bound on the ready edge (``mc_clk`` edge 5, or 4
+       after ``mc_rst_n`` alone) binds instead of the core's status
    * - ``reset_release``
      - 32 resets of each domain alone in mid-traffic, each followed by a
        block checked in full; then a second reset of either domain at 14
@@ -550,6 +553,16 @@ run passes on the 1.3 RTL in 19 s in all, and at 800 and 1,000 ps in 16 s.
 On release 1.1's RTL every run fails on the ready check, and with that check
 turned off all pass, as the plan expects: the fault does not show in RTL
 simulation.
+
+The slow part of ``release_phase`` was added after the first mutant draw of
+both 1.3 levels (run eco2-1) left a survivor that takes the reset from the
+first stage of the memory side's own reset synchronizer. That ends the
+memory-side reset one edge early, which no port shows while the core's
+status arrives after the memory side's own chain. At three times the
+``mc_clk`` period the lower bound binds, and with that mutant in a copy of
+the RTL every slow ``mc_rst_n`` round fails ("rose at ``mc_clk`` edge 6, not
+7") at both pairs of clocks. The clock's period changes only while both
+resets are held, so the two clocks stay asynchronous throughout.
 
 The fault shows at gate level. The four-state reset check runs on the final
 netlists of release 1.1, the grade and both 1.3 parts (run xprop-1). It fails
