@@ -190,7 +190,7 @@ $(FINAL).gds: $(FINAL).gds.sha
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG)
 SIGNOFF_CHECKS := eco-checks grade-checks eco2-checks grade-eco2-checks
-signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2
+signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design
 	@status=0; summary=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  if signoff run $$config -j $(NUM_CORES) $(SIGNOFF_ARGS); then result=passed; else result=FAILED; status=1; fi; \
