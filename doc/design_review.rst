@@ -271,4 +271,6 @@ patch was written.
        with the synchronizers unknown; such a survivor is listed with its
        reason, and the netlist check is its test
      - the gate-level counterexample run (run xprop-1); the mutant draws of
-       both 1.3 levels (run signoff-4)
+       both 1.3 levels (runs eco2-1 and eco2-2): no survivor restores 1.1's
+       hold logic, and the one survivor of eco2-1 in the reset logic is
+       caught by the bench's slow ``mc_clk`` part

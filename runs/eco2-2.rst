@@ -73,5 +73,15 @@ cycles a block. The rows of the mutant miss were taken out of
 
 A first run of ``signoff/sge_eco2.toml`` beside it was stopped after four
 minutes by the kernel's out-of-memory killer, with ``make signoff`` and the
-grade's run on the machine. It was started again once the grade's run had
-ended.
+grade's run on the machine. Started again (``-j 4``, 54 minutes), it passed:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2806 s
+   PASS  mutants      2 of 2 items passed, 3224 s
+   SIGNOFF PASS sge-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It caught 26 of 30 and 18 of 20, and its figures equal eco2-1's and the
+recorded ones: setup +64.3 ps at SS, hold +4.6 ps at FF, 1.10% drop,
+86.7 mW, 437.8 cycles a block. Both runs read the layouts of eco2-1, which
+are byte for byte those that the clean build of run signoff-4 made.

@@ -66,5 +66,10 @@ The project's checks:
      - passed
      - FAILED, no design description
 
+After the run, the clean build's checkout was moved to ``f4b6951`` (the
+final bench and the mended rule), ``make grade-eco2-design`` built the
+missing file, and ``make grade-eco2-checks`` passed every project check on
+the grade's 1.3 layout, idle power 4.0% among them.
+
 The summary line of ``make signoff`` counts an open verdict as passed,
 because the command exits 0 for it; the verdict lines above are the record.

@@ -37,17 +37,25 @@ DDR5-6400) and on the grade's (level `sge_ddr5_8000-eco2`, DDR5-8000): three
 flops and 11 other cells added to each, 16 and 19 cells removed, no start
 cell moved.
 
-Release 1.3 is **not signed off**. Both levels pass every sign-off check but
-the mutant bar: 25 of 30 mutants are caught against 26 needed (run eco2-1,
-[runs/eco2-1.rst](runs/eco2-1.rst)). The new survivor takes the reset from
-the first stage of the memory side's own reset synchronizer, which ends the
-memory-side reset one `mc_clk` edge early. Release 1.1's bench caught it
-through the ready edge; in release 1.3 the memory side waits for the core's
-status, which at both parts' clocks arrives later than its own reset chain
-ends, so no port shows the change. Both levels' mutant items are listed in
-`signoff/pending`, so sign-off ends `SIGNOFF OPEN` there. Every project
+Both 1.3 levels pass the sign-off command with the final bench of commit
+`cb19713`: `SIGNOFF PASS sge-eco2: 30 passed` and `SIGNOFF PASS
+sge_ddr5_8000-eco2: 30 passed`, lock and record checks included (run eco2-2,
+[runs/eco2-2.rst](runs/eco2-2.rst), on the working build). Every project
 check passes on both 1.3 layouts, the four-state reset check and its
-gate-level counterexample among them.
+gate-level counterexample among them. The first draw had left one mutant
+alive (25 of 30 against 26), which the bench now catches by releasing the
+resets at a slow `mc_clk`, where the specification's lower bound on the ready
+edge binds.
+
+Release 1.3 is still **not signed off** by the project's rule, which asks
+for one `make signoff` from a clean checkout. That run (signoff-4,
+[runs/signoff-4.rst](runs/signoff-4.rst), commit `8c30c82`, 123 minutes)
+built all five layouts byte for byte as the working build did and gave
+`SIGNOFF PASS` at `sge`, `sge-eco1` and `sge_ddr5_8000`, but `SIGNOFF OPEN
+sge-eco2` (its commit still had the first bench and listed the mutant miss)
+and `SIGNOFF FAIL sge_ddr5_8000-eco2`, whose design description `make
+signoff` did not build. Both faults are mended (commits `cb19713`,
+`f4b6951`); the whole `make signoff` has not been run again since.
 
 Releases 1.1 and 1.2 fail the rebuilt four-state reset check
 ([runs/xprop-1.rst](runs/xprop-1.rst)), so neither is signed off, though
@@ -57,16 +65,17 @@ each passes the sign-off command at its level. Their misses stand in
 ![The DDR5-6400 part of release 1.3 (run eco2-1): its 14 new cells in green
 and their nets in yellow, in the corner of the memory side](runs/eco2-1.png)
 
-The figures below come from run eco2-1: the layouts that `make eco2` and
-`make grade-eco2` build from commit `7868533`, signed off with the
-configurations and bench of commit `e34c715` and checked with the project's
-checks of commit `4721425`.
+The figures below come from runs eco2-1 and eco2-2: the layouts that `make
+eco2` and `make grade-eco2` build from commit `7868533` (and that signoff-4
+rebuilt byte for byte from a clean checkout), signed off with the
+configurations of commit `ec065db` and the bench of `cb19713`, and checked
+with the project's checks of commit `4721425`.
 
 | target | goal | DDR5-6400, `sge-eco2` | release 1.1 | DDR5-8000, `sge_ddr5_8000-eco2` | grade | run |
 |---|---|---|---|---|---|---|
 | four-state reset, final netlist, every `mc_clk` phase | no run fails | 0 of 66 runs fail | 21 of 66 fail | 0 of 56 fail | 38 of 56 fail | xprop-1, check-xprop |
 | workload from an unknown start, gate level | every block checked | 16 of 16 | 0 of 16 | 16 of 16 | 0 of 16 | xprop-1, check-reset-block |
-| bench, 12 runs with the new reset runs | all pass | 16 of 16 items | | 16 of 16 items | | eco2-1, sign-off |
+| bench, 12 runs with the new reset runs | all pass | 16 of 16 items, gate level 24 of 24 | | 16 of 16 items, gate level 24 of 24 | | eco2-2, sign-off |
 | `core_clk` setup at SS, extracted | 909 / 800 ps | +64.3 ps | +64.3 ps | +63.0 ps | +61.9 ps | eco2-1, sign-off |
 | hold at SS, TT and FF, both modes | met | +4.6 ps (FF) | +4.6 ps | +6.4 ps (FF) | +6.4 ps | eco2-1, sign-off |
 | new crossing (status into the memory side) | 800 / 704 ps bound | +581.2 ps | | +453.7 ps | | eco2-1, `eco1_paths.tcl` |
@@ -78,7 +87,7 @@ checks of commit `4721425`.
 | scan | 16 chains | 16, all shift | 16 | 16, all shift | 16 | eco2-1, check-scan |
 | RC correlation, stage margins | 90% within 5%, covered | 953 of 1,000, covered | 950 | 969 of 1,000, covered | 971 | eco2-1, own checks |
 | DRC and LVS | clean | clean | clean | clean | clean | eco2-1, sign-off |
-| mutants | 85% of 30, 70% of 20 | 25 of 30, 18 of 20 (listed) | 26, 18 | 25 of 30, 18 of 20 (listed) | 26, 18 | eco2-1, sign-off |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26, 18 | 26 of 30, 18 of 20 | 26, 18 | eco2-2, sign-off |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 0 other changes | | 0 other changes | | eco2-1, sign-off |
 | ECO: cells added, removed, moved; nets rerouted | at most 60, 60, 0; 300 | 14, 16, 0; 75 | | 14, 19, 0; 79 | | eco2-1, sign-off |
 | timing models against the part's own timing | within 2 ps | 0.64 ps worst | | 0.85 ps worst | | eco2-1, `make eco2-handoff` |
@@ -86,10 +95,14 @@ checks of commit `4721425`.
 
 What stays open in release 1.3:
 
-- The mutant bar at both 1.3 levels (above), listed. No bench run at the
-  parts' clocks can show the survivor; a run at a slower `mc_clk`, where the
-  specification's lower bound on the ready edge binds, is the test that
-  could, and is not in the bench.
+- One `make signoff` from a clean checkout at the final commit has not been
+  run. The parts' layouts are those of signoff-4 byte for byte, and each 1.3
+  level passed a whole sign-off run on them with the final bench (eco2-2).
+- Four mutants survive at both 1.3 levels, release 1.1's (listed as
+  `mutant-0`, `-5`, `-12` and `-24`); the draws put four mutants into the
+  changed reset logic, and all were caught.
+- The summary line of `make signoff` counts an open verdict as passed,
+  because the command exits 0 for it.
 - A weakness seen by the four-state simulator but not by Verilator: after a
   core reset's drain that included a read error with an early RLAST,
   `s_axis_tready` rose one `core_clk` edge later than the interface says.
@@ -161,7 +174,7 @@ in yellow over the macros](runs/grade-3.png)
 | scan | 16 chains | 16 chains, all shift | signoff-3, check-scan | the same |
 | pre-route against extracted delay, 1,000 worst paths | 90% within 5% | 971 of 1,000 | signoff-3, check-correlation | 950 |
 | stage margins at 800 ps | every stage covered | covered; placement loses 46.9 ps against 65 | signoff-3, check-margins | covered |
-| four-state reset, final netlist at 800/1,000 ps | no control output unknown | 3 unknown (four-state pessimism, listed) | signoff-3, check-xprop | RTL: 0 |
+| four-state reset, final netlist at 800/1,000 ps | no control output unknown | 3 unknown (listed; a fault of the reset release, see run xprop-1) | signoff-3, check-xprop | RTL: 0 |
 | DRC and LVS | clean | clean (DRC on 89 of 442 windows a draw, three draws) | signoff-3, sign-off | clean |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | signoff-3, sign-off | 26 of 30, 18 of 20 |
 | frozen ports, pins, pin order, outline against 1.1 | unchanged | 0 changes | signoff-3, sign-off | |
