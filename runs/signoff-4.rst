@@ -68,8 +68,17 @@ The project's checks:
 
 After the run, the clean build's checkout was moved to ``f4b6951`` (the
 final bench and the mended rule), ``make grade-eco2-design`` built the
-missing file, and ``make grade-eco2-checks`` passed every project check on
-the grade's 1.3 layout, idle power 4.0% among them.
+missing file, and on that build ``signoff run
+signoff/sge_ddr5_8000_eco2.toml -j 7`` (33 minutes) passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1962 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sge_ddr5_8000-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make grade-eco2-checks`` then passed every project check on the grade's
+1.3 layout, idle power 4.0% among them.
 
 The summary line of ``make signoff`` counts an open verdict as passed,
 because the command exits 0 for it; the verdict lines above are the record.

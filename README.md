@@ -341,8 +341,8 @@ synthesized 1.3 netlist against its RTL, `signoff run --early` of the three
 ECO levels on their synthesized netlists, and the four-state reset check of
 the synthesized 1.3 netlist at offsets where release 1.1's and the grade's
 netlists fail (`make eco2-xprop`). It ends with a line `N passed, N failed`;
-from a fresh clone of `b0a555b` (18 steps, before release 1.3) it gave 18
-passed, 0 failed in 14 minutes on 8 cores.
+from a fresh clone of `de1d673` it gave 25 passed, 0 failed in 20 minutes
+on 6 cores, beside a sign-off run on the same machine.
 
 `make signoff` builds the 1.0 layout to GDS, the 1.1 ECO on it, the
 DDR5-8000 grade and the 1.3 ECO on both parts, runs the whole sign-off of the
