@@ -78,7 +78,18 @@ signoff/sge_ddr5_8000_eco2.toml -j 7`` (33 minutes) passed:
    SIGNOFF PASS sge_ddr5_8000-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``make grade-eco2-checks`` then passed every project check on the grade's
-1.3 layout, idle power 4.0% among them.
+1.3 layout, idle power 4.0% among them. ``signoff run signoff/sge_eco2.toml
+-j 8`` on the same build and commit (32 minutes, beside ``make ci``) passed
+too:
+
+.. code-block:: text
+
+   SIGNOFF PASS sge-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+So on the clean build every level has ended ``SIGNOFF PASS``: the first
+three in the ``make signoff`` run at ``8c30c82``, and the two 1.3 levels in
+runs of their own at ``f4b6951``, on the same layouts. One ``make signoff``
+at the final commit has not been run.
 
 The summary line of ``make signoff`` counts an open verdict as passed,
 because the command exits 0 for it; the verdict lines above are the record.

@@ -55,7 +55,10 @@ built all five layouts byte for byte as the working build did and gave
 sge-eco2` (its commit still had the first bench and listed the mutant miss)
 and `SIGNOFF FAIL sge_ddr5_8000-eco2`, whose design description `make
 signoff` did not build. Both faults are mended (commits `cb19713`,
-`f4b6951`); the whole `make signoff` has not been run again since.
+`f4b6951`). On the same clean build, moved to `f4b6951`, sign-off of each
+1.3 level ended `SIGNOFF PASS` (30 items each), so every level has passed on
+the clean build's layouts, though not in one `make signoff`, which has not
+been run again since.
 
 Releases 1.1 and 1.2 fail the rebuilt four-state reset check
 ([runs/xprop-1.rst](runs/xprop-1.rst)), so neither is signed off, though
