@@ -191,9 +191,16 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG)
 SIGNOFF_CHECKS := eco-checks grade-checks eco2-checks grade-eco2-checks
 signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design
-	@status=0; summary=""; \
+	@status=0; summary=""; mkdir -p $(CHECK_DIR); \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  if signoff run $$config -j $(NUM_CORES) $(SIGNOFF_ARGS); then result=passed; else result=FAILED; status=1; fi; \
+	  log=$(CHECK_DIR)/signoff_$$(basename $$config .toml).out; \
+	  if signoff run $$config -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $$log; then code=0; else code=$$?; fi; \
+	  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $$log | tail -n 1); \
+	  case "$$code $$verdict" in \
+	    "0 PASS") result=passed ;; \
+	    *" ") result="FAILED, no verdict line, exit $$code"; status=1 ;; \
+	    *) result="SIGNOFF $$verdict, exit $$code, not signed off"; status=1 ;; \
+	  esac; \
 	  summary="$$summary  $$config: $$result"$$'\n'; \
 	done; \
 	for checks in $(SIGNOFF_CHECKS); do \
