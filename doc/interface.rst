@@ -470,7 +470,16 @@ in every release.
 
 The memory side is ready at the ``mc_clk`` edge at which ``m_axi_rready``
 rises or, when reads issued before a core reset are still returning, at the
-second ``mc_clk`` edge after the last of their beats is taken.
+second ``mc_clk`` edge after its return path has finished their last beat.
+The return path finishes one beat in each ``mc_clk`` cycle, a returned beat
+or the zero beat that completes a line after an early RLAST, at the first edge
+after the beat is taken at which it is free. For each beat taken at edge k in
+the drain, the finishing edge F becomes the later of F and k, plus one, and
+one more when the beat has an early RLAST. The memory side is ready at edge
+F + 1. With no early RLAST in the drain, that is the second edge after the
+last beat is taken. Each early RLAST delays it by one edge unless a cycle
+without a beat follows it before the drain ends. This holds in every
+release.
 ``s_axis_tready`` can rise later than the table says after ``mc_rst_n``
 alone, when one of the other conditions under Back-pressure holds it low.
 

@@ -21,7 +21,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
        mc_clk = 1'b1;
        #(high);
        mc_clk = 1'b0;
-@@ -553,66 +554,98 @@
+@@ -553,66 +554,129 @@
    always @(negedge mc_clk)
      sge_macro_check::mc_idle = engine_idle();
  
@@ -49,6 +49,25 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +    end
 +  end
 +
++  // Beats are counted two to a read, as the engine counts them, so that an early RLAST can be told
++  // from the RLAST of a second beat.
++  bit return_second = 0;
++
++  always @(posedge mc_clk)
++    if (!mc_rst_n)
++      return_second = 0;
++    else if (m_axi_rvalid && m_axi_rready)
++      return_second = !return_second && !m_axi_rlast;
++
++  // finishing edge of the return path, where an early RLAST takes one more cycle for its zero beat
++  function automatic void return_beat(ref int finish, ref bit second_beat, ref int fills, input int taken_at);
++    bit early;
++    early = m_axi_rlast && !second_beat;
++    finish = (finish > taken_at ? finish : taken_at) + 1 + int'(early);
++    fills += int'(early);
++    second_beat = !second_beat && !m_axi_rlast;
++  endfunction
++
    // ready rise after a reset, counted in edges after the release
 -  localparam int RREADY_AFTER_MC = 6;
 -  localparam int RREADY_AFTER_CORE = 7;
@@ -68,6 +87,12 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +  int      ready_checks = 0;
 +  realtime last_checked_release = 0.0;
 +  int      rready_edges[int];
++
++  // edges of the last checked drain
++  int      drain_last_beat = 0;
++  int      drain_ready_edge = 0;
++  int      drain_fills = 0;
++  int      drain_tready_edge = 0;
  
 -  bit pointers_zero = 0;
 +  always @(posedge core_clk)
@@ -118,10 +143,14 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
      int      tready_rise;
      int      tready_expected;
      int      last_beat;
++    int      finish;
++    int      fills;
++    bit      second_beat;
      int      serial;
 -    bit      known_zero;
      bit      exact_tready;
      release_at = $realtime;
++    second_beat = return_second;
      serial = core_resets + mc_resets;
 -    known_zero = pointers_zero;
 -    exact_tready = core || (outputs.size() <= 1 && release_at - last_config_time > 160.0 * slow_period);
@@ -133,6 +162,8 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 -    // m_axi_rready, against the pointer clear on the core side
 +    // m_axi_rready, against the core's status edge
      last_beat = 0;
++    finish = 0;
++    fills = 0;
      fork
        begin
          count = 0;
@@ -147,7 +178,19 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
        end
        begin
          rise = -1;
-@@ -630,19 +663,26 @@
+@@ -620,8 +684,10 @@
+           @(posedge mc_clk);
+           if ($realtime > release_at) begin
+             mc_edges.push_back($realtime);
+-            if (m_axi_rvalid && m_axi_rready)
++            if (m_axi_rvalid && m_axi_rready) begin
+               last_beat = mc_edges.size();
++              return_beat(finish, second_beat, fills, last_beat);
++            end
+             if (m_axi_rready)
+               rise = mc_edges.size() - 1;
+           end
+@@ -630,21 +696,28 @@
      join
      if (!core_rst_n || !mc_rst_n || serial != core_resets + mc_resets)
        return;
@@ -184,9 +227,32 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +      rready_edges[rise] = 0;
 +    rready_edges[rise]++;
  
-     // the memory side is ready once the beats of every read issued before the reset are in
+-    // the memory side is ready once the beats of every read issued before the reset are in
++    // the memory side is ready at the edge after its return path has finished the reads issued before the reset
      count = rise + 1;
-@@ -664,15 +704,17 @@
+     drained_time = mc_edges[rise - 1];
+     while (slave.outstanding() != 0 || m_axi_arvalid) begin
+@@ -652,27 +725,35 @@
+       count++;
+       if (!core_rst_n || !mc_rst_n)
+         return;
+-      if (m_axi_rvalid && m_axi_rready)
++      if (m_axi_rvalid && m_axi_rready) begin
+         last_beat = count;
++        return_beat(finish, second_beat, fills, last_beat);
++      end
+     end
+-    while (count < last_beat + 2) begin
++    while (count < finish + 1) begin
+       @(posedge mc_clk);
+       count++;
+     end
+-    if (last_beat + 2 > rise)
++    if (finish + 1 > rise)
+       drained_time = $realtime;
++    drain_last_beat = last_beat;
++    drain_ready_edge = finish + 1 > rise ? finish + 1 : rise;
++    drain_fills = fills;
  
      // s_axis_tready, counted from the memory side's ready
      tready_expected = core ? TREADY_AFTER_CORE : TREADY_AFTER_MC;
@@ -199,6 +265,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
          tready_rise++;
      if (!core_rst_n || !mc_rst_n || serial != core_resets + mc_resets)
        return;
++    drain_tready_edge = tready_rise;
      if (exact_tready ? tready_rise != tready_expected : tready_rise < tready_expected)
        fail($sformatf("s_axis_tready rose at core_clk edge %0d after the memory side was ready, not %0d", tready_rise, tready_expected));
 +    ready_checks++;
@@ -206,7 +273,27 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
    endtask
  
    always @(posedge core_rst_n or posedge mc_rst_n) begin
-@@ -1641,7 +1683,7 @@
+@@ -1235,6 +1316,8 @@
+     config_t good;
+     config_t bad[$];
+     input_beat_t beats[$];
++    logic [31:0] high;
++    logic [31:0] low;
+ 
+     // reset configuration first
+     send_random_block(reset_config(), 40);
+@@ -1314,7 +1397,9 @@
+     // line bit. The bank field takes every shift, the row and column fields every third.
+     for (int field = 0; field < 3; field++) begin
+       for (int shift = 1; shift < 34; shift += field == 0 ? 1 : 3) begin
+-        c = make_config({random.next32(), random.next32()}, 0, 0, 0, 0, 0, 0, 32);
++        high = random.next32();
++        low = random.next32();
++        c = make_config({high, low}, 0, 0, 0, 0, 0, 0, 32);
+         case (field)
+           0: c.bank_width = shift;
+           1: c.row_width = shift;
+@@ -1641,7 +1726,7 @@
      send_random_block(c, 120);
      wait_quiet();
  
@@ -215,7 +302,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
      wait_core(200);
      reset_pulse(1, 0);
      wait_core(100);
-@@ -1817,15 +1859,12 @@
+@@ -1817,15 +1902,12 @@
    endtask
  
    // reset at successive offsets after a handshake that starts a crossing
@@ -232,7 +319,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
      core = kind == "core" || kind == "both";
      memory_side = kind == "mc" || kind == "both";
      for (int channel = 0; channel < 3; channel++) begin
-@@ -1856,6 +1895,229 @@
+@@ -1856,6 +1938,272 @@
      end
    endtask
  
@@ -459,10 +546,100 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +    $display("reset_again: %0d pairs of resets, m_axi_rready rise edge:count%s", 6 * delays, edge_counts());
 +  endtask
 +
++  // A core reset once every read of a block is accepted and its first beats return. The rest return
++  // after the release, and each early RLAST delays the memory side's ready by one edge unless a
++  // cycle without a beat follows it.
++  task automatic drain_case(string name, config_t c, int reads_at[$], read_fault_t faults[$], int rvalid_percent,
++                            int backlog);
++    logic [31:0] indices[$];
++    input_beat_t beats[$];
++    int          checked;
++    realtime     released;
++    slave.rvalid_percent = rvalid_percent;
++    random_indices(indices, c.block_len, 30);
++    plan_faults(c, indices, reads_at, faults);
++    send_indices(indices);
++    wait_all_reads(0);
++    config_and_block(beats, c, 20);
++    checked = blocks_checked;
++    reset_now(1, 0, reset_ns, beats);
++    released = $realtime;
++    wait_ready_again(name);
++    wait_quiet();
++    $display("reset_drain %s: last beat at mc_clk edge %0d, %0d early RLAST, memory side ready at edge %0d, s_axis_tready at core_clk edge %0d",
++             name, drain_last_beat, drain_fills, drain_ready_edge, drain_tready_edge);
++    if (blocks_checked < checked + 1)
++      fail($sformatf("reset_drain %s: no block checked in full after the release", name));
++    if (last_checked_release != released)
++      fail($sformatf("reset_drain %s: the ready rise after the release was not checked", name));
++    if (drain_fills != reads_at.size() || drain_ready_edge != drain_last_beat + 2 + backlog)
++      fail($sformatf("bench: reset_drain %s did not give %0d early RLAST in the drain and a backlog of %0d", name,
++                     reads_at.size(), backlog));
++    slave.rvalid_percent = 100;
++  endtask
++
++  task automatic test_reset_drain();
++    config_t c;
++    c = make_config(40'h0e_0000_0000, 4, 4, 8, 18, 0, 4, 64);
++    slave.latency = 16;
++    send_config(c);
++    drain_case("mid", c, '{20}, '{FAULT_SLVERR_EARLY_LAST}, 100, 1);
++    drain_case("two", c, '{16, 23}, '{FAULT_EARLY_LAST, FAULT_SLVERR_EARLY_LAST}, 100, 2);
++    drain_case("last", c, '{-1}, '{FAULT_EARLY_LAST}, 100, 1);
++    drain_case("gap", c, '{18}, '{FAULT_SLVERR_EARLY_LAST}, 60, 0);
++  endtask
++
    function automatic config_t random_config();
      config_t c;
      int      width[3];
-@@ -1979,9 +2241,61 @@
+@@ -1865,7 +2213,11 @@
+     int      pos[3];
+     int      swap;
+     int      k;
+-    c.table_base = {random.next32(), random.next32()};
++    logic [31:0] high;
++    logic [31:0] low;
++    high = random.next32();
++    low = random.next32();
++    c.table_base = {high, low};
+     width[0] = random.range(0, 6);
+     width[1] = random.range(0, 18);
+     width[2] = random.range(0, 10);
+@@ -1902,6 +2254,10 @@
+     input_beat_t beats[$];
+     int          choice;
+     int          n;
++    int          count;
++    int          user_at;
++    int          lines;
++    int          span;
+     c = reset_config();
+     for (int step = 0; step < 40; step++) begin
+       if (step % 6 == 0) begin
+@@ -1964,14 +2320,20 @@
+         random_indices(indices, c.block_len, random.range(1, c.block_len));
+         case (random.below(3))
+           0: add_block_beats(beats, indices, n > 1 ? random.range(1, n - 1) : 1, n > 1 ? -2 : 0, -1);
+-          1: add_block_beats(beats, indices, n + random.range(1, 3), -1, random.range(1, n + 1));
++          1: begin
++            user_at = random.range(1, n + 1);
++            count = n + random.range(1, 3);
++            add_block_beats(beats, indices, count, -1, user_at);
++          end
+           default: add_block_beats(beats, indices, n, n - 1, random.range(1, n));
+         endcase
+         if (beats[beats.size() - 1].last == 0)
+           beats[beats.size() - 1].last = 1;
+         send(beats);
+       end else begin
+-        send_random_block(c, random.range(1, c.block_len), random.range(6, 32));
++        span = random.range(6, 32);
++        lines = random.range(1, c.block_len);
++        send_random_block(c, lines, span);
+       end
+       while (input_queue.size() > 200)
+         @(posedge core_clk);
+@@ -1979,9 +2341,61 @@
      wait_quiet(60000);
    endtask
  
@@ -524,7 +701,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
  
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -2018,7 +2332,35 @@
+@@ -2018,7 +2432,38 @@
        "backpressure": test_backpressure();
        "idle":         test_idle();
        "reset_alone":  test_reset_alone();
@@ -557,11 +734,14 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
 +        test_reset_traffic();
 +        start_part("reset_again", 0);
 +        test_reset_again();
++        start_part("reset_drain", 0);
++        test_reset_drain();
 +      end
++      "reset_drain":  test_reset_drain();
        "random":       test_random();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
-@@ -2029,13 +2371,14 @@
+@@ -2029,13 +2474,14 @@
      real limit_ns;
      if (!$value$plusargs("watchdog_ns=%f", limit_ns))
        limit_ns = 120000.0 * slow_period;
@@ -578,7 +758,7 @@ diff -ruN a/tb/sge_tb.sv b/tb/sge_tb.sv
      wait_quiet();
      wait_core(400);
      if (input_queue.size() > 0 || outputs.size() > 0)
-@@ -2045,6 +2388,10 @@
+@@ -2045,6 +2491,10 @@
          fail($sformatf("%s: only %0d reads seen at the end", describe(reads[i]), reads[i].reads_seen));
      if (slave.outstanding() != 0)
        fail($sformatf("%0d reads still outstanding at the end", slave.outstanding()));
