@@ -546,10 +546,30 @@ add two, so that the bench keeps sign-off's twelve runs.
        block checked in full; then a second reset of either domain at 14
        delays up to 15 ``mc_clk`` cycles after the release of a first one,
        watched for a deadlock (``s_axis_tready`` back within 3,000 cycles)
-       and followed by a block checked in full
+       and followed by a block checked in full; then four core resets while
+       a block's reads still return, with an early RLAST in the middle of
+       the drain, two of them, one on the last read, and one whose backlog
+       a gap in the beats absorbs, each followed by a block checked in full
 
 The bench takes no signal from inside the design. At 909 and 1,250 ps every
 run passes on the 1.3 RTL in 19 s in all, and at 800 and 1,000 ps in 16 s.
+
+After a core reset the ready check finds the memory side's ready edge by the
+rule in :doc:`interface`, Ready after a reset. It counts the returned beats
+two to a read at the port, as the engine does, so that an early RLAST is
+told from the RLAST of a second beat, and adds one cycle of the return path
+for each early RLAST's zero beat. The four drains at the end of
+``reset_release`` also check that the expected backlog formed: with the
+early RLAST term taken out of the rule, the first three fail (``s_axis_tready``
+seen at ``core_clk`` edge 6 to 8 after the memory side's ready, not 5) in
+RTL simulation, in the four-state simulator and on the 1.3 final netlist at
+both pairs of clocks (run drain-1).
+
+Two calls in the random run drew two numbers inside one argument list, whose
+order of evaluation the language leaves open, so one seed gave different
+runs in Verilator and in the four-state simulator. Both now draw into locals
+first, in the order Verilator used, so that every Verilator run keeps its
+stimulus and both simulators run the same scenario from one seed.
 On release 1.1's RTL every run fails on the ready check, and with that check
 turned off all pass, as the plan expects: the fault does not show in RTL
 simulation.
@@ -576,6 +596,15 @@ survive every RTL run, so the netlist checks are its test.
 
 What is not checked
 -------------------
+
+* The ready edge after a core reset's drain in the benches of releases 1.0
+  to 1.2. Their check counts the memory side ready at the second ``mc_clk``
+  edge after the drain's last beat, one edge early for each early RLAST
+  that leaves a backlog, so such a drain fails their check although the
+  design behaves as :doc:`interface` gives. Every run of theirs passes in
+  Verilator, so none meets such a drain there, but release 1.1's random run
+  at seed 3 meets one in the four-state simulator and fails (run drain-1).
+  The benches stay as they were signed off.
 
 * The exact fill level at which ``m_axi_rready`` falls. The bound above
   counts the beats in the port registers, the reads of blocks held at the

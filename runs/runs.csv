@@ -22,3 +22,4 @@ signoff-3,1.0 and 1.1 as signoff-2; DDR5-8000 grade as grade-3,"whole sign-off o
 xprop-1,"release 1.1, grade and 1.3 netlists","four-state reset check across the clock phases and the gate-level counterexample (1.1 and grade fail, 1.3 passes)",,,,,,,,xprop-1.rst
 eco2-1,"release 1.3, DDR5-6400: 1.1 final layout with 14 cells added, 16 removed","2_finish, whole sign-off of sge-eco2 (mutants 25 of 30, listed) and own checks",64.3,354.4,0,4.6,"incremental, 75 nets",0,"as 1.1, 14 cells more",eco2-1.rst
 grade-eco2-1,"release 1.3, DDR5-8000: grade final layout with 14 cells added, 19 removed","2_finish, whole sign-off of sge_ddr5_8000-eco2 (mutants 25 of 30, listed) and own checks",63.0,104.3,0,6.4,"incremental, 79 nets",0,"as the grade, 14 cells more",eco2-1.rst
+drain-1,"release 1.1 and 1.3 RTL, 1.3 final netlist","bench: ready edge after a core reset drain with an early RLAST (design right, interface and 1.3 bench corrected)",,,,,,,,drain-1.rst

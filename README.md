@@ -104,13 +104,14 @@ What stays open in release 1.3:
 - Four mutants survive at both 1.3 levels, release 1.1's (listed as
   `mutant-0`, `-5`, `-12` and `-24`); the draws put four mutants into the
   changed reset logic, and all were caught.
-- The summary line of `make signoff` counts an open verdict as passed,
-  because the command exits 0 for it.
-- A weakness seen by the four-state simulator but not by Verilator: after a
-  core reset's drain that included a read error with an early RLAST,
-  `s_axis_tready` rose one `core_clk` edge later than the interface says.
-  It shows in release 1.1's RTL with its own bench too (random run, seed 3),
-  so it is not new; its cause has not been traced.
+- The benches of releases 1.0 to 1.2 count the memory side ready at the
+  second `mc_clk` edge after a core reset's drain, one edge early for each
+  early RLAST whose zero beat leaves a backlog in the return path. The
+  design is right and the interface now gives the rule; the 1.3 bench
+  follows it and checks four such drains (run drain-1,
+  [runs/drain-1.rst](runs/drain-1.rst)). The older benches stay as signed
+  off: all their Verilator runs pass, but release 1.1's random run at seed 3
+  meets such a drain in the four-state simulator and fails.
 - The open items of releases 1.1 and 1.2 below hold for both 1.3 parts.
 
 ## Release 1.2, the DDR5-8000 grade
