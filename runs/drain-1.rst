@@ -125,8 +125,9 @@ changed its stimulus (184 blocks and 7,239 reads against 180 and 7,039 at
 the sign-off bench check passed, 16 of 16 items at each 1.3 level, with the
 block interval unchanged (437.8 and 403.5 cycles).
 
-Not run here: the sign-off command's mutant draw and gate-level runs with
-this bench, and any run on release 1.0 or at the
+The sign-off command's mutant draw and gate-level runs with this bench ran
+later, in run signoff-5 (26 of 30 and 18 of 20 mutants, gate level 24 of 24
+at each 1.3 level). Not run here: any run on release 1.0 or at the
 grade's clocks on release 1.1. The benches of releases 1.0 to 1.2 keep the
 old rule, which a drain like these fails although the design is right; all
 their Verilator runs pass.

@@ -23,3 +23,6 @@ xprop-1,"release 1.1, grade and 1.3 netlists","four-state reset check across the
 eco2-1,"release 1.3, DDR5-6400: 1.1 final layout with 14 cells added, 16 removed","2_finish, whole sign-off of sge-eco2 (mutants 25 of 30, listed) and own checks",64.3,354.4,0,4.6,"incremental, 75 nets",0,"as 1.1, 14 cells more",eco2-1.rst
 grade-eco2-1,"release 1.3, DDR5-8000: grade final layout with 14 cells added, 19 removed","2_finish, whole sign-off of sge_ddr5_8000-eco2 (mutants 25 of 30, listed) and own checks",63.0,104.3,0,6.4,"incremental, 79 nets",0,"as the grade, 14 cells more",eco2-1.rst
 drain-1,"release 1.1 and 1.3 RTL, 1.3 final netlist","bench: ready edge after a core reset drain with an early RLAST (design right, interface and 1.3 bench corrected)",,,,,,,,drain-1.rst
+eco2-2,"release 1.3, both parts: layouts of eco2-1","whole sign-off of sge-eco2 and sge_ddr5_8000-eco2 with the bench of cb19713 (SIGNOFF PASS both, mutants 26 of 30)",64.3 / 63.0,354.4 / 104.3,0,4.6 / 6.4,as eco2-1,0,as eco2-1,eco2-2.rst
+signoff-4,"five levels: 1.0, 1.1, grade as signoff-3; 1.3 as eco2-1","make signoff from a clean checkout of 8c30c82 (SIGNOFF PASS sge, sge-eco1, sge_ddr5_8000; OPEN sge-eco2; FAIL sge_ddr5_8000-eco2, design description not built)",64.3 / 63.0,354.4 / 104.3,0,4.6 / 6.4,as eco2-1,0,as eco2-1,signoff-4.rst
+signoff-5,"five levels, final DEFs as signoff-4","make signoff --release from a clean checkout of cc33ee5 (SIGNOFF PASS at all five levels; own checks pass on both 1.3 parts, check-xprop FAILED on 1.1 and grade, listed)",64.3 / 63.0,354.4 / 104.3,0,4.6 / 6.4,as eco2-1,0,as eco2-1,signoff-5.rst

@@ -37,28 +37,29 @@ DDR5-6400) and on the grade's (level `sge_ddr5_8000-eco2`, DDR5-8000): three
 flops and 11 other cells added to each, 16 and 19 cells removed, no start
 cell moved.
 
-Both 1.3 levels pass the sign-off command with the final bench of commit
-`cb19713`: `SIGNOFF PASS sge-eco2: 30 passed` and `SIGNOFF PASS
-sge_ddr5_8000-eco2: 30 passed`, lock and record checks included (run eco2-2,
-[runs/eco2-2.rst](runs/eco2-2.rst), on the working build). Every project
-check passes on both 1.3 layouts, the four-state reset check and its
-gate-level counterexample among them. The first draw had left one mutant
-alive (25 of 30 against 26), which the bench now catches by releasing the
-resets at a slow `mc_clk`, where the specification's lower bound on the ready
-edge binds.
+Release 1.3 is **signed off**, both parts. One `make signoff
+SIGNOFF_ARGS=--release` from a fresh clone of commit `cc33ee5` with an empty
+build folder (run signoff-5, [runs/signoff-5.rst](runs/signoff-5.rst), 172
+minutes on 8 cores) built all five layouts and gave, under the release bars
+with the lock and the recorded figures compared, `SIGNOFF PASS` at `sge`
+(29 passed), `sge-eco1`, `sge_ddr5_8000`, `sge-eco2` and
+`sge_ddr5_8000-eco2` (30 passed each). Every project check passed on both
+1.3 final layouts, the four-state reset check (0 of 66 and 0 of 56 runs
+failing) and its gate-level counterexample among them. The make ended with
+status 1 only because the four-state check still fails on the final netlists
+of releases 1.1 and 1.2, as listed below. The hand-off views of both 1.3
+parts were built from that build, and each abstract equals its start's but
+for the first line. Commits after `cc33ee5` change documents and run records
+only.
 
-Release 1.3 is still **not signed off** by the project's rule, which asks
-for one `make signoff` from a clean checkout. That run (signoff-4,
-[runs/signoff-4.rst](runs/signoff-4.rst), commit `8c30c82`, 123 minutes)
-built all five layouts byte for byte as the working build did and gave
-`SIGNOFF PASS` at `sge`, `sge-eco1` and `sge_ddr5_8000`, but `SIGNOFF OPEN
-sge-eco2` (its commit still had the first bench and listed the mutant miss)
-and `SIGNOFF FAIL sge_ddr5_8000-eco2`, whose design description `make
-signoff` did not build. Both faults are mended (commits `cb19713`,
-`f4b6951`). On the same clean build, moved to `f4b6951`, sign-off of each
-1.3 level ended `SIGNOFF PASS` (30 items each), so every level has passed on
-the clean build's layouts, though not in one `make signoff`, which has not
-been run again since.
+The bench of `cc33ee5` also holds the ready edge after a core reset's drain
+to the corrected rule of the interface, in which each early RLAST's zero
+beat can delay the memory side's ready by one `mc_clk` edge (run drain-1,
+[runs/drain-1.rst](runs/drain-1.rst)). The design was right there and the
+earlier text wrong. The first mutant draw of both 1.3 levels had left one
+mutant alive (25 of 30 against 26), which the bench catches since run
+eco2-2 by releasing the resets at a slow `mc_clk`, where the specification's
+lower bound on the ready edge binds.
 
 Releases 1.1 and 1.2 fail the rebuilt four-state reset check
 ([runs/xprop-1.rst](runs/xprop-1.rst)), so neither is signed off, though
@@ -68,17 +69,16 @@ each passes the sign-off command at its level. Their misses stand in
 ![The DDR5-6400 part of release 1.3 (run eco2-1): its 14 new cells in green
 and their nets in yellow, in the corner of the memory side](runs/eco2-1.png)
 
-The figures below come from runs eco2-1 and eco2-2: the layouts that `make
-eco2` and `make grade-eco2` build from commit `7868533` (and that signoff-4
-rebuilt byte for byte from a clean checkout), signed off with the
-configurations of commit `ec065db` and the bench of `cb19713`, and checked
-with the project's checks of commit `4721425`.
+The figures below come from runs eco2-1 and eco2-2, on the layouts that
+`make eco2` and `make grade-eco2` build from commit `7868533`, and were read
+again, equal, in run signoff-5 at commit `cc33ee5`, whose clean build gave
+the same five final DEFs byte for byte.
 
 | target | goal | DDR5-6400, `sge-eco2` | release 1.1 | DDR5-8000, `sge_ddr5_8000-eco2` | grade | run |
 |---|---|---|---|---|---|---|
-| four-state reset, final netlist, every `mc_clk` phase | no run fails | 0 of 66 runs fail | 21 of 66 fail | 0 of 56 fail | 38 of 56 fail | xprop-1, check-xprop |
+| four-state reset, final netlist, every `mc_clk` phase | no run fails | 0 of 66 runs fail | 21 of 66 fail | 0 of 56 fail | 38 of 56 fail | xprop-1 and signoff-5, check-xprop |
 | workload from an unknown start, gate level | every block checked | 16 of 16 | 0 of 16 | 16 of 16 | 0 of 16 | xprop-1, check-reset-block |
-| bench, 12 runs with the new reset runs | all pass | 16 of 16 items, gate level 24 of 24 | | 16 of 16 items, gate level 24 of 24 | | eco2-2, sign-off |
+| bench, 12 runs with the new reset runs | all pass | 16 of 16 items, gate level 24 of 24 | | 16 of 16 items, gate level 24 of 24 | | signoff-5, sign-off |
 | `core_clk` setup at SS, extracted | 909 / 800 ps | +64.3 ps | +64.3 ps | +63.0 ps | +61.9 ps | eco2-1, sign-off |
 | hold at SS, TT and FF, both modes | met | +4.6 ps (FF) | +4.6 ps | +6.4 ps (FF) | +6.4 ps | eco2-1, sign-off |
 | new crossing (status into the memory side) | 800 / 704 ps bound | +581.2 ps | | +453.7 ps | | eco2-1, `eco1_paths.tcl` |
@@ -90,17 +90,14 @@ with the project's checks of commit `4721425`.
 | scan | 16 chains | 16, all shift | 16 | 16, all shift | 16 | eco2-1, check-scan |
 | RC correlation, stage margins | 90% within 5%, covered | 953 of 1,000, covered | 950 | 969 of 1,000, covered | 971 | eco2-1, own checks |
 | DRC and LVS | clean | clean | clean | clean | clean | eco2-1, sign-off |
-| mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26, 18 | 26 of 30, 18 of 20 | 26, 18 | eco2-2, sign-off |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26, 18 | 26 of 30, 18 of 20 | 26, 18 | signoff-5, sign-off |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | 0 other changes | | 0 other changes | | eco2-1, sign-off |
 | ECO: cells added, removed, moved; nets rerouted | at most 60, 60, 0; 300 | 14, 16, 0; 75 | | 14, 19, 0; 79 | | eco2-1, sign-off |
-| timing models against the part's own timing | within 2 ps | 0.64 ps worst | | 0.85 ps worst | | eco2-1, `make eco2-handoff` |
-| abstract against its start's | equal | equal but for the first line | | equal but for the first line | | eco2-1, `make eco2-compare-lef` |
+| timing models against the part's own timing | within 2 ps | 0.64 ps worst | | 0.85 ps worst | | signoff-5, `make eco2-handoff` |
+| abstract against its start's | equal | equal but for the first line | | equal but for the first line | | signoff-5, `make eco2-compare-lef` |
 
 What stays open in release 1.3:
 
-- One `make signoff` from a clean checkout at the final commit has not been
-  run. The parts' layouts are those of signoff-4 byte for byte, and each 1.3
-  level passed a whole sign-off run on them with the final bench (eco2-2).
 - Four mutants survive at both 1.3 levels, release 1.1's (listed as
   `mutant-0`, `-5`, `-12` and `-24`); the draws put four mutants into the
   changed reset logic, and all were caught.
@@ -345,8 +342,8 @@ synthesized 1.3 netlist against its RTL, `signoff run --early` of the three
 ECO levels on their synthesized netlists, and the four-state reset check of
 the synthesized 1.3 netlist at offsets where release 1.1's and the grade's
 netlists fail (`make eco2-xprop`). It ends with a line `N passed, N failed`;
-from a fresh clone of `de1d673` it gave 25 passed, 0 failed in 20 minutes
-on 6 cores, beside a sign-off run on the same machine.
+from a fresh clone of `e270606` it gave 25 passed, 0 failed in 21 minutes
+on 6 cores, beside a sign-off run on the same machine (run signoff-5).
 
 `make signoff` builds the 1.0 layout to GDS, the 1.1 ECO on it, the
 DDR5-8000 grade and the 1.3 ECO on both parts, runs the whole sign-off of the
@@ -354,8 +351,11 @@ five configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`,
 `signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`,
 `signoff/sge_ddr5_8000_eco2.toml`), and then the project's checks on the
 final layouts of release 1.1, the grade and both 1.3 parts, with a line for
-each check and a summary of every step. Before release 1.3 it took 84
-minutes on 8 cores from an empty build folder (run signoff-3). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
+each check and a summary of every step. Each configuration counts as passed
+only on a `SIGNOFF PASS` line; an open, partial or missing verdict, or a
+failed check, ends the make with status 1. From an empty build folder it took
+172 minutes on 8 cores with the release bars (`SIGNOFF_ARGS=--release`, run
+signoff-5). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
 signoff-1.0` signs off release 1.0 alone.
 
 Release 1.3's targets: `make eco2` and `make grade-eco2` (the ECO on each
