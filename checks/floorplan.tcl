@@ -1,5 +1,6 @@
 set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/settings.tcl
+source $flow_dir/regions.tcl
 
 # a placed database, or its DEF for tools that can't read the database
 if {[info exists ::env(STAGE_DB)]} {
@@ -188,6 +189,22 @@ set density [expr {$channel_cells / $channel_area}]
 verdict "channel density" [expr {$density <= $channel_density_limit}] \
   [format "%.1f%% of the channel rows, limit %.0f%%" [expr {100 * $density}] [expr {100 * $channel_density_limit}]]
 
+# regions outside the channel: west and east of the cluster and the south band, each
+# as cells over its rows free of macros and halos, where the settings give a limit
+if {$region_density_limit ne ""} {
+  set run_master [lindex [dict keys [dict filter $macro_pins_face value channel]] 0]
+  set figures [region_figures [floorplan_regions $run_master $macro_halo] $macro_halo]
+  foreach name {west east band} {
+    lassign [dict get $figures $name] cells free
+    set density [expr {$free > 0 ? $cells / $free : 1.0}]
+    verdict "$name density" [expr {$free > 0 && $density <= $region_density_limit}] \
+      [format "%.0f um2 of cells on %.0f um2 of free rows, %.1f%%, limit %.0f%%" $cells $free \
+        [expr {100 * $density}] [expr {100 * $region_density_limit}]]
+  }
+} else {
+  puts "INFO region densities outside the channel not checked: the settings give no region_density_limit"
+}
+
 # pins
 foreach {ports edge from to} $pin_plan {
   set misplaced {}
@@ -220,7 +237,11 @@ foreach {ports edge from to} $pin_plan {
 }
 
 # routing layers
-set limits [open [file dirname $flow_dir]/signoff/sge.limits.toml]
+set limits_file [file dirname $flow_dir]/signoff/sge.limits.toml
+if {[info exists ::env(LIMITS_TOML)] && $::env(LIMITS_TOML) ne ""} {
+  set limits_file $::env(LIMITS_TOML)
+}
+set limits [open $limits_file]
 set text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $text -> top_layer

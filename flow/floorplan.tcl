@@ -22,10 +22,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The outline was fixed at RTL freeze, so it no longer follows the netlist.
-# Its core must stay on whole sites and rows, or the rows come out short.
-set die_width 252.072
-set die_height 168.750
+# The outline comes from the settings (die_width, die_height), which fix it, so
+# it no longer follows the netlist. Its core must stay on whole sites and rows,
+# or the rows come out short.
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 
@@ -117,21 +116,33 @@ place_at [lindex $map_rams 0] $map_x [expr {$cluster_bottom + $map_height + 2 * 
 place_at [lindex $map_rams 1] $map_x $cluster_bottom MY
 
 # return fifo
-# A row along the south edge by the R pins, leaving a strip at the east edge for
-# the mc_clk logic. Each gap holds the registers and hold buffers at one pin edge.
-set mc_strip 14.0
-set return_gap 10.0
+# south: a row along the south edge by the R pins, leaving a strip at the east
+# edge for the mc_clk logic. Each gap holds the registers and hold buffers at
+# one pin edge.
+# east: a column standing along the east edge from the south edge up, one halo
+# inside the core so that the R and AR pins behind it keep room to reach the
+# upper layers, pins west toward the return FIFO and mc_clk logic. The macros
+# are two halos apart, since no logic sits between them.
 lassign [macro_size [lindex $return_rams 0]] return_width return_height
-set x [expr {$core_width - $mc_strip - $return_width}]
-foreach name [lreverse $return_rams] {
-  place_at $name $x 0 R0
-  set x [expr {$x - $return_width - $return_gap}]
+if {$return_fifo_place eq "south"} {
+  set x [expr {$core_width - $mc_strip - $return_width}]
+  foreach name [lreverse $return_rams] {
+    place_at $name $x 0 R0
+    set x [expr {$x - $return_width - $return_gap}]
+  }
+} elseif {$return_fifo_place eq "east"} {
+  set x [expr {$core_width - $macro_halo - $return_width}]
+  set y 0.0
+  foreach name $return_rams {
+    place_at $name $x $y R0
+    set y [expr {$y + $return_height + 2 * $macro_halo}]
+  }
+} else {
+  error "floorplan: return_fifo_place is $return_fifo_place, not south or east"
 }
 
 # permutation buffer
 # A row along the south edge, east of the packer, pins toward the scatter.
-set packer_strip 20.0
-set perm_gap 12.0
 lassign [macro_size [lindex $perm_rams 0]] perm_width perm_height
 set x $packer_strip
 foreach name $perm_rams {
@@ -196,6 +207,10 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 # A grade of the block keeps the footprint of the release it is built from, so
 # PIN_REFERENCE_DEF gives every signal pin its shape, place and status there.
 # The scan pins are fixed there, which keeps the stitch from moving them.
+# A layout in another outline (the compact) keeps each pin's edge, its share of
+# the edge and so the order: the place along the edge is scaled by the ratio of
+# the edges and set on the nearest track of the pin's layer, and the pin stands
+# on the new die edge as far in as it stood on the old.
 if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   set channel [open $::env(PIN_REFERENCE_DEF)]
   set text [read $channel]
@@ -203,6 +218,12 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pins_text]} {
     error "floorplan: no PINS section in $::env(PIN_REFERENCE_DEF)"
   }
+  if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> reference_width reference_height]} {
+    error "floorplan: no DIEAREA from the origin in $::env(PIN_REFERENCE_DEF)"
+  }
+  set die [$block getDieArea]
+  set scaled [expr {$reference_width != [$die xMax] || $reference_height != [$die yMax]}]
+  set taken {}
   set moved 0
   set referenced {}
   foreach entry [regexp -all -inline {\- [^;]+;} $pins_text] {
@@ -218,6 +239,54 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
     foreach pin [$bterm getBPins] {
       odb::dbBPin_destroy $pin
     }
+    if {$scaled} {
+      # the edge from the pin's place, the track grid from its layer
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set pitch [$tech_layer getPitch]
+      if {$x <= 0 || $x >= $reference_width} {
+        set along $y
+        set length_old $reference_height
+        set length_new [$die yMax]
+        set side [expr {$x <= 0 ? "left" : "right"}]
+      } elseif {$y <= 0 || $y >= $reference_height} {
+        set along $x
+        set length_old $reference_width
+        set length_new [$die xMax]
+        set side [expr {$y <= 0 ? "bottom" : "top"}]
+      } else {
+        set edge_distance [tcl::mathfunc::min $x $y [expr {$reference_width - $x}] [expr {$reference_height - $y}]]
+        if {$edge_distance == $x} {
+          set side left
+        } elseif {$edge_distance == $y} {
+          set side bottom
+        } elseif {$edge_distance == $reference_width - $x} {
+          set side right
+        } else {
+          set side top
+        }
+        if {$side in {left right}} {
+          set along $y
+          set length_old $reference_height
+          set length_new [$die yMax]
+        } else {
+          set along $x
+          set length_old $reference_width
+          set length_new [$die xMax]
+        }
+      }
+      set offset [expr {$along % $pitch}]
+      set along [expr {$offset + $pitch * round(($along * double($length_new) / $length_old - $offset) / $pitch)}]
+      switch $side {
+        left { set y $along }
+        right { set x [expr {[$die xMax] - ($reference_width - $x)}]; set y $along }
+        bottom { set x $along }
+        top { set x $along; set y [expr {[$die yMax] - ($reference_height - $y)}] }
+      }
+      if {[dict exists $taken $side $layer $along]} {
+        error "floorplan: $name and [dict get $taken $side $layer $along] scale onto one track of $layer"
+      }
+      dict set taken $side $layer $along $name
+    }
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
     $pin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
@@ -230,7 +299,11 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
       error "floorplan: port [$bterm getName] has no pin in $::env(PIN_REFERENCE_DEF)"
     }
   }
-  puts "floorplan: $moved pins placed as in $::env(PIN_REFERENCE_DEF)"
+  if {$scaled} {
+    puts "floorplan: $moved pins placed as in $::env(PIN_REFERENCE_DEF), scaled from its die of $reference_width x $reference_height along each edge"
+  } else {
+    puts "floorplan: $moved pins placed as in $::env(PIN_REFERENCE_DEF)"
+  }
 }
 
 write_db $results_dir/1_floorplan.odb

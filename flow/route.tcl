@@ -50,11 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 # global route
-# M8 and M9 carry the grid alone. A quarter of every signal layer is held back
-# for detailed routing, as the platform does, and the use of that reserve is
-# counted from the congestion report.
+# M8 and M9 carry the grid alone. A share of every signal layer
+# (grt_layer_adjustment of the settings) is held back for detailed routing, and
+# the use of that reserve is counted from the congestion report.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers $grt_layer_adjustment
 
 proc overflow {file} {
   set channel [open $file]
