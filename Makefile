@@ -53,6 +53,7 @@ help:
 	@echo "views: make handoff | compare-lef; proofs: make prove-lane-credit"
 	@echo "DDR5-8000 grade: make grade-place | grade-layout | grade-bench | grade-equivalence | grade-early | grade-checks; readings: make bench-clocks CORE_PERIOD_NS=0.8 MC_PERIOD_NS=1.0 | throughput | grade-timing | grade-picture"
 	@echo "release 1.3: make eco2 | grade-eco2 | eco2-bench | grade-eco2-bench | eco2-equivalence | eco2-xprop | eco2-checks | grade-eco2-checks | eco2-handoff | grade-eco2-handoff | eco2-compare-lef | grade-eco2-compare-lef"
+	@echo "release 1.4 compact: make compact-place | compact-floorplan-check | compact-equivalence | compact-early | compact | compact-checks | compact-handoff | compact-compare-pins | compact-units | compact-pictures | compact-region-case"
 
 # technology set-up
 TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl
@@ -154,9 +155,12 @@ floorplan-check: $(PLACED).odb
 	$(call run_layout,$(FLOORPLAN_CHECK),$(PLACED).odb,$(LAYOUT_DIR)/floorplan_check.log)
 
 # Every step runs, so that one report shows all that fails.
-CI_STEPS := bench eco-bench prove-lane-credit synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating \
-  grade-bench grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan \
-  eco-early eco2-bench eco2-equivalence eco2-early eco2-xprop grade-eco2-bench grade-eco2-early
+# The benches of releases 1.0 to 1.2 and release 1.1's constraints on its synthesized netlist run in make signoff
+# alone: their inputs are the locked bench and patches and the RTL frozen at release 1.0, which no commit changes.
+CI_STEPS := prove-lane-credit synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating \
+  grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan \
+  eco2-bench eco2-equivalence eco2-early eco2-xprop grade-eco2-bench grade-eco2-early \
+  compact-place compact-equivalence compact-early compact-floorplan-check compact-region-case compare-pins-cases
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -184,13 +188,13 @@ $(FINAL).gds: $(FINAL).gds.sha
 	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
-# the whole sign-off of release 1.0, of the 1.1 ECO, of the DDR5-8000 grade and of both 1.3 parts, then the
-# project's checks on the final layouts of the 1.1 ECO, the grade and both 1.3 parts; SIGNOFF_ARGS=--record
-# renews runs/signoff.csv. Each step's result is summed up at the end.
+# the whole sign-off of release 1.0, of the 1.1 ECO, of the DDR5-8000 grade, of both 1.3 parts and of the 1.4
+# compact, then the project's checks on the final layouts of the 1.1 ECO, the grade, both 1.3 parts and the
+# compact; SIGNOFF_ARGS=--record renews runs/signoff.csv. Each step's result is summed up at the end.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG)
-SIGNOFF_CHECKS := eco-checks grade-checks eco2-checks grade-eco2-checks
-signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design
+SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG) $(COMPACT_CONFIG)
+SIGNOFF_CHECKS := eco-checks grade-checks eco2-checks grade-eco2-checks compact-checks
+signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design compact
 	@status=0; summary=""; mkdir -p $(CHECK_DIR); \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  log=$(CHECK_DIR)/signoff_$$(basename $$config .toml).out; \
@@ -207,7 +211,7 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-d
 	  if $(MAKE) --no-print-directory $$checks; then result=passed; else result=FAILED; status=1; fi; \
 	  summary="$$summary  $$checks: $$result"$$'\n'; \
 	done; \
-	printf 'signoff: sign-off of the five configurations and the own checks:\n%s' "$$summary"; \
+	printf 'signoff: sign-off of the six configurations and the own checks:\n%s' "$$summary"; \
 	echo "signoff: ended with status $$status"; exit $$status
 
 # the project's checks beside sign-off, each with its result: passed, FAILED or not applicable with the reason
@@ -928,3 +932,108 @@ eco2-pictures: eco2 grade-eco2
 	  test -s $$part/pictures/eco.png || { grep '^picture:' $$part/pictures.log; exit 1; }; \
 	  echo "picture: $$part/pictures/eco.png"; \
 	done
+
+# release 1.4: the compact derivative
+# Release 1.3's synthesized netlist, laid out afresh by the release scripts in a die of at most 35,200 um2,
+# in a build folder of its own (build/compact) with the compact's settings and locked limits. Nothing is
+# synthesized again. The pins keep release 1.0's edges and order (which releases 1.1 and 1.3 kept), their
+# places scaled along each edge to the smaller outline.
+COMPACT_BUILD := $(BUILD)/compact
+COMPACT_REAL := $(BUILD_REAL)/compact
+COMPACT_CONFIG := signoff/sge_compact.toml
+COMPACT_SETTINGS := flow/settings_compact.tcl
+COMPACT_LIMITS := signoff/sge_compact.limits.toml
+COMPACT_LAYOUT_DIR := $(COMPACT_REAL)/layout
+COMPACT_PLACED := $(COMPACT_LAYOUT_DIR)/6_place
+COMPACT_FINAL := $(COMPACT_LAYOUT_DIR)/10_finish
+COMPACT_CHECK_DIR := $(COMPACT_REAL)/checks
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) DESIGN=$(ECO2_DESIGN) SYNTH_DIR=$(ECO2_DIR)/synth NO_SYNTHESIS=1 \
+  GRADE_SETTINGS=$(COMPACT_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) PIN_REFERENCE_DEF=$(PLACED).def NUM_CORES=$(NUM_CORES)
+.PHONY: compact compact-floorplan compact-global-place compact-place compact-equivalence compact-early compact-floorplan-check \
+  compact-check-scan compact-checks compact-handoff compact-compare-pins compact-units compact-pictures
+
+compact-floorplan: eco2-synth $(PLACED).odb
+	@$(COMPACT_MAKE) floorplan
+
+compact-global-place: eco2-synth $(PLACED).odb
+	@$(COMPACT_MAKE) $(COMPACT_LAYOUT_DIR)/4_global_place.odb
+
+compact-place: eco2-synth $(PLACED).odb
+	@$(COMPACT_MAKE) place
+
+compact-equivalence: compact-place
+	@$(COMPACT_MAKE) equivalence
+
+compact-early: compact-place
+	signoff run $(COMPACT_CONFIG) -j $(NUM_CORES) --early $(COMPACT_PLACED).def --out $(COMPACT_REAL)/signoff/early
+
+compact-floorplan-check: compact-place
+	@$(COMPACT_MAKE) floorplan-check
+
+compact-check-scan: compact-place
+	@$(COMPACT_MAKE) check-scan CHECK_DIR=$(COMPACT_CHECK_DIR)
+
+compact: eco2-synth $(PLACED).odb
+	@$(COMPACT_MAKE) $(COMPACT_FINAL).gds
+
+# the cell area of each unit in each region of the compact's placed layout, for the floorplan's budgets
+COMPACT_UNITS_DB ?= $(COMPACT_PLACED).odb
+compact-units: compact-place
+	@$(COMPACT_MAKE) unit-areas UNIT_AREAS_DB=$(COMPACT_UNITS_DB)
+
+# the project's checks on the compact's final layout, at release 1.3's clocks and on its workload, and its
+# Liberty check, which needs the hand-off models
+compact-checks: compact
+	@status=0; $(COMPACT_MAKE) own-checks CHECK_DIR=$(COMPACT_CHECK_DIR) OWN_CHECKS="$(OWN_CHECKS) check-reset-block" \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(COMPACT_CHECK_DIR) XPROP_SOURCES=$(COMPACT_FINAL).v SCAN_NETLIST=$(COMPACT_FINAL).v \
+	  SLVT_NETLIST=$(COMPACT_FINAL).v GATING_NETLIST=$(COMPACT_FINAL).v ROUTED=$(COMPACT_FINAL) POWER_BENCH="$(ECO2_BENCH)" \
+	  RESET_BLOCK_NETLIST=$(COMPACT_FINAL).v RESET_BLOCK_BENCH="$(ECO2_BENCH)"' || status=1; \
+	$(MAKE) --no-print-directory compact-handoff || status=1; \
+	echo "compact-checks: own checks and the Liberty check ended with status $$status"; exit $$status
+
+# the compact's views, from its final layout, each timing model held to the compact's own timing
+COMPACT_HANDOFF_DIR := $(COMPACT_REAL)/handoff
+compact-handoff: compact
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(COMPACT_FINAL) HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) \
+	  POWER_LOG=$(COMPACT_CHECK_DIR)/power/power.log
+
+# the compact's pins against release 1.3's abstract: the same pins, each on the same edge and in the same order
+compact-compare-pins:
+	@test -f $(ECO2_HANDOFF_DIR)/sge.lef || { echo "compact-compare-pins: make eco2-handoff first"; exit 1; }
+	@test -f $(COMPACT_HANDOFF_DIR)/sge.lef || { echo "compact-compare-pins: make compact-handoff first"; exit 1; }
+	@python3 checks/compare_pins.py $(ECO2_HANDOFF_DIR)/sge.lef $(COMPACT_HANDOFF_DIR)/sge.lef | tee $(COMPACT_HANDOFF_DIR)/pins.txt
+
+# the compact's final layout, macros coloured by role as for release 1.0
+compact-pictures: compact
+	@mkdir -p $(COMPACT_REAL)/pictures && rm -f $(COMPACT_REAL)/pictures/macros.png
+	@source $(COMPACT_REAL)/tech/tech.sh && DEF=$(COMPACT_FINAL).def PICTURE_DIR=$(COMPACT_REAL)/pictures \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_macros.tcl > $(COMPACT_REAL)/pictures.log 2>&1
+	@test -s $(COMPACT_REAL)/pictures/macros.png || { grep '^picture:' $(COMPACT_REAL)/pictures.log; exit 1; }
+	@grep '^picture:' $(COMPACT_REAL)/pictures.log
+
+# the cell area of each unit in each region of a database, and each region's density
+UNIT_AREAS_DB ?= $(PLACED).odb
+.PHONY: unit-areas
+unit-areas: $(UNIT_AREAS_DB) $(TECH_DIR)/tech.sh
+	@$(call run_check,$(FLOW)/unit_areas.tcl,$(basename $(UNIT_AREAS_DB)).units.log,STAGE_DB=$(UNIT_AREAS_DB) GRADE_SETTINGS=$(GRADE_SETTINGS))
+	@grep -v -e '^\[' -e '^generated-by' -e '^read ' $(basename $(UNIT_AREAS_DB)).units.log
+
+# checks/compare_pins.py on its cases: the scaled abstract passes, a swapped pair and a pin on another edge fail
+.PHONY: compare-pins-cases
+compare-pins-cases:
+	@cases=tests/cases/compare_pins; failed=0; \
+	for case in scaled:0 swapped:1 moved:1; do \
+	  status=0; python3 checks/compare_pins.py $$cases/reference.lef $$cases/$${case%:*}.lef > /dev/null || status=$$?; \
+	  if [ $$status -eq $${case#*:} ]; then echo "compare-pins-cases: $${case%:*} exit $$status, as wanted"; \
+	  else echo "compare-pins-cases: $${case%:*} exit $$status, wanted $${case#*:}"; failed=1; fi; \
+	done; exit $$failed
+
+# the floorplan check on a case that must fail: the compact with its return FIFO in the south band
+.PHONY: compact-region-case
+compact-region-case: eco2-synth $(PLACED).odb
+	@status=0; $(COMPACT_MAKE) floorplan-check BUILD=$(BUILD)/compact-south GRADE_SETTINGS=tests/cases/settings_compact_south.tcl \
+	  > $(BUILD_REAL)/compact-south.log 2>&1 || status=$$?; \
+	grep -h -E '^(PASS|FAIL) (channel|west|east|band) density' $(BUILD_REAL)/compact-south/layout/floorplan_check.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL band density' $(BUILD_REAL)/compact-south/layout/floorplan_check.log; then \
+	  echo "compact-region-case: the check fails on the band, as wanted"; \
+	else echo "compact-region-case: the check did not fail on the band (status $$status), log $(BUILD_REAL)/compact-south.log"; exit 1; fi
