@@ -210,7 +210,8 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 # A layout in another outline (the compact) keeps each pin's edge, its share of
 # the edge and so the order: the place along the edge is scaled by the ratio of
 # the edges and set on the nearest track of the pin's layer, and the pin stands
-# on the new die edge as far in as it stood on the old.
+# on the new die edge as far in as it stood on the old. Pins keep their
+# clearance up to two tracks (below).
 if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   set channel [open $::env(PIN_REFERENCE_DEF)]
   set text [read $channel]
@@ -223,7 +224,7 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
   }
   set die [$block getDieArea]
   set scaled [expr {$reference_width != [$die xMax] || $reference_height != [$die yMax]}]
-  set taken {}
+  set scaled_pins {}
   set moved 0
   set referenced {}
   foreach entry [regexp -all -inline {\- [^;]+;} $pins_text] {
@@ -236,6 +237,7 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
     if {$bterm eq "NULL"} {
       error "floorplan: $name of $::env(PIN_REFERENCE_DEF) is not a port of the design"
     }
+    set entry_place [list $x $y]
     foreach pin [$bterm getBPins] {
       odb::dbBPin_destroy $pin
     }
@@ -282,16 +284,51 @@ if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
         bottom { set x $along }
         top { set x $along; set y [expr {[$die yMax] - ($reference_height - $y)}] }
       }
-      if {[dict exists $taken $side $layer $along]} {
-        error "floorplan: $name and [dict get $taken $side $layer $along] scale onto one track of $layer"
-      }
-      dict set taken $side $layer $along $name
+      set original [expr {$side in {left right} ? [lindex $entry_place 1] : [lindex $entry_place 0]}]
+      dict lappend scaled_pins [list $side $layer] [list $original $along $name $bterm $x1 $y1 $x2 $y2 $x $y $status $pitch]
+      dict set referenced $name 1
+      incr moved
+      continue
     }
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
     $pin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
     dict set referenced $name 1
     incr moved
+  }
+
+  # Scaled pins keep their order along each edge and layer, and the clearance
+  # that they had, up to two tracks: a pin that rounding brings nearer its
+  # neighbour moves on along the edge.
+  if {$scaled} {
+    dict for {key entries} $scaled_pins {
+      lassign $key side layer
+      set previous_original ""
+      set previous ""
+      foreach entry [lsort -integer -index 0 $entries] {
+        lassign $entry original along name bterm x1 y1 x2 y2 x y status pitch
+        if {$previous ne ""} {
+          set gap [expr {min($original - $previous_original, 2 * $pitch)}]
+          if {$gap <= 0} {
+            error "floorplan: $name shares its place on $side $layer with another pin of $::env(PIN_REFERENCE_DEF)"
+          }
+          set along [expr {max($along, $previous + $gap)}]
+        }
+        set length [expr {$side in {left right} ? [$die yMax] : [$die xMax]}]
+        if {$along + max(abs($x1), abs($y1), abs($x2), abs($y2)) > $length} {
+          error "floorplan: the pins of $side $layer run past the end of the edge at $name"
+        }
+        switch $side {
+          left - right { set y $along }
+          bottom - top { set x $along }
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $pin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        set previous_original $original
+        set previous $along
+      }
+    }
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/common.tcl
 set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 file mkdir $reports_dir
@@ -19,6 +20,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # port's load and drive do not reach the logic. The scan ports are in the
 # netlist only since stitching, so this comes after it.
 buffer_ports -inputs -outputs
+
+# Where keep_port_buffers is set, each port buffer is set at its pin, and it and
+# the net between it and the pin are kept from repair, so that a port whose logic
+# lies far from its pin keeps its buffer by the pin and the long wire behind the
+# buffer. A port that synthesis gave a buffer already keeps that one, which
+# global placement may have taken to the logic. The legalizer finds each buffer
+# the nearest free site.
+if {$keep_port_buffers} {
+  set kept 0
+  set moved 0
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[is_buffer [$iterm getInst]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} continue
+    set buffer [lindex $buffers 0]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$buffer getMaster]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$buffer getLocation] old_x old_y
+    if {abs($old_x - $x) + abs($old_y - $y) > 20 * [$block getDbUnitsPerMicron]} {
+      incr moved
+    }
+    $buffer setLocation $x $y
+    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets [$net getName]]
+    incr kept
+  }
+  puts "place: $kept port buffers set at their pins and kept from repair with their port nets, $moved of them from more than 20 um away"
+}
 
 # repair
 # scan_en is held by case analysis in the functional constraints, so its net

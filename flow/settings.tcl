@@ -53,6 +53,8 @@ set scan_chains {core_clk 15 mc_clk 1}
 
 # placement
 set place_density 0.62
+# keep each port buffer by its pin through repair (see flow/place.tcl)
+set keep_port_buffers 0
 set channel_density_limit 0.65
 # every other region (west and east of the cluster, the south band) at placement, which leaves
 # room below the channel's 72% that did not route for the clock tree and hold buffers

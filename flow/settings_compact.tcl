@@ -21,3 +21,10 @@ set place_density 0.62
 # for which a quarter of every layer was held back. With that reserve the compact's first global route
 # used it on 205 gcells and detailed routing closed without violations (run compact-1), so it stays.
 set grt_layer_adjustment 0.25
+
+# port buffers
+# The R pins lie behind the return FIFO column, while each slice's capture registers sit by their
+# macro's write pins up to 100 um north. Left free, repair took one port's buffer to its register
+# and left the pin with a 107 um wire (m_axi_rdata[230], run compact-1), which the timing model
+# misses by 2.4 ps. Each port buffer therefore stays by its pin, with the long wire behind it.
+set keep_port_buffers 1

@@ -87,3 +87,32 @@ dict for {name entry} [region_figures $regions $macro_halo] {
   lassign $entry cells free
   puts [format "%-8s %10.0f %10.0f %7.1f%%" $name $cells $free [expr {100 * $cells / $free}]]
 }
+
+# groups of a unit, by instance name pattern: their cells, median place and the box of their middle 80%
+set groups {}
+foreach unit {u_scatter u_perm_ram} {
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp "^${unit}\\.(g_\[a-z_\]+\\\[\\d+\\\])\\." $name -> group]} {
+      set b [$inst getBBox]
+      dict lappend groups "$unit.$group" [list [expr {double([$b xMin] + [$b xMax]) / 2 / $dbu}] \
+        [expr {double([$b yMin] + [$b yMax]) / 2 / $dbu}] [expr {double([$b dx]) * [$b dy] / $dbu / $dbu}]]
+    }
+  }
+}
+puts ""
+puts [format "%-28s %6s %8s %8s %8s   %s" group cells "area" "x med" "y med" "middle 80% (x, y um)"]
+foreach group [lsort -dictionary [dict keys $groups]] {
+  set cells [dict get $groups $group]
+  set area 0.0
+  foreach cell $cells {
+    set area [expr {$area + [lindex $cell 2]}]
+  }
+  set xs [lsort -real [lmap cell $cells {lindex $cell 0}]]
+  set ys [lsort -real [lmap cell $cells {lindex $cell 1}]]
+  set n [llength $cells]
+  set lo [expr {int($n * 0.1)}]
+  set hi [expr {min($n - 1, int($n * 0.9))}]
+  puts [format "%-28s %6d %8.0f %8.1f %8.1f   %.0f-%.0f, %.0f-%.0f" $group $n $area [lindex $xs [expr {$n / 2}]] \
+    [lindex $ys [expr {$n / 2}]] [lindex $xs $lo] [lindex $xs $hi] [lindex $ys $lo] [lindex $ys $hi]]
+}
