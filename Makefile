@@ -194,22 +194,35 @@ $(FINAL).gds: $(FINAL).gds.sha
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG) $(COMPACT_CONFIG)
 SIGNOFF_CHECKS := eco-checks grade-checks eco2-checks grade-eco2-checks compact-checks
+# The sign-off runs, then the checks, go SIGNOFF_JOBS at a time, each with NUM_CORES threads and its own log in
+# $(CHECK_DIR); the layouts are all built before the first starts.
+SIGNOFF_JOBS ?= 2
 signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design compact
 	@status=0; summary=""; mkdir -p $(CHECK_DIR); \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  log=$(CHECK_DIR)/signoff_$$(basename $$config .toml).out; \
-	  if signoff run $$config -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee $$log; then code=0; else code=$$?; fi; \
-	  verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $$log | tail -n 1); \
-	  case "$$code $$verdict" in \
-	    "0 PASS") result=passed ;; \
-	    *" ") result="FAILED, no verdict line, exit $$code"; status=1 ;; \
-	    *) result="SIGNOFF $$verdict, exit $$code, not signed off"; status=1 ;; \
+	for step in $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n || true; done; \
+	  log=$(CHECK_DIR)/signoff_$$(basename $$step .toml).out; rm -f $$log.status; \
+	  echo "signoff: $$step started at $$(date -u +%H:%M:%S), log $$log"; \
+	  case $$step in \
+	    *.toml) ( if signoff run $$step -j $(NUM_CORES) $(SIGNOFF_ARGS) > $$log 2>&1; then echo 0; else echo $$?; fi > $$log.status ) & ;; \
+	    *) ( if $(MAKE) --no-print-directory $$step > $$log 2>&1; then echo 0; else echo $$?; fi > $$log.status ) & ;; \
 	  esac; \
-	  summary="$$summary  $$config: $$result"$$'\n'; \
-	done; \
-	for checks in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$checks; then result=passed; else result=FAILED; status=1; fi; \
-	  summary="$$summary  $$checks: $$result"$$'\n'; \
+	done; wait; \
+	for step in $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS); do \
+	  log=$(CHECK_DIR)/signoff_$$(basename $$step .toml).out; code=$$(cat $$log.status 2>/dev/null || echo none); \
+	  echo "==== $$step, exit $$code, log $$log"; \
+	  case $$step in \
+	    *.toml) grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF) ' $$log || tail -n 5 $$log; \
+	      verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\).*/\1/p' $$log | tail -n 1); \
+	      case "$$code $$verdict" in \
+	        "0 PASS") result=passed ;; \
+	        *" ") result="FAILED, no verdict line, exit $$code"; status=1 ;; \
+	        *) result="SIGNOFF $$verdict, exit $$code, not signed off"; status=1 ;; \
+	      esac ;; \
+	    *) tail -n 20 $$log; \
+	      if [ "$$code" = 0 ]; then result=passed; else result="FAILED, exit $$code"; status=1; fi ;; \
+	  esac; \
+	  summary="$$summary  $$step: $$result"$$'\n'; \
 	done; \
 	printf 'signoff: sign-off of the six configurations and the own checks:\n%s' "$$summary"; \
 	echo "signoff: ended with status $$status"; exit $$status
@@ -1009,7 +1022,7 @@ compact-pictures: compact
 	@source $(COMPACT_REAL)/tech/tech.sh && DEF=$(COMPACT_FINAL).def PICTURE_DIR=$(COMPACT_REAL)/pictures \
 	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_macros.tcl > $(COMPACT_REAL)/pictures.log 2>&1
 	@test -s $(COMPACT_REAL)/pictures/macros.png || { grep '^picture:' $(COMPACT_REAL)/pictures.log; exit 1; }
-	@grep '^picture:' $(COMPACT_REAL)/pictures.log
+	@echo "picture: $(COMPACT_REAL)/pictures/macros.png"
 
 # the cell area of each unit in each region of a database, and each region's density
 UNIT_AREAS_DB ?= $(PLACED).odb
