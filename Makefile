@@ -44,8 +44,10 @@ ECO_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 # A stamp holds the hash of its inputs and is rewritten only when that changes, so a stage
 # reruns when the content of its inputs changes and not when their dates do.
-stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# Its temporary file is the shell's own, so that two makes that look at one stamp side by side (CI's
+# parallel steps) do not take each other's file.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new.$$$$ && \
+  if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 help:
 	@echo "make synth | floorplan | place | equivalence | early | bench | ci | signoff  (results in $(BUILD))"
@@ -157,19 +159,35 @@ floorplan-check: $(PLACED).odb
 # Every step runs, so that one report shows all that fails.
 # The benches of releases 1.0 to 1.2 and release 1.1's constraints on its synthesized netlist run in make signoff
 # alone: their inputs are the locked bench and patches and the RTL frozen at release 1.0, which no commit changes.
-CI_STEPS := prove-lane-credit synth place equivalence early floorplan-check check-xprop check-scan check-slvt check-gating \
-  grade-place grade-equivalence grade-early grade-floorplan-check grade-check-scan \
-  eco2-bench eco2-equivalence eco2-early eco2-xprop grade-eco2-bench grade-eco2-early \
-  compact-place compact-equivalence compact-early compact-floorplan-check compact-region-case compare-pins-cases
+# The steps of CI_STEPS build and check in turn; those of CI_SIGNOFF_STEPS, which only run the sign-off command on
+# what the first built, then go CI_JOBS at a time, each with its log in $(BUILD_REAL)/ci.
+CI_STEPS := prove-lane-credit synth place equivalence floorplan-check check-xprop check-scan check-slvt check-gating \
+  grade-place grade-equivalence grade-floorplan-check grade-check-scan \
+  eco2-equivalence eco2-xprop grade-eco2-design \
+  compact-place compact-equivalence compact-floorplan-check compact-region-case compare-pins-cases
+CI_SIGNOFF_STEPS := early grade-early compact-early eco2-early grade-eco2-early eco2-bench grade-eco2-bench
+CI_JOBS ?= 2
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; ci_start=$$SECONDS; mkdir -p $(BUILD_REAL)/ci; \
 	for step in $(CI_STEPS); do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); result=FAILED; fi; \
 	  echo "ci: $$step $$result in $$((SECONDS - start)) s"; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	for step in $(CI_SIGNOFF_STEPS); do \
+	  while [ $$(jobs -rp | wc -l) -ge $(CI_JOBS) ]; do wait -n || true; done; \
+	  log=$(BUILD_REAL)/ci/$$step.log; rm -f $$log.status; \
+	  ( start=$$SECONDS; if $(MAKE) --no-print-directory $$step > $$log 2>&1; then code=0; else code=$$?; fi; \
+	    echo "$$code $$((SECONDS - start))" > $$log.status ) & \
+	done; wait; \
+	for step in $(CI_SIGNOFF_STEPS); do \
+	  log=$(BUILD_REAL)/ci/$$step.log; read code seconds < $$log.status || { code=none; seconds=?; }; \
+	  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF) ' $$log || tail -n 5 $$log; \
+	  if [ "$$code" = 0 ]; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result="FAILED (exit $$code)"; fi; \
+	  echo "ci: $$step $$result in $$seconds s, beside other steps, log $$log"; \
+	done; \
+	echo "$$passed passed, $$failed failed in $$((SECONDS - ci_start)) s"; \
 	test $$failed -eq 0
 
 # the chain to GDS and the whole sign-off, outside CI
