@@ -495,3 +495,32 @@ LIBERTY_DIR=`` the folder of the copy): it named that port, block 73.4 ps
 against model 63.4 ps, and exited 1. A missing model fails too. A first
 version that compared only the worse of rise and fall passed that copy, so
 the edges are compared one by one.
+
+On the compact's first layout (run compact-1) the check failed at every
+corner on ``m_axi_rdata[230]``, whose pin had a 107 um wire to its only
+load: the model's setup at 40 ps and 20 fF was 2.4 ps above the block's.
+The model takes a port's wire as a lumped load, so a port must reach a
+buffer by its pin; with each port buffer set at its pin (run compact-3) the
+compact passes within 2.0 ps at SS, TT and FF.
+
+Floorplan regions and pins
+--------------------------
+
+The floorplan check (:doc:`floorplan`, Floorplan check) holds each region
+outside the merge channel (west and east of the run buffer cluster and the
+south band) to ``region_density_limit`` (65%) at placement, from the regions
+that ``flow/regions.tcl`` finds. ``make compact-region-case`` runs it on
+``tests/cases/settings_compact_south.tcl``, the compact in a core of about
+90% of its own with the return FIFO kept in a row along the south edge and
+the placer let to fill a bin to 92%, and passes only if the check fails on
+the band: it fails there at 70.2%.
+
+``checks/compare_pins.py`` compares the signal pins of two abstracts: the
+same pins, each on the same edge of its outline, and the same order along
+every edge, with each edge's span as shares of the edge. It exits 1 on any
+difference and 2 on an abstract that it can't read (no outline, or a pin
+without a shape that it can read). ``make compare-pins-cases`` runs it on
+``tests/cases/compare_pins``: a scaled copy of the reference passes, a copy
+with two pins swapped fails ("order differs from place 0"), and one with a
+pin moved to the other edge fails on both edges. ``make
+compact-compare-pins`` holds the compact's abstract to release 1.3's.

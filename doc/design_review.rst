@@ -274,3 +274,71 @@ patch was written.
        both 1.3 levels (runs eco2-1 and eco2-2): no survivor restores 1.1's
        hold logic, and the one survivor of eco2-1 in the reset logic is
        caught by the bench's slow ``mc_clk`` part
+
+A reading of the plan for the compact derivative (:doc:`specification`,
+Release 1.4), hunting faults against the area, density, pin, power and
+timing budgets of a smaller die, added C1 to C4. Each was fixed in the plan
+before the first layout script was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - In a die of 80% with its present content, the south band holds the
+       permutation and return FIFO rows with halos, the scatter, the packer,
+       the return FIFO logic and half of the memory side: about 6,480 um2
+       placed on about 7,600 um2 of free rows, 85% at placement, where the
+       channel is held to 65% because 72% did not route. Without the return
+       FIFO logic and the ``mc_clk`` strip it is still 75%.
+     - serious
+     - each region (channel, west, east, band) gets a budget in um2 from
+       the unit areas; the floorplan check holds each to 65% at placement;
+       the return FIFO macros stand in a column along the east edge by the
+       R pins, and its logic and the memory side leave the band with them
+       (:doc:`floorplan`, Compact derivative)
+     - the compact's floorplan check on every CI placement (``make
+       compact-floorplan-check``), seen to fail on a band at 70.2% (``make
+       compact-region-case``, also in CI); density and congestion maps at
+       the first placement and global route in run compact-1
+   * - C2
+     - At 80% the whole periphery averages 64.9% at placement (11,025 um2
+       of cells on 16,984 um2 of free rows), so the band's excess has no
+       room to move north: west and east together take only about
+       1,570 um2 more below 65%.
+     - serious
+     - the die sized from density: the periphery at about 60% at placement
+       needs about 18,300 um2 of free rows, a core of about 34,300 um2 and
+       a die of at most 35,200 um2 (about 83%)
+     - sign-off's goal on ``die_area_um2`` of ``sge_compact`` (35,113 um2,
+       run compact-3); the per-region figures of the floorplan check
+       (18,410 um2 of free rows outside the channel, 57 to 60% each)
+   * - C3
+     - The room above the band's macro rows was given without halos: at
+       80% it is 13.0 um above the permutation banks and 18.6 um above the
+       return FIFO, not 17 and 22, and over bank 3, the worst global-route
+       spot of release 1.0's early placements, 988 queue flops would fill
+       69% of the local rows before any logic.
+     - minor
+     - the room given net of halos (16.0 um above the permutation row in
+       the compact's band, the return FIFO no longer in it), and the
+       floorplan document shows where each bank's queues and the scatter's
+       line registers lie
+     - the band's density and the groups' places at the first placement
+       (run compact-1, floorplan document, Room in the band); the
+       per-region floorplan check
+   * - C4
+     - The plan's core of 222.4 x 148.2 um is 548.9 rows and 4,118.5
+       sites, which the floorplan script refuses, and the floorplan check
+       reads the utilization from the settings.
+     - minor
+     - rows and sites as whole numbers (560 rows by 4,200 sites, 226.8 x
+       151.2 um), derived in the floorplan document; the compact's settings
+       carry the resulting utilization (63.1%)
+     - the compact's floorplan and floorplan check in CI (``make
+       compact-place``, ``make compact-floorplan-check``)

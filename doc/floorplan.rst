@@ -310,8 +310,225 @@ Floorplan check
 ---------------
 
 ``checks/floorplan.tcl`` reads the placed database and fails if any of these
-is off: the aspect ratio, the 52% sizing from the netlist (within 0.5 points),
-the pin edge of every macro, the channel width, the cluster's place, the halos,
-the channel density, the pin spans above, the routing layers against the
-limits, the M8 and M9 mesh, and the 16 chains, each traced from ``scan_in`` to
+is off: the aspect ratio, the sizing from the netlist against the settings'
+utilization (within 0.5 points), the pin edge of every macro, the channel
+width, the cluster's place, the halos, the channel density, the density of
+each region outside the channel, the pin spans above, the routing layers
+against the limits that ``LIMITS_TOML`` names (release 1.0's by default), the
+M8 and M9 mesh, and the 16 chains, each traced from ``scan_in`` to
 ``scan_out`` within one clock, with every scan flop on a chain.
+
+The regions come from ``flow/regions.tcl``, which finds them from the run
+buffer cluster as placed: the channel between the pairs, the region west of
+the cluster and the one east of it (each from the band's top to the core's),
+and the south band under the cluster, whose top lies one halo below the
+cluster. A region's density is the area of its cells (tap cells left out)
+over its rows free of macros and halos, and the check holds each to
+``region_density_limit`` (65%). Release 1.0's placed layout reads 42.2% west,
+37.0% east and 44.4% in the band. ``make compact-region-case`` places the
+compact in a core of about 90% of its own with the return FIFO kept in a row
+along the south edge and the placer let to fill a bin to 92%
+(``tests/cases/settings_compact_south.tcl``), and the check fails on the band
+at 70.2% (and on the channel at 78.3%), which the target requires.
+
+Compact derivative (release 1.4)
+--------------------------------
+
+The compact lays out release 1.3's synthesized netlist afresh in a smaller
+die for controllers that need the four engines in less area. Its settings
+are ``flow/settings_compact.tcl``, read after ``flow/settings.tcl``; the
+layout scripts, the kit's set-up, the don't-use list, the RC tables and the
+stage margins are release 1.0's. The shrink is taken from the periphery: the
+run buffer cluster, its orientations, the 45 um channel and the channel's
+65% limit stay, so the one-cycle merge loop and the three-cycle run-buffer
+read keep their placed lengths.
+
+Outline
+~~~~~~~
+
+The die is sized from density. The cells outside the channel take about
+11,000 um2 placed (release 1.0's placed layout: 10,903 um2 west, east and in
+the band), so at about 60% they need about 18,300 um2 of free rows outside
+the channel. With the channel and the macros with their halos that comes to
+a core of about 34,300 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - quantity
+     - value
+     - source
+   * - core height
+     - 151.2 um
+     - 560 rows of 0.27 um, from (34,300 / 1.5)\ :sup:`1/2` = 151.2 um
+   * - core width
+     - 226.8 um
+     - 4,200 sites of 0.054 um, 1.5 times the height
+   * - core area
+     - 34,292 um2
+     - 226.8 x 151.2 um
+   * - die
+     - 228.96 x 153.36 um, 35,113 um2
+     - core plus 1.08 um (four rows) on each side; the goal is at most
+       35,200 um2
+   * - starting utilization
+     - 63.1%
+     - release 1.3's netlist with flops as their scan twins, and the macros,
+       over the core (floorplan check)
+   * - cluster and channel
+     - 111.5 x 97.6 um, channel 45 um
+     - as in release 1.0
+   * - west and east of the cluster
+     - 57.65 um each
+     - (226.8 - 111.5) / 2
+   * - south band under the cluster
+     - 53.6 um
+     - 151.2 - 97.6
+
+Both the rows and the sites are whole numbers, so the floorplan script takes
+the core as it is, and the settings carry 63.1% for the floorplan check.
+
+Regions and budgets
+~~~~~~~~~~~~~~~~~~~
+
+Kept in release 1.0's places, the south band would hold the permutation row,
+the return FIFO row, the scatter, the packer, the return FIFO logic and the
+memory side, near 72% of its free rows at placement. The return FIFO
+therefore leaves the band: its four macros stand in a column along the east
+edge by the R pins, from the south edge up, one halo inside the core, with
+their pins west (R0) and two halos between macros, since no logic sits
+between them. The column is 124 um tall. Its pins face the return FIFO logic
+and the memory side, which come out of the band with it, and the R and AR
+pins behind it reach the logic over the macros on M5 to M7. The permutation
+row, the packer's 20 um strip and the 12 um gaps stay as in release 1.0.
+
+The budgets take release 1.0's placed cell area of each unit
+(``make unit-areas``, which attributes each cell to a unit by its name or,
+for a flat name, by the named cells on its nets) and move the units that
+leave the band. Of the 1,836 um2 of return FIFO logic (934), memory side
+(632) and address FIFO (270), the 42% beside the column below the band's top
+stays in the band and 1,065 um2 go to the east region. The band then holds
+4,932 um2, and the scatter, which had 1,915 um2 east of the cluster, must
+give the band about 650 um2 and the west about 360 um2 to keep every region
+near 60%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 14 13 13
+
+   * - region
+     - free rows (um2)
+     - content
+     - budget (um2)
+     - budget density
+     - compact-1 at placement
+   * - channel
+     - 4,001
+     - run buffer registers, the merger and its queues
+     - 2,132
+     - 53.3%
+     - 2,284, 57.1%
+   * - west
+     - 5,542
+     - ingress, address unit, run former, the merger's west part, a part of
+       the scatter's bank queues
+     - 3,182
+     - 57.4%
+     - 3,321, 59.9%
+   * - east
+     - 3,561
+     - maps, return FIFO logic and memory side above the band, address FIFO
+       by the AR pins, read issue and block control
+     - 2,137
+     - 60.0%
+     - 2,037, 57.2%
+   * - band
+     - 9,307
+     - permutation row, packer, scatter with its bank queues and line
+       registers, the lower part of the return FIFO logic and memory side
+     - 5,584
+     - 60.0%
+     - 5,510, 59.2%
+
+In run compact-1 the placer put the units where the budget has them. The
+return FIFO logic lies by the column (532 um2 east, 421 um2 in the band,
+median at x 200, y 68 um of the core), the memory side likewise (398 and
+275 um2), and the address FIFO, read issue and block control by the AR pins
+in the east region's north (medians at y 127 to 139 um). The scatter has
+3,634 um2 in the band, 826 um2 west and 158 um2 east.
+
+Room in the band
+~~~~~~~~~~~~~~~~
+
+Net of halos the band leaves 16.0 um of rows above the permutation row
+(53.6 - 2 - 33.6 - 2), and east of the row, where release 1.0 had the return
+FIFO row, its whole height of 51.6 um. In run compact-1 the scatter's queues
+of each bank (``u_scatter.g_bank[k]``, 1,058 cells and 379 um2 each) and its
+line registers (``u_scatter.g_line[k]``, 514 cells and 187 um2 each) lie as
+below, the middle 80% of each group's cells in core coordinates; the
+permutation banks stand at x 20 to 89 um, y 0 to 33.6 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - group
+     - middle 80% (x, y in um)
+     - where
+   * - bank 0 queues
+     - 5 to 30, 58 to 81
+     - above the band, in the west region's south
+   * - bank 1 queues
+     - 3 to 26, 24 to 54
+     - the packer's strip and the rows above bank 0
+   * - bank 2 queues
+     - 32 to 48, 32 to 69
+     - above banks 1 and 2, into the west region
+   * - bank 3 queues
+     - 54 to 86, 10 to 46
+     - the gaps at banks 2 and 3 and the rows above them
+   * - line registers 0 to 5
+     - 114 to 190, 3 to 45
+     - east of the permutation row, where the return FIFO row stood
+
+Bank 3's queues, over which release 1.0's early placements had their worst
+global-route spot, spread over about 1,150 um2 of rows, so they fill about a
+third of them; the six line registers take 1,122 um2 of about 3,200 um2 east
+of the row.
+
+Kept from release 1.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The halos, the hold-buffer blockages at the depths that the formula above
+gives (west of the return FIFO column now, before its pins), the tap
+distance, the power grid's layers, widths and pitches, the routing layers
+(M2 to M7 for signals, M8 and M9 for power) and the 16 scan chains (15 on
+``core_clk``, 1 on ``mc_clk``) are kept. The grid is not thinned, though the
+power per area rises by about a fifth.
+
+Pins
+~~~~
+
+Every pin keeps its edge, its share of the edge and so the order of release
+1.3 (which is release 1.0's). The floorplan takes release 1.0's placed pins
+(``PIN_REFERENCE_DEF``) and scales each one's place along its edge by the
+ratio of the edges (0.9088 on the west and east edges, 0.9083 on the south),
+on the nearest track of its layer; the script stops if two pins land on one
+track. The scan pins come fixed from the reference, as for the grade. The
+places are listed in the integration notes. Sign-off's frozen check holds the
+ports and the edge and order of every pin to release 1.3's final layout, and
+``make compact-compare-pins`` compares the two abstracts.
+
+Placement and routing settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The placer's bin target (``place_density``) is set from the measured
+densities: outside the channel the free rows hold cells at 59% on average
+(10,868 um2 on 18,410 um2 in run compact-1), and a target of 0.62 is three
+points above that average, so that logic can gather at its pins, and three
+below the 65% region limit. The global router holds back a quarter of every
+signal layer (``grt_layer_adjustment``), as release 1.0 does for its channel
+at 53%. The compact's regions are at 57 to 60% at placement; its first
+global route used that reserve on 205 gcells, and detailed routing closed
+with no violations (run compact-1), so the reserve stays.

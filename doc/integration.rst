@@ -11,7 +11,9 @@ views, which ``make handoff-1.0`` now builds, read by the figures script
 (``flow/integration_figures.tcl``, target ``integration-figures``). The section Release 1.1 gives what the ECO changed
 at the boundary, which is nothing that the top sees but the read-error rule.
 The section Release 1.2 gives the DDR5-8000 grade, a second part in the same
-footprint at faster clocks, with its own views and figures.
+footprint at faster clocks, with its own views and figures. The section Release 1.4
+gives the compact derivative, release 1.3's DDR5-6400 part in a smaller
+footprint, with its outline, pins and figures.
 
 Hand-off views
 --------------
@@ -331,6 +333,229 @@ replaces, and the ECO moved no start cell and no clock buffer, so a top
 placed and routed for release 1.1 or 1.2 takes the 1.3 part without change.
 Its timing should be read again with the 1.3 models, which differ from the
 replaced part's only at the three new flops and the gates around them.
+
+Release 1.4: compact derivative
+-------------------------------
+
+Release 1.4 adds ``sge_compact``, a second footprint of the DDR5-6400 part of
+release 1.3 in a smaller die (:doc:`specification`, Release 1.4). Its
+function, netlist, clocks, ports, port budgets and the edge and order of
+every pin are ``sge-eco2``'s, so the top connects it as it connects
+``sge-eco2``, in the same wiring order; the outline, the pins' places along
+each edge, the power straps and the timing models are its own. ``make
+compact-handoff`` writes its views into ``build/compact/handoff/``, as
+``make handoff`` does for release 1.1 (Hand-off views), from
+``build/compact/layout/10_finish.*``. The figures below come from run
+compact-4 (commit ``3d47d87``) and its hand-off views, read by the figures
+script.
+
+Outline and orientation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 228.96 by 153.36 um (35,113 um2, 83% of release 1.3's
+42,537 um2), origin at the lower left corner. R0 and MX are allowed, as for
+release 1.3, with the same edges. Both sides are whole multiples of the
+0.048 um track pitch, so a copy in R0 keeps its pins on the top's grid with
+its origin on a multiple of 0.048 um, and a copy in MX with its origin's y
+0.024 um above such a multiple.
+
+Pins
+~~~~
+
+Every signal pin keeps its edge, layer, shape (0.024 um wide, 0.084 um
+deep) and order; its place along the edge is release 1.3's scaled by the
+ratio of the edges (0.9088 on the west and east edges, 0.9083 on the south
+edge) and set on the nearest track, with at least two tracks (0.096 um) between
+pins, as in release 1.3. ``make compact-compare-pins`` compares the abstract
+with release 1.3's: the same pins on the same edges in the same order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 10 8 22 20
+
+   * - ports
+     - pins
+     - edge
+     - layer
+     - span in R0 (um from the south or west end)
+     - span in MX
+   * - ``s_axis_*`` (with ``s_axis_tready``)
+     - 132
+     - west
+     - M4
+     - 78.876 to 108.396
+     - 44.964 to 74.484
+   * - ``m_axis_*`` (with ``m_axis_tready``)
+     - 261
+     - west
+     - M4
+     - 1.836 to 41.292
+     - 112.068 to 151.524
+   * - ``m_axi_ar*``
+     - 55
+     - east
+     - M4
+     - 76.716 to 83.964
+     - 69.396 to 76.644
+   * - ``m_axi_r*``
+     - 261
+     - east
+     - M4
+     - 4.380 to 37.884
+     - 115.476 to 148.980
+   * - ``core_clk``, ``core_rst_n``
+     - 2
+     - south (north in MX)
+     - M5
+     - 102.012, 137.340
+     - same
+   * - ``mc_clk``, ``mc_rst_n``
+     - 2
+     - south (north in MX)
+     - M5
+     - 194.652, 194.748
+     - same
+   * - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 33
+     - south (north in MX)
+     - M5
+     - 1.500 to 219.084
+     - same
+
+The R pins lie behind the return FIFO column, which stands one halo inside
+the east edge from y 0 to 124 um; their wires reach the logic over the
+macros on M5 to M7, inside the block's obstruction.
+
+Clock arrival and port slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock arrival at the registers (ps), taken as in Clocks above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 20 20 22
+
+   * - clock
+     - corner
+     - registers
+     - earliest
+     - mean
+     - latest
+   * - ``core_clk``
+     - SS
+     - 21,596
+     - 312.3
+     - 326.4
+     - 348.6
+   * - ``core_clk``
+     - TT
+     - 21,596
+     - 218.1
+     - 232.7
+     - 242.6
+   * - ``core_clk``
+     - FF
+     - 21,596
+     - 163.0
+     - 181.2
+     - 193.3
+   * - ``mc_clk``
+     - SS
+     - 1,792
+     - 204.9
+     - 214.3
+     - 218.1
+   * - ``mc_clk``
+     - TT
+     - 1,792
+     - 139.9
+     - 153.7
+     - 157.8
+   * - ``mc_clk``
+     - FF
+     - 1,792
+     - 101.7
+     - 120.4
+     - 124.7
+
+The block's own port slack with the budgets outside taken in full, as in
+Port budgets above (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - ports
+     - setup SS
+     - hold SS
+     - hold TT
+     - hold FF
+   * - index stream (in)
+     - 230.7
+     - 46.6
+     - 28.3
+     - 17.3
+   * - ``s_axis_tready`` (out)
+     - 219.5
+     - 122.6
+     - 75.4
+     - 46.7
+   * - gathered stream (out)
+     - 195.4
+     - 91.3
+     - 56.5
+     - 36.1
+   * - ``m_axis_tready`` (in)
+     - 124.5
+     - 31.5
+     - 26.8
+     - 23.2
+   * - AXI inputs
+     - 287.5
+     - 24.4
+     - 19.4
+     - 8.1
+   * - AXI outputs
+     - 299.3
+     - 148.1
+     - 86.8
+     - 50.3
+   * - scan inputs
+     - 205.8
+     - 40.2
+     - 24.3
+     - 14.8
+   * - scan outputs
+     - 192.1
+     - 83.7
+     - 56.5
+     - 37.3
+
+The worst boundary hold slack at FF is 8.1 ps, on the AXI inputs, against
+11.7 ps in release 1.3: the R inputs now reach their buffers by the pins and
+run up to 100 um behind them. With the 4 to 6 ps that flat timing inside a
+top can read less (Port budgets above), the top should count on no more
+than about 2 ps there. The timing models were held to the part's own timing
+by ``check-liberty``: every figure of 1,482 ports and conditions within
+2.0 ps at SS, TT and FF.
+
+Power
+~~~~~
+
+The grid is release 1.3's in layers, widths and pitches, cut to the
+outline: VDD on 22 M9 straps from x 7.28 um and VSS on 23 from x 2.28 um,
+every 10 um, y 1.071 to 152.289 um; 30 M8 straps of each net, VDD centred on
+y 5.58 um and VSS on y 3.08 um, every 5 um. The standard cells take
+20.83 mW at TT on the workload and 0.86 mW with the clocks running and no
+block in flight (run compact-4, ``check-idle-power``), and the whole block
+86.6 mW (estimate, with 73.6 mW of the macros; sign-off power check).
+
+Sign-off's drop check, with every M9 strap as a source, the locked macro
+powers and the workload's activity, read 1.18% on VDD and 0.95% on VSS (run
+compact-4), against 1.10% and 0.95% for release 1.3; the worst point on VDD
+is the top return FIFO macro in the east column. The top's grid and bumps may
+therefore drop at most 1.82% on VDD and 2.05% on VSS up to the block's M9
+straps. The power per area is about a fifth higher than release 1.3's.
 
 Placement
 ---------

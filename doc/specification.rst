@@ -804,3 +804,64 @@ their domain. The new crossing is bounded as every crossing of its part is,
 each part's sign-off configuration as a synchronizer whose stages the
 memory side's crossing reset clears. How the change is made on the two
 routed databases is given in :doc:`eco2`.
+
+Release 1.4: compact derivative
+-------------------------------
+
+Release 1.4 adds a second footprint of release 1.3's DDR5-6400 part for
+controllers that need the four engines in less area, signed off as the level
+``sge_compact`` (configuration ``signoff/sge_compact.toml``, limits
+``signoff/sge_compact.limits.toml``, build folder ``build/compact``). Its
+function, synthesized netlist, clocks (909 and 1,250 ps), modes, ports, port
+budgets, pin sides and pin order are those of ``sge-eco2``, so it does at its
+ports what release 1.3 does (:doc:`interface`). It is a new layout of that
+netlist, not an ECO, and releases 1.0 to 1.3 stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.3 (DDR5-6400)
+     - release 1.4 (compact)
+   * - die
+     - 252.072 x 168.750 um, 42,537 um2
+     - 228.96 x 153.36 um, 35,113 um2 (goal at most 35,200 um2)
+   * - core
+     - 249.912 x 166.59 um, 4,628 sites by 617 rows
+     - 226.8 x 151.2 um, 4,200 sites by 560 rows
+   * - starting utilization (netlist with scan flops, and macros)
+     - 52.0%
+     - 63.1%
+   * - netlist
+     - release 1.3's synthesis
+     - the same netlist
+   * - run buffer cluster and merge channel
+     - 111.5 x 97.6 um, channel 45 um, at most 65% at placement
+     - the same
+   * - return FIFO macros
+     - a row along the south edge
+     - a column along the east edge by the R pins
+   * - every region outside the channel, at placement
+     - 37 to 44%
+     - at most 65%, budgeted at about 60%
+   * - pins
+     - release 1.0's places
+     - the same edge, share of the edge and order, places scaled to the
+       outline (:doc:`integration`, Compact derivative)
+   * - power grid, routing layers, halos, scan chains
+     - M8 and M9 mesh, signals M2 to M7, 2 um, 16 chains
+     - the same
+
+Every other target is release 1.3's: setup at SS and hold at SS, TT and FF
+in both modes, skew within 80 ps in each domain, SLVT at most 35% of the
+cells, idle standard-cell power at most 15% of full load on the part's own
+workload, at least 90% of the flops behind clock gates, 16 scan chains
+(15 on ``core_clk``, 1 on ``mc_clk``), static IR drop at most 3% per rail
+with the locked macro powers, signals on M1 to M7, DRC and LVS, the
+four-state reset check at every 25 ps of ``mc_clk`` phase with its
+gate-level counterexample, the timing models within 2 ps of the part's own
+timing, and the RC correlation and stage margins, measured again on this
+layout because its wires are shorter and denser (:doc:`flow`). The
+floorplan, with the budget of each region and the place of each macro
+group, is given in :doc:`floorplan`, Compact derivative.

@@ -594,8 +594,67 @@ checked exactly, and release 1.1's and the grade's never raise
 ``s_axis_tready``. A mutant that gave the holds back their 1.1 form would
 survive every RTL run, so the netlist checks are its test.
 
+Release 1.4 compact derivative
+------------------------------
+
+The compact lays out release 1.3's DDR5-6400 netlist afresh, so its
+function is checked as release 1.3's is, with the locked 1.3 bench and the
+same configuration items, on its own layout. The table gives what runs on
+the compact and where; the figures are those of run compact-4 unless a row
+names another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - on
+     - result
+   * - sign-off bench, gate-level simulation, mutants, equivalence with the
+       1.3 netlist and RTL
+     - ``signoff/sge_compact.toml``: the 1.3 bench at 909 and 1,250 ps, the
+       final netlist
+     - sign-off, runs compact-4 and the clean-checkout run
+   * - frozen ports and pin order
+     - release 1.3's final layout as the start
+     - 2 of 2 items passed
+   * - four-state reset, every 25 ps of ``mc_clk`` phase
+     - the compact's final netlist, 66 runs
+     - 0 failed
+   * - gate-level counterexample (``check-reset-block``)
+     - the compact's final netlist from an unknown start, the 1.3 workload
+     - 16 blocks checked exactly
+   * - scan shift
+     - every chain of the final netlist
+     - 16 of 16
+   * - placed netlist against the RTL (``make compact-equivalence``)
+     - ``build/compact/layout/6_place.v``, in CI
+     - passed
+   * - floorplan check, every region at most 65%
+     - the placed compact, in CI; ``make compact-region-case`` must fail on
+       the band
+     - 52 passed; the case fails on the band at 70.2%
+   * - timing models against the part's own timing
+     - ``make compact-handoff``, SS, TT and FF
+     - within 2.0 ps
+   * - pins against release 1.3's abstract
+     - ``make compact-compare-pins``; ``make compare-pins-cases`` fails on a
+       swapped pair and a pin on another edge
+     - the same pins, edges and order
+
+``checks/compare_pins.py`` and the region case are the project's own checks
+written for this release; each was seen to fail on its bad input. The
+bench itself is unchanged and locked, so no bench run was added: the
+compact changes no function, and its layout is what the checks above read.
+
 What is not checked
 -------------------
+
+* The unit areas behind the compact's region budgets. ``flow/unit_areas.tcl``
+  gives a cell with a flat name to the unit that most named cells on its nets
+  belong to, a rule that was not checked against the netlist's hierarchy, so
+  the budgets per unit are estimates; the floorplan check's region densities
+  do not depend on it.
 
 * The ready edge after a core reset's drain in the benches of releases 1.0
   to 1.2. Their check counts the memory side ready at the second ``mc_clk``
