@@ -34,6 +34,13 @@ final layouts of release 1.1 and of the grade. Their ``core_clk`` setup and
 hold are sign-off's, their ``mc_clk`` setup that of their start, and their
 global routes were incremental.
 
+The rows compact-1 to compact-4 are layouts of the compact derivative
+(release 1.4) in its own build folder, from release 1.3's synthesized
+netlist. Their slacks are the finish stage's own, on the router's
+extraction, but for compact-4, whose ``core_clk`` setup and hold are
+sign-off's. Their overflow is that of the placement's global route; the area of
+compact-2 and compact-3 was not kept. The compact's die is 35,113 um2.
+
 .. csv-table::
    :file: runs.csv
    :header-rows: 1

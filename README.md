@@ -9,6 +9,8 @@ ASAP7 with 14 SRAM macros, closed at 1.1 GHz at the SS corner. From release
 1.2 it comes as two parts in one footprint: one for DDR5-6400 memory, and the
 DDR5-8000 grade at 1.25 GHz (`core_clk` 800 ps, `mc_clk` 1,000 ps). Release
 1.3 gives each part a corrected reset release, by one ECO on both layouts.
+Release 1.4 adds the compact derivative, `sge_compact`: release 1.3's
+DDR5-6400 part laid out afresh in a die of 35,113 um2, 83% of the others'.
 
 ![Final layout of release 1.0 (run signoff-1), which release 1.1 keeps but
 for two cells: run buffers green, position and offset maps yellow, return FIFO
@@ -21,7 +23,73 @@ ECO [doc/eco1.rst](doc/eco1.rst), the release 1.3 ECO
 [doc/flow.rst](doc/flow.rst), and the notes for the controller's top level
 [doc/integration.rst](doc/integration.rst).
 
-## Status: release 1.3, the reset release
+## Status: release 1.4, the compact derivative
+
+The compact derivative is a second footprint of release 1.3's DDR5-6400 part
+for controllers that need the four engines in less area
+([doc/specification.rst](doc/specification.rst), Release 1.4). Its function,
+synthesized netlist, clocks (909 and 1,250 ps), modes, ports, port budgets,
+pin sides and pin order are those of `sge-eco2`; it is laid out afresh from
+that netlist in a die of 228.96 x 153.36 um (35,113 um2, at most 35,200 um2
+by the specification) in `build/compact`, and signed off as the level
+`sge_compact`. The run buffer cluster and its 45 um merge channel are kept,
+the shrink comes from the periphery, and the return FIFO's four macros stand
+in a column along the east edge by the R pins, so that the south band holds
+no more than 60% of its rows at placement
+([doc/floorplan.rst](doc/floorplan.rst), Compact derivative). The pins keep
+their edges, shares of the edge and order, with places scaled to the
+outline ([doc/integration.rst](doc/integration.rst), Release 1.4).
+
+![Final layout of the compact derivative (run compact-4): run buffers green,
+position and offset maps yellow, return FIFO orange in its column along the
+east edge, permutation buffer pink, standard-cell rows navy](runs/compact-4.png)
+
+Release 1.4 is **not yet signed off**. Its layout passes the sign-off
+command (`SIGNOFF PASS sge_compact: 29 passed`, run compact-4,
+[runs/compact-4.rst](runs/compact-4.rst)) and every project check on its
+final layout (`make compact-checks`), but the one `make signoff` from a
+clean checkout over all six levels, which the project requires, has not yet
+run at the commit that holds the compact.
+
+The figures below come from run compact-4, on the layout that `make compact`
+builds from commit `3d47d87` (final DEF SHA-256 `96ede82f...`); release
+1.3's come from runs eco2-1 and signoff-5.
+
+| target | goal | compact, `sge_compact` | release 1.3, `sge-eco2` | run |
+|---|---|---|---|---|
+| die area | at most 35,200 um2 | 35,113 um2, 228.96 x 153.36 um | 42,537 um2 | compact-4, sign-off goal |
+| starting utilization | about 63%, from density | 63.1% | 52.0% | compact-4, floorplan check |
+| every region at placement | at most 65% | channel 57.1%, west 60.0%, east 57.4%, band 59.2% | channel 53.3%, others 37 to 44% | compact-4, floorplan check |
+| `core_clk` setup at SS, extracted | 909 ps | +84.4 ps | +64.3 ps | compact-4, sign-off |
+| hold at SS, TT and FF, both modes | met | +5.5 ps (FF) | +4.6 ps (FF) | compact-4, sign-off |
+| throughput | 448 cycles a block | 437.8 | 437.8 | compact-4, sign-off bench |
+| bench, gate level | all pass | 16 of 16 items, gate level 24 of 24 | the same | compact-4, sign-off |
+| four-state reset, final netlist, every `mc_clk` phase | no run fails | 0 of 66 | 0 of 66 | compact-4, check-xprop |
+| workload from an unknown start, gate level | every block checked | 16 of 16 | 16 of 16 | compact-4, check-reset-block |
+| skew within each domain | at most 80 ps | 54.3 / 16.3 ps (SS) | 56.9 / 19.4 ps | compact-4, check-skew |
+| static IR drop | at most 3% | 1.18% VDD, 0.95% VSS | 1.10%, 0.95% | compact-4, sign-off |
+| power at TT, workload | estimate | 86.6 mW | 86.7 mW | compact-4, sign-off |
+| idle standard-cell power | at most 15% | 4.1% | 4.5% | compact-4, check-idle-power |
+| flops behind clock gates, SLVT share | 90% or more, 35% or less | 99.3%, 3.4% | 99.3%, 2.2% | compact-4, own checks |
+| scan | 16 chains | 16, all shift | 16 | compact-4, check-scan |
+| RC correlation, stage margins | 90% within 5%, covered | 954 of 1,000, covered | 953, covered | compact-4, own checks |
+| DRC and LVS | clean | clean | clean | compact-4, sign-off |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26, 18 | compact-4, sign-off |
+| ports and pin order against release 1.3 | unchanged | 0 changes | | compact-4, sign-off frozen |
+| timing models against the part's own timing | within 2 ps | within 2.0 ps at SS, TT, FF | 0.64 ps worst | compact-4, `make compact-handoff` |
+| boundary hold at FF, AXI inputs | for the top | 8.1 ps | 11.7 ps | compact-4, integration figures |
+
+What stays open in release 1.4:
+
+- The `make signoff` from a clean checkout over the six levels, above.
+- The AXI inputs' boundary hold at FF is 8.1 ps against release 1.3's
+  11.7 ps, so a top that reads 4 to 6 ps less hold at those inputs than
+  the block alone keeps about 2 ps there.
+- Release 1.3's open items below hold for the compact: one SPEF for all
+  corners, the four mutant survivors, DRC windows per draw, macros as black
+  boxes, and the router's extraction behind the project's post-route checks.
+
+## Release 1.3, the reset release
 
 Release 1.3 mends a fault of the reset release in both parts. Up to release
 1.2, each side of the clock crossing left its hold on a zero test of the
@@ -324,39 +392,55 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the same lock, design and bench checks on the release 1.1
-configuration with the patches of `eco/` applied, the lane credit proof,
-synthesis, the layout stages through placement with scan stitching (failing
-on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), an equivalence proof of the placed netlist
-against the RTL, `signoff run --early` on the placed DEF, the floorplan and
-scan check, and the project's checks (four-state reset, scan shift through
-every chain, SLVT share and gated-flop share). For the DDR5-8000 grade it then
-runs sign-off's lock, design and bench checks at the grade's clocks, the
-grade's layout through placement, the equivalence proof of its placed
-netlist against the 1.1 RTL, `signoff run --early`, and the floorplan and
-scan checks on the placed grade. For release 1.3 it
-runs the 1.3 bench at both parts' clocks, the equivalence proof of the
-synthesized 1.3 netlist against its RTL, `signoff run --early` of the three
-ECO levels on their synthesized netlists, and the four-state reset check of
-the synthesized 1.3 netlist at offsets where release 1.1's and the grade's
-netlists fail (`make eco2-xprop`). It ends with a line `N passed, N failed`;
-from a fresh clone of `e270606` it gave 25 passed, 0 failed in 21 minutes
-on 6 cores, beside a sign-off run on the same machine (run signoff-5).
+It first builds and checks, step by step: the lane credit proof, synthesis,
+the layout stages through placement with scan stitching (failing on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), an equivalence proof of the placed netlist
+against the RTL, the floorplan and scan check, and the project's checks
+(four-state reset, scan shift through every chain, SLVT share and
+gated-flop share); for the DDR5-8000 grade its layout through placement,
+the equivalence proof of its placed netlist against the 1.1 RTL and its
+floorplan and scan checks; for release 1.3 the equivalence proof of the
+synthesized 1.3 netlist against its RTL and the four-state reset check of
+that netlist at offsets where release 1.1's and the grade's netlists fail
+(`make eco2-xprop`); and for the compact its floorplan and placement, the
+equivalence proof of its placed netlist, its floorplan check with every
+region held to 65%, the floorplan check's failing case (`make
+compact-region-case`) and the pin comparison's cases (`make
+compare-pins-cases`). Then the sign-off command runs two steps at a time
+on what was built: `signoff run --early` on the placed DEFs of release 1.0,
+the grade and the compact and on the synthesized 1.3 netlist at both
+parts' levels, and the 1.3 bench at both parts' clocks. It ends with a line
+`N passed, N failed in N s`. The benches of releases 1.0 to 1.2 and release
+1.1's early check left CI for `make signoff` at release 1.4: their inputs
+are the locked bench and patches and the RTL frozen at release 1.0, which no
+commit changes. From a fresh clone of `2b710b3`, `.ci/run` gave 28 passed, 0
+failed in 816 s, 13 minutes 39 seconds with its package step, at
+`NUM_CORES=8` on a 15-core machine with no other run beside it.
 
 `make signoff` builds the 1.0 layout to GDS, the 1.1 ECO on it, the
-DDR5-8000 grade and the 1.3 ECO on both parts, runs the whole sign-off of the
-five configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`,
-`signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`,
-`signoff/sge_ddr5_8000_eco2.toml`), and then the project's checks on the
-final layouts of release 1.1, the grade and both 1.3 parts, with a line for
-each check and a summary of every step. Each configuration counts as passed
-only on a `SIGNOFF PASS` line; an open, partial or missing verdict, or a
-failed check, ends the make with status 1. From an empty build folder it took
-172 minutes on 8 cores with the release bars (`SIGNOFF_ARGS=--release`, run
-signoff-5). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
+DDR5-8000 grade, the 1.3 ECO on both parts and the compact, runs the whole
+sign-off of the six configurations (`signoff/sge.toml`,
+`signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`,
+`signoff/sge_eco2.toml`, `signoff/sge_ddr5_8000_eco2.toml`,
+`signoff/sge_compact.toml`), and then the project's checks on the final
+layouts of release 1.1, the grade, both 1.3 parts and the compact, two steps
+at a time (`SIGNOFF_JOBS`), each with its log in `build/checks/`, and ends
+with a summary of every step. Each configuration counts as passed only on a
+`SIGNOFF PASS` line; an open, partial or missing verdict, or a failed
+check, ends the make with status 1. `SIGNOFF_ARGS=--release` applies the
+release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
 signoff-1.0` signs off release 1.0 alone.
+
+The compact's targets: `make compact-place` and `make compact` (the release
+layout stages on the 1.3 netlist in `build/compact/`, with
+`flow/settings_compact.tcl` and the compact's limits), `make
+compact-equivalence`, `make compact-early`, `make compact-floorplan-check`,
+`make compact-check-scan`, `make compact-checks` (every project check, the
+gate-level counterexample and the Liberty check on its final layout), `make
+compact-handoff` with `make compact-compare-pins` (its views, and its pins
+against release 1.3's abstract), `make compact-units` (each unit's cell area
+by region), `make compact-pictures` and `make compact-region-case`.
 
 Release 1.3's targets: `make eco2` and `make grade-eco2` (the ECO on each
 part, in `build/eco2/` and `build/ddr5_8000/eco2/`), `make eco2-bench`, `make
@@ -401,9 +485,9 @@ layout targets are called with the build's `NUM_CORES` (8 by default).
 | `tb/` | testbench and reference model; `+period_ns` and `+mc_period_ns` set the clock periods |
 | `tests/` | benches, proofs and inputs of the project's own checks |
 | `constraints/` | SDC by mode (`func`, `shift`), and `ddr5_8000/` for the DDR5-8000 grade |
-| `flow/` | technology set-up, the layout stages, the ECO stages, and the DDR5-8000 grade's settings, margins and readings |
+| `flow/` | technology set-up, the layout stages, the ECO stages, the DDR5-8000 grade's settings, margins and readings, and the compact's settings |
 | `checks/` | the project's own checks |
 | `tools/` | the tool layer |
-| `signoff/` | sign-off configurations of release 1.0, the 1.1 ECO and the DDR5-8000 grade, locked limits and the pending list |
+| `signoff/` | sign-off configurations of every level (releases 1.0 to 1.4), locked limits and the pending list |
 | `doc/` | specification, interface, unit descriptions, review table |
 | `runs/` | run table and run records |
