@@ -537,7 +537,8 @@ run up to 100 um behind them. With the 4 to 6 ps that flat timing inside a
 top can read less (Port budgets above), the top should count on no more
 than about 2 ps there. The timing models were held to the part's own timing
 by ``check-liberty``: every figure of 1,482 ports and conditions within
-2.0 ps at SS, TT and FF.
+2.0 ps at SS, TT and FF, the largest difference 0.98 ps (SS, late
+clock-to-output of ``m_axis_tvalid`` at 40 ps and 20 fF).
 
 Power
 ~~~~~

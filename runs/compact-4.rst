@@ -132,7 +132,7 @@ Release 1.3's figures are those of run eco2-1 on the DDR5-6400 part
      - 954 of 1,000
    * - timing models against own timing
      - 0.64 ps worst
-     - within 2.0 ps at every corner
+     - 0.98 ps worst (SS, ``m_axis_tvalid``)
    * - boundary hold at FF, AXI inputs
      - 11.7 ps
      - 8.1 ps

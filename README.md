@@ -76,7 +76,7 @@ builds from commit `3d47d87` (final DEF SHA-256 `96ede82f...`); release
 | DRC and LVS | clean | clean | clean | compact-4, sign-off |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 18 of 20 | 26, 18 | compact-4, sign-off |
 | ports and pin order against release 1.3 | unchanged | 0 changes | | compact-4, sign-off frozen |
-| timing models against the part's own timing | within 2 ps | within 2.0 ps at SS, TT, FF | 0.64 ps worst | compact-4, `make compact-handoff` |
+| timing models against the part's own timing | within 2 ps | 0.98 ps worst (SS) | 0.64 ps worst | compact-4, `make compact-handoff` |
 | boundary hold at FF, AXI inputs | for the top | 8.1 ps | 11.7 ps | compact-4, integration figures |
 
 What stays open in release 1.4:
