@@ -329,7 +329,14 @@ over its rows free of macros and halos, and the check holds each to
 compact in a core of about 90% of its own with the return FIFO kept in a row
 along the south edge and the placer let to fill a bin to 92%
 (``tests/cases/settings_compact_south.tcl``), and the check fails on the band
-at 70.2% (and on the channel at 78.3%), which the target requires.
+at 70.2% (and on the channel at 78.3%), which the target requires. In the
+compact's own die the same south row did not take the band over the limit:
+at the compact's placement density of 0.62 the placer moved the band's
+excess into the east region (band 57.9%, east 59.0%), and at 0.80 the
+channel went over first (67.9%, band 60.4%). The region budgets of the plan
+assume that each unit stays in its release 1.0 region, which the placer
+does not hold to; the east column is kept because it takes the return FIFO
+logic and the memory side to the R pins.
 
 Compact derivative (release 1.4)
 --------------------------------

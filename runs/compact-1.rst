@@ -75,6 +75,19 @@ design, frozen (2 of 2: ports and pin order as release 1.3's), crossings,
 corners, slack (42 of 42), lvs, bench (16 of 16), routing, macros and
 coverage had passed.
 
+The floorplan check's failing case
+----------------------------------
+
+To see the region check fail, the compact was also placed with the return
+FIFO kept in a row along the south edge (``make compact-region-case``, in
+``build/compact-south``). In the compact's die the band did not go over the
+limit: at a placement density of 0.62 it came out at 57.9% and the east
+region at 59.0%, the placer having moved the band's excess east, and at
+0.80 the channel failed first (67.9%, band 60.4%, west 52.7%, east 51.9%).
+At 0.92 in a core of 4,000 sites by 533 rows the band failed at 70.2% and
+the channel at 78.3%, which is the case that CI now runs
+(``tests/cases/settings_compact_south.tcl``).
+
 Decided
 -------
 
