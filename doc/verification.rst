@@ -614,7 +614,7 @@ names another.
        1.3 netlist and RTL
      - ``signoff/sge_compact.toml``: the 1.3 bench at 909 and 1,250 ps, the
        final netlist
-     - sign-off, runs compact-4 and the clean-checkout run
+     - sign-off, runs compact-4 and signoff-6
    * - frozen ports and pin order
      - release 1.3's final layout as the start
      - 2 of 2 items passed

@@ -44,16 +44,26 @@ outline ([doc/integration.rst](doc/integration.rst), Release 1.4).
 position and offset maps yellow, return FIFO orange in its column along the
 east edge, permutation buffer pink, standard-cell rows navy](runs/compact-4.png)
 
-Release 1.4 is **not yet signed off**. Its layout passes the sign-off
-command (`SIGNOFF PASS sge_compact: 29 passed`, run compact-4,
-[runs/compact-4.rst](runs/compact-4.rst)) and every project check on its
-final layout (`make compact-checks`), but the one `make signoff` from a
-clean checkout over all six levels, which the project requires, has not yet
-run at the commit that holds the compact.
+Release 1.4 is **signed off**. One `make signoff SIGNOFF_ARGS=--release`
+from a fresh clone of commit `e1674ce` with an empty build folder (run
+signoff-6, [runs/signoff-6.rst](runs/signoff-6.rst), 117 minutes on a
+15-core machine, each step with 8 threads and two steps at a time) built all six layouts and gave, under the
+release bars with the lock and the recorded figures compared, `SIGNOFF
+PASS` at `sge` (29 passed), `sge-eco1`, `sge_ddr5_8000`, `sge-eco2`,
+`sge_ddr5_8000-eco2` and `sge_compact` (30 passed each). Every project check
+passed on the compact's final layout, and on both 1.3 parts. The make ended
+with status 1 only because the four-state check still fails on the final
+netlists of releases 1.1 and 1.2, as listed below. The five final DEFs of
+releases 1.0 to 1.3 are byte for byte those of run signoff-5, and the
+compact's is that of run compact-4. The compact's hand-off views were built
+in that build: its timing models are within 0.98 ps of its own timing, and
+its abstract has release 1.3's pins on the same edges in the same order.
+Commits after `e1674ce` change documents and run records only.
 
 The figures below come from run compact-4, on the layout that `make compact`
-builds from commit `3d47d87` (final DEF SHA-256 `96ede82f...`); release
-1.3's come from runs eco2-1 and signoff-5.
+builds from commit `3d47d87` (final DEF SHA-256 `96ede82f...`), and were
+read again, equal, in run signoff-6 at commit `e1674ce`, whose clean build
+gave the same final DEF; release 1.3's come from runs eco2-1 and signoff-5.
 
 | target | goal | compact, `sge_compact` | release 1.3, `sge-eco2` | run |
 |---|---|---|---|---|
@@ -81,7 +91,6 @@ builds from commit `3d47d87` (final DEF SHA-256 `96ede82f...`); release
 
 What stays open in release 1.4:
 
-- The `make signoff` from a clean checkout over the six levels, above.
 - The AXI inputs' boundary hold at FF is 8.1 ps against release 1.3's
   11.7 ps, so a top that reads 4 to 6 ps less hold at those inputs than
   the block alone keeps about 2 ps there.
@@ -429,7 +438,9 @@ at a time (`SIGNOFF_JOBS`), each with its log in `build/checks/`, and ends
 with a summary of every step. Each configuration counts as passed only on a
 `SIGNOFF PASS` line; an open, partial or missing verdict, or a failed
 check, ends the make with status 1. `SIGNOFF_ARGS=--release` applies the
-release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make
+release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an
+empty build folder it took 117 minutes with the release bars (run
+signoff-6). `make
 signoff-1.0` signs off release 1.0 alone.
 
 The compact's targets: `make compact-place` and `make compact` (the release
