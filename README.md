@@ -423,9 +423,10 @@ parts' levels, and the 1.3 bench at both parts' clocks. It ends with a line
 `N passed, N failed in N s`. The benches of releases 1.0 to 1.2 and release
 1.1's early check left CI for `make signoff` at release 1.4: their inputs
 are the locked bench and patches and the RTL frozen at release 1.0, which no
-commit changes. From a fresh clone of `2b710b3`, `.ci/run` gave 28 passed, 0
-failed in 816 s, 13 minutes 39 seconds with its package step, at
-`NUM_CORES=8` on a 15-core machine with no other run beside it.
+commit changes. From a fresh clone of `ab062b8`, `.ci/run` held to 8 cores
+(`taskset -c 0-7`) gave 28 passed, 0 failed in 764 s, 12 minutes 46
+seconds with its package step, with no other run beside it (on all 15
+cores at `2b710b3`: 816 s).
 
 `make signoff` builds the 1.0 layout to GDS, the 1.1 ECO on it, the
 DDR5-8000 grade, the 1.3 ECO on both parts and the compact, runs the whole
