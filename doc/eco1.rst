@@ -4,8 +4,8 @@ Release 1.1 ECO
 Release 1.1 changes one rule of the interface: every element taken from a
 returned beat whose ``m_axi_rresp`` is not OKAY is delivered as zero (Winneba-SGE
 interface, Read errors). Ports, pins, clocks, port budgets and throughput stay
-as in release 1.0. The change is made as a functional ECO on the signed-off 1.0
-layout, so that the 1.0 database stays the start of every 1.1 build and the
+as in release 1.0. The change is made as a functional ECO on the 1.0 layout,
+so that the 1.0 database stays the start of every 1.1 build and the
 edit is small enough to be checked against it.
 
 Where the zeroing sits

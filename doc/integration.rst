@@ -293,7 +293,10 @@ Release 1.3 changes only how the block leaves reset (:doc:`specification`,
 Release 1.3), and comes as two parts, each made from the part it replaces by
 the ECO of :doc:`eco2`. A controller on DDR5-6400 memory takes ``sge-eco2``
 in place of release 1.1, and one on DDR5-8000 memory takes
-``sge_ddr5_8000-eco2`` in place of the grade.
+``sge_ddr5_8000-eco2`` in place of the grade. Releases 1.0, 1.1 and 1.2 pass
+the sign-off command but are not signed off, because their final netlists
+fail the project's four-state reset check (runs xprop-1 and xprop-2).
+Release 1.0 gets no ECO of its own, so ``sge-eco2`` also takes its place.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +308,7 @@ in place of release 1.1, and one on DDR5-8000 memory takes
      - ``mc_clk``
      - views
    * - ``sge-eco2``, DDR5-6400
-     - release 1.1
+     - releases 1.0 and 1.1
      - 909 ps
      - 1,250 ps
      - ``make eco2-handoff``, ``build/eco2/handoff/``
@@ -330,9 +333,10 @@ What the top sees at a reset:
 
 Each part keeps the footprint, pins and power straps of the part it
 replaces, and the ECO moved no start cell and no clock buffer, so a top
-placed and routed for release 1.1 or 1.2 takes the 1.3 part without change.
-Its timing should be read again with the 1.3 models, which differ from the
-replaced part's only at the three new flops and the gates around them.
+placed and routed for release 1.0, 1.1 or 1.2 takes the 1.3 part without
+change. Its timing should be read again with the 1.3 models, which differ
+from the replaced part's only at the three new flops and the gates around
+them.
 
 Release 1.4: compact derivative
 -------------------------------

@@ -14,12 +14,17 @@ it, and the run records in ``runs/`` hold the reports behind it.
 Release 1.0
 -----------
 
-Release 1.0 is commit ``a72c6a5``, signed off by run signoff-1
-(``SIGNOFF PASS sge: 28 passed``, and 29 with ``--release``). Its RTL,
-testbench, constraints and layout scripts are unchanged on main. ``make``
-rebuilds its final DEF byte for byte, with the same SHA-256 as signoff-1's,
-``make signoff-1.0`` signs it off alone and ``make handoff-1.0`` writes its
-views.
+Release 1.0 is commit ``a72c6a5``. It passed the sign-off command in run
+signoff-1 (``SIGNOFF PASS sge: 28 passed``, and 29 with ``--release``), but
+it is **not signed off**: its final netlist fails the project's four-state
+reset check in 21 of 66 runs, the same runs as release 1.1's (run xprop-2).
+Run signoff-1 ran that check on the RTL at one ``mc_clk`` phase. The miss
+stands in ``signoff/pending`` as ``xprop-netlist-1.0``, and release 1.3's
+DDR5-6400 part mends its cause. Its RTL, testbench, constraints and layout
+scripts are unchanged on main. ``make`` rebuilds its final DEF byte for byte,
+with the same SHA-256 as signoff-1's, ``make signoff-1.0`` runs its sign-off
+and the project's checks alone, the four-state check on the RTL, and ``make
+handoff-1.0`` writes its views.
 
 .. figure:: ../runs/route-6.png
    :width: 600
@@ -35,8 +40,8 @@ Release 1.1
 Release 1.1 delivers every element taken from a returned beat whose
 ``m_axi_rresp`` is not OKAY as zero, where release 1.0 passed the beat's data
 on (Winneba-SGE interface, Read errors). Ports, pins, clocks, port budgets and
-throughput are unchanged. The change is a functional ECO on the signed-off
-1.0 layout (Release 1.1 ECO). The RTL and testbench changes are patches in
+throughput are unchanged. The change is a functional ECO on the 1.0 layout
+(Release 1.1 ECO). The RTL and testbench changes are patches in
 ``eco/``. The ECO script found that five pins reading ``fill_pending`` mend
 all 256 changed register inputs, so it added two cells (an AND4 and an
 inverter), moved five pins, removed nothing and rerouted seven nets (run
@@ -485,10 +490,10 @@ views of both 1.3 parts were built from that build, and each abstract equals
 its start's but for the first line. Commits after ``cc33ee5`` change
 documents and run records only.
 
-Releases 1.1 and 1.2 fail the rebuilt four-state reset check (run xprop-1),
-so neither is signed off, though each passes the sign-off command at its
-level. Their misses stand in ``signoff/pending`` (``eco1-xprop-netlist``,
-``grade-xprop-netlist``).
+Releases 1.0, 1.1 and 1.2 fail the rebuilt four-state reset check (runs
+xprop-1 and xprop-2), so none is signed off, though each passes the sign-off
+command at its level. Their misses stand in ``signoff/pending``
+(``xprop-netlist-1.0``, ``eco1-xprop-netlist``, ``grade-xprop-netlist``).
 
 Figures
 ~~~~~~~

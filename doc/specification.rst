@@ -657,9 +657,13 @@ have no reset. In the first cycles after the release they can still hold a
 pointer sampled before the other side cleared its pointers, a stale pointer
 after a reset in traffic or a random one after power-up, and a hold and the
 gate enables behind it were then decided from it. Four-state simulation of
-the final netlists shows the fault where the memory side samples the core's
-pointers less than one ``core_clk`` cycle before they are cleared. RTL
-simulation does not, because an ``if`` on an unknown takes its else branch.
+the final netlists of releases 1.0, 1.1 and 1.2 shows the fault where the
+memory side samples the core's pointers less than one ``core_clk`` cycle
+before they are cleared (runs xprop-1 and xprop-2). RTL simulation does not,
+because an ``if`` on an unknown takes its else branch. Releases 1.0 to 1.2
+pass the sign-off command at their levels, but with this fault none of them
+is signed off. Release 1.0 gets no ECO of its own, and ``sge-eco2`` replaces
+it as well as release 1.1, with release 1.1's rule for read errors.
 
 From release 1.3, no hold and no gate enable reads a pointer synchronizer
 before that synchronizer has sampled the other side's cleared pointers. Each

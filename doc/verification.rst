@@ -472,9 +472,12 @@ there: ``m_axi_rready``, ``m_axi_arvalid`` and ``s_axis_tready`` are unknown
 from 37.4, 38.4 and 40.8 ns, 7 to 10 ns after both resets are released
 together (run grade-3). The same check fails on release 1.1's final netlist
 at 800 and 1,000 ps and at 833 and 1,111 ps, and passes on it at 909 and
-1,250 ps. The RTL passes at all three pairs. Release 1.0 runs the check on
-its RTL, and from release 1.3 the checks of release 1.1 run it on 1.1's
-final netlist, where it fails (run xprop-1).
+1,250 ps. The RTL passes at all three pairs. From release 1.3 the checks of
+release 1.1 run it on 1.1's final netlist, where it fails (run xprop-1).
+``make signoff-1.0`` runs it on release 1.0's RTL only. On release 1.0's
+final netlist at 909 and 1,250 ps it fails in the same 21 of 66 runs as on
+release 1.1's (run xprop-2), so release 1.0 passes the sign-off command but
+is not signed off, as releases 1.1 and 1.2 are not.
 
 The unknown comes from the pointer synchronizers of the address and return
 FIFOs, which have no reset and start unknown. Released together, the memory
@@ -587,7 +590,8 @@ resets are held, so the two clocks stay asynchronous throughout.
 The fault shows at gate level. The four-state reset check runs on the final
 netlists of release 1.1, the grade and both 1.3 parts (run xprop-1). It fails
 on the first two, 21 of 66 runs and 38 of 56, and passes on both 1.3 final
-netlists and on the synthesized 1.3 netlist at both pairs of clocks. The
+netlists and on the synthesized 1.3 netlist at both pairs of clocks. Release
+1.0's final netlist fails the same 21 runs as release 1.1's (run xprop-2). The
 gate-level counterexample, ``check-reset-block``, runs the workload from an
 unknown start on a final netlist: both 1.3 netlists pass with 16 blocks
 checked exactly, and release 1.1's and the grade's never raise

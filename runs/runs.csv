@@ -31,3 +31,4 @@ compact-2,"as compact-1","10_finish with port buffers kept from repair; check-li
 compact-3,"as compact-1","10_finish with port buffers set at their pins; check-liberty within 2 ps; some pins one track apart; sign-off stopped after lvs, all passed",65.8,280.5,0,4.8,0,0,,compact-3.rst
 compact-4,"as compact-1","whole sign-off with --record: SIGNOFF PASS sge_compact, 29 passed; every own check and check-liberty pass; pins two tracks apart",84.4,286.4,0,5.5,0,0,"22,982",compact-4.rst
 signoff-6,"six levels: releases 1.0 to 1.3 as signoff-5, the compact as compact-4","make signoff --release from a clean checkout of e1674ce (SIGNOFF PASS at all six levels; own checks pass on both 1.3 parts and the compact, check-xprop FAILED on 1.1 and grade, listed)",64.3 / 63.0 / 84.4,354.4 / 104.3 / 286.4,0,4.6 / 6.4 / 5.5,as eco2-1 and compact-4,0,as eco2-1 and compact-4,signoff-6.rst
+xprop-2,"release 1.0 final netlist (build of the signoff-1 DEF), release 1.1 final again","four-state reset check across the clock phases at 909 / 1,250 ps (1.0 fails 21 of 66, the same runs as 1.1; not signed off, listed)",,,,,,,,xprop-2.rst

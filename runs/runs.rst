@@ -28,9 +28,9 @@ are those of ``make grade-timing``, which extracts as sign-off does. The row
 signoff-3 gives the grade's figures: setup and hold from sign-off, ``mc_clk``
 from ``check-margins``.
 
-The row xprop-1 is the four-state reset check of the final netlists and has
-no layout. The rows eco2-1 and grade-eco2-1 are the release 1.3 ECO on the
-final layouts of release 1.1 and of the grade. Their ``core_clk`` setup and
+The rows xprop-1 and xprop-2 are the four-state reset check of the final
+netlists and have no layout. The rows eco2-1 and grade-eco2-1 are the release
+1.3 ECO on the final layouts of release 1.1 and of the grade. Their ``core_clk`` setup and
 hold are sign-off's, their ``mc_clk`` setup that of their start, and their
 global routes were incremental.
 
