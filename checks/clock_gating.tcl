@@ -77,11 +77,20 @@ proc clock_source {net} {
   return $found
 }
 
+# Idle spare flops have no clock to gate, so they are left out of the count.
+if {[catch idle_spare_flops spares]} {
+  puts stderr "check-gating: $spares"
+  exit 2
+}
+foreach inst $spares {
+  set spare($inst) 1
+}
+
 set flops 0
 set gated 0
 set ports {}
 foreach inst [array names cell] {
-  if {![regexp {^(DFF|SDF)\w*_ASAP7_75t_} $cell($inst)]} continue
+  if {![regexp {^(DFF|SDF)\w*_ASAP7_75t_} $cell($inst)] || [info exists spare($inst)]} continue
   incr flops
   if {![info exists pin_net($inst,CLK)]} {
     puts stderr "check-gating: flop $inst has no clock"
@@ -104,6 +113,7 @@ if {$flops == 0} {
 
 set limit 90.0
 set percent [expr {100.0 * $gated / $flops}]
+puts "spare flops: [llength $spares] (spare_*, clock tied low, outputs open), left out of the $flops flops counted"
 puts [format "gated_flop_percent %.1f" $percent]
 if {$percent < $limit} {
   puts stderr [format "check-gating: %d of %d flops behind a clock gate, below the limit of %.0f%%, ungated on %s" \

@@ -51,6 +51,18 @@ foreach name [array names sinks] {
   }
 }
 
+# A spare flop is a sink only once a fix gives it a clock.
+set spares [spare_summary]
+set spare_sinks 0
+foreach name [array names sinks] {
+  foreach pin $sinks($name) {
+    if {[string match spare_* [get_full_name $pin]]} {
+      incr spare_sinks
+    }
+  }
+}
+say "spare cells: [dict get $spares cells] (spare_*), [dict get $spares flops] flops, $spare_sinks of them among the sinks"
+
 # mid arrival of the rising edge, as sign-off takes it
 proc mid_arrival {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]

@@ -125,6 +125,8 @@ foreach clock [all_clocks] {
 if {![dict size $network]} {
   stop check-clock-slew "no pin carries a clock"
 }
+set spare_pins [llength [lsearch -all -glob [dict keys $network] spare_*]]
+say "spare cells: [llength [get_cells -quiet spare_*]] (spare_*), $spare_pins of their pins in the clock networks"
 
 set over {}
 foreach corner $corners {

@@ -76,11 +76,17 @@ proc read_saif_nets {path scope} {
 }
 
 # pins of the cells and macros, supplies aside
+# The open outputs of the spare cells get no activity, and are counted apart.
 set all_pins 0
+set spare_pins 0
+set spare_open 0
 foreach inst [[ord::get_db_block] getInsts] {
+  set in_spare [string match spare_* [$inst getName]]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
       incr all_pins
+      incr spare_pins $in_spare
+      incr spare_open [expr {$in_spare && [$iterm getNet] eq "NULL"}]
     }
   }
 }
@@ -145,12 +151,40 @@ proc cell_power {} {
   return [expr {1000.0 * ($watts(Total) - $watts(Macro) - $watts(Pad))}]
 }
 
+# leakage and total of the spare cells in mW, both inside the standard-cell figure
+proc spare_power {spares} {
+  if {![llength $spares]} {
+    return {0.0 0.0}
+  }
+  with_output_to_variable text [list report_power -instances $spares -digits 6]
+  set leakage 0.0
+  set total 0.0
+  set rows 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_\S+)$} $line -> - - leak sum]} continue
+    if {![string is double -strict $leak] || ![string is double -strict $sum]} {
+      error "cannot read the power of a spare cell in '$line'"
+    }
+    set leakage [expr {$leakage + $leak}]
+    set total [expr {$total + $sum}]
+    incr rows
+  }
+  if {$rows != [llength $spares]} {
+    error "the power report gives $rows of [llength $spares] spare cells"
+  }
+  return [list [expr {1000.0 * $leakage}] [expr {1000.0 * $total}]]
+}
+set spares [get_cells -quiet spare_*]
+
 foreach window {load idle} {
   if {[catch {annotate $activity/$window.saif} counts]} {
     stop check-idle-power $counts
   }
   if {[catch cell_power milliwatts($window)]} {
     stop check-idle-power $milliwatts($window)
+  }
+  if {[catch {spare_power $spares} spare($window)]} {
+    stop check-idle-power $spare($window)
   }
   lassign $counts pins unknown
   if {[info exists annotated] && $pins != $annotated} {
@@ -166,6 +200,12 @@ if {$milliwatts(load) <= 0} {
 set percent [expr {100.0 * $milliwatts(idle) / $milliwatts(load)}]
 say [format "idle_power_percent %.1f" $percent]
 say [format "standard cells at TT: %.2f mW under load, %.2f mW idle" $milliwatts(load) $milliwatts(idle)]
+say [format "spare cells: %d (spare_*), counted in both standard-cell figures, %d pins of which %d are open outputs without activity" \
+  [llength $spares] $spare_pins $spare_open]
+say [format "spare_leakage_uw %.3f" [expr {1000.0 * [lindex $spare(idle) 0]}]]
+say [format "spare cells at TT: %.3f uW under load and %.3f uW idle, of which leakage %.3f and %.3f uW" \
+  [expr {1000.0 * [lindex $spare(load) 1]}] [expr {1000.0 * [lindex $spare(idle) 1]}] \
+  [expr {1000.0 * [lindex $spare(load) 0]}] [expr {1000.0 * [lindex $spare(idle) 0]}]]
 if {$percent > $limit} {
   stop check-idle-power [format "idle power is %.1f%% of full load, over the limit of %.0f%%" $percent $limit] 1
 }

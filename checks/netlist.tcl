@@ -100,3 +100,43 @@ proc port_of {net} {
   }
   return ""
 }
+
+# net held low by a tie cell or a constant
+proc tied_low {net} {
+  global net_pins cell
+  if {[regexp {^1'b0$} $net]} {
+    return 1
+  }
+  if {![info exists net_pins($net)]} {
+    return 0
+  }
+  foreach pair $net_pins($net) {
+    lassign $pair inst pin
+    if {$pin eq "L" && [string match TIELO* $cell($inst)]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Spare flops are found by name (spare_*). One is idle while its clock is tied
+# low, and then it must drive nothing, since it holds an unknown value from
+# power-up. A metal fix that uses one gives it a clock, and from then on it
+# counts as any other flop.
+proc idle_spare_flops {} {
+  global cell pin_net net_pins assign_loads
+  set idle {}
+  foreach inst [lsort [array names cell spare_*]] {
+    if {![regexp {^(DFF|SDF)} $cell($inst)]} continue
+    if {![info exists pin_net($inst,CLK)] || ![tied_low $pin_net($inst,CLK)]} continue
+    foreach pin {Q QN} {
+      if {![info exists pin_net($inst,$pin)]} continue
+      set net $pin_net($inst,$pin)
+      if {[llength $net_pins($net)] > 1 || [info exists assign_loads($net)] || [port_of $net] ne ""} {
+        error "spare flop $inst has its clock tied low but drives $net"
+      }
+    }
+    lappend idle $inst
+  }
+  return $idle
+}

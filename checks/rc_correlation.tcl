@@ -34,10 +34,14 @@ proc data_paths {text} {
     set end ""
     set arrival ""
     set slack ""
+    set spare 0
     foreach line [split $path \n] {
       if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+(\S+)} $line -> - time pin]} {
         if {$start eq ""} {
           set start $time
+        }
+        if {[string match spare_* $pin]} {
+          set spare 1
         }
         if {$first eq "" && [regexp {\s\(\S+\)\s*$} $line]} {
           set first $pin
@@ -52,7 +56,7 @@ proc data_paths {text} {
     if {$start eq "" || $first eq "" || $arrival eq "" || $slack eq ""} {
       error "cannot read the path [string range $path 0 200]"
     }
-    lappend found [list $end [expr {$arrival - $start}] $slack $first]
+    lappend found [list $end [expr {$arrival - $start}] $slack $first $spare]
   }
   return $found
 }
@@ -67,6 +71,7 @@ set worst [lrange [lsort -real -index 2 $found] 0 [expr {$paths - 1}]]
 if {[llength $worst] < $paths} {
   stop check-correlation "only [llength $worst] setup paths are timed"
 }
+say "spare cells: [llength [get_cells -quiet spare_*]] (spare_*), on [llength [lsearch -all -index 4 $worst 1]] of the $paths paths"
 
 # the same endpoints on the flow's own estimate
 source $rc

@@ -1,4 +1,5 @@
 set here [file dirname [file normalize [info script]]]
+source $here/netlist.tcl
 source $here/simulation.tcl
 
 if {[llength $argv] < 3} {
@@ -15,6 +16,20 @@ foreach source $sources {
     exit 2
   }
 }
+
+# Idle spare flops stay unknown through the whole run, since their clock is
+# tied low, so one that drives a net stops the check.
+if {[catch {read_netlist [lindex $sources 0]} message]} {
+  puts stderr "check-reset-block: $message"
+  exit 2
+}
+if {[catch idle_spare_flops spares]} {
+  puts stderr "check-reset-block: $spares"
+  exit 1
+}
+puts "spare flops: [llength $spares] (spare_*), clock tied low and outputs open, so each holds an unknown value\
+  from power-up that no output reads"
+
 if {[catch {write_cell_models $folder/cells.v} message]} {
   puts stderr "check-reset-block: $message"
   exit 2

@@ -85,9 +85,20 @@ if {[llength $sources] == 1 && [file extension [lindex $sources 0]] eq ".v"} {
   set flops(mc_clk) {}
   set synchronizers {}
   set asynchronous 0
+
+  # Idle spare flops have no clock, so no reset reaches them either. They
+  # hold an unknown value from power-up that nothing reads, and are left out.
+  if {[catch idle_spare_flops spares]} {
+    puts stderr $spares
+    exit 1
+  }
+  foreach inst $spares {
+    set spare($inst) 1
+  }
+
   foreach inst [lsort [array names cell]] {
     set master $cell($inst)
-    if {![regexp {^(DFF|SDF)} $master]} continue
+    if {![regexp {^(DFF|SDF)} $master] || [info exists spare($inst)]} continue
 
     # flops with an asynchronous reset or set are the reset synchronizers,
     # which only their own reset input sets
@@ -125,6 +136,8 @@ if {[llength $sources] == 1 && [file extension [lindex $sources 0]] eq ".v"} {
     [concat $flops(mc_clk) $synchronizers]
   puts "flops: [llength $flops(core_clk)] core_clk, [llength $flops(mc_clk)] mc_clk, [llength $synchronizers] in synchronizers,\
     $asynchronous with an asynchronous reset left as they are"
+  puts "spare flops: [llength $spares] (spare_*), left out: clock tied low and outputs open, so each holds an unknown\
+    value from power-up that no output reads"
   exit 0
 }
 

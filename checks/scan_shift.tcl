@@ -78,6 +78,11 @@ for {set chain 0} {$chain < $port_width(scan_in)} {incr chain} {
       }
       break
     }
+    if {[string match spare_* $name] && [info exists pin_net($name,CLK)] && [tied_low $pin_net($name,CLK)]} {
+      puts stderr "check-scan: chain $chain runs through the spare flop $name, whose clock is tied low"
+      exit 1
+    }
+    set chained($name) $chain
     incr flops
     incr inversions
     if {$flops > $cells} {
@@ -103,16 +108,37 @@ if {$chains == 0} {
   puts stderr "check-scan: the netlist has no scan chain"
   exit 1
 }
-set scan_flops 0
-foreach inst [array names cell] {
-  if {[string match SDF* $cell($inst)]} {
-    incr scan_flops
-  }
-}
-if {$on_chains != $scan_flops} {
-  puts stderr "check-scan: $on_chains of $scan_flops scan flops on the $chains chains"
+
+# Idle spare flops stay off the chains until a fix uses them, so they are left
+# out of the count. Every other scan flop must be on a chain.
+if {[catch idle_spare_flops spares]} {
+  puts stderr "check-scan: $spares"
   exit 1
 }
+foreach inst $spares {
+  set spare($inst) 1
+}
+set scan_flops 0
+set off_chains {}
+foreach inst [lsort [array names cell]] {
+  if {![string match SDF* $cell($inst)] || [info exists spare($inst)]} continue
+  incr scan_flops
+  if {![info exists chained($inst)]} {
+    lappend off_chains $inst
+  }
+}
+if {[llength $off_chains] || $on_chains != $scan_flops} {
+  puts stderr "check-scan: $on_chains of $scan_flops scan flops on the $chains chains"
+  if {[llength $off_chains]} {
+    puts stderr "check-scan: [llength $off_chains] on no chain, such as [join [lrange $off_chains 0 4] {, }]"
+  }
+  exit 1
+}
+set list [open $folder/spare_flops.txt w]
+puts -nonewline $list [join [concat $spares {""}] \n]
+close $list
+puts "spare flops: [llength $spares] (spare_*, clock tied low, outputs open), left out of the $scan_flops scan flops\
+  that the chains must hold, listed in $folder/spare_flops.txt"
 puts "scan chains: $chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength [lsearch -all $inverts 1]] inverting"
 
 # chain table and sources for the bench

@@ -71,6 +71,10 @@ foreach stage [concat [dict keys $stages] final] {
   }
   set channel [open $result]
   foreach line [split [string trim [read $channel]] \n] {
+    if {[lindex $line 0] eq "spares"} {
+      lassign $line - spare_cells($stage) spare_timed($stage)
+      continue
+    }
     lassign $line clock value
     if {![string is double -strict $value]} {
       puts stderr "check-margins: cannot read '$line' in $result"
@@ -80,6 +84,10 @@ foreach stage [concat [dict keys $stages] final] {
     dict set clocks $clock 1
   }
   close $channel
+  if {![info exists spare_cells($stage)]} {
+    puts stderr "check-margins: no count of spare cells in $result"
+    exit 2
+  }
 }
 
 # loss of each stage against the final layout
@@ -98,6 +106,9 @@ dict for {stage margin} $stages {
     }
   }
 }
+set timed [lmap stage [concat [dict keys $stages] final] {expr {$spare_timed($stage) ? $stage : [continue]}}]
+puts "spare cells (spare_*) by stage: [join [lmap stage [concat [dict keys $stages] final] {string cat $stage " " $spare_cells($stage)}] {, }],\
+  [expr {[llength $timed] ? "on timed paths at [join $timed {, }]" : "on no timed path"}]"
 puts "final setup slack in ps: [join [lmap clock [dict keys $clocks] {format {%s %.1f} $clock $slack(final,$clock)}] {, }]"
 
 if {[llength $short]} {

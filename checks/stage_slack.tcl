@@ -49,7 +49,9 @@ if {$estimate eq "spef"} {
 }
 read_constraints $sdc $built
 
+set spares [spare_summary]
 set channel [open $result w]
+puts $channel "spares [dict get $spares cells] [dict get $spares timed]"
 foreach clock [all_clocks] {
   if {[catch {setup_wns [get_name $clock] ss} worst]} {
     stop check-margins "$stage: $worst"

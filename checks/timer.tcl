@@ -98,3 +98,16 @@ proc setup_wns {clock corner} {
   }
   return $worst
 }
+
+# Spare cells (spare_*) have their inputs tied low and their outputs open
+# until a fix uses them: their count, their flops, and whether any timed path
+# passes through one.
+proc spare_summary {} {
+  set timed 0
+  set pins [get_pins -quiet spare_*/*]
+  if {[llength $pins]} {
+    with_output_to_variable text [list report_checks -path_delay min_max -through $pins -format end]
+    set timed [expr {![string match "*No paths found.*" $text]}]
+  }
+  return [dict create cells [llength [get_cells -quiet spare_*]] flops [llength [get_pins -quiet spare_*/CLK]] timed $timed]
+}
