@@ -51,11 +51,12 @@ stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.ne
 
 help:
 	@echo "make synth | floorplan | place | equivalence | early | bench | ci | signoff  (results in $(BUILD))"
-	@echo "release 1.1 ECO: make eco | eco-bench | eco-checks | eco-paths | eco-picture; 1.0 alone: make signoff-1.0 | handoff-1.0"
+	@echo "release 1.1 ECO: make eco | eco-bench | eco-checks | eco-paths | eco-picture; 1.0 alone: make signoff-1.0 | handoff-1.0 | xprop-1.0"
 	@echo "views: make handoff | compare-lef; proofs: make prove-lane-credit"
 	@echo "DDR5-8000 grade: make grade-place | grade-layout | grade-bench | grade-equivalence | grade-early | grade-checks; readings: make bench-clocks CORE_PERIOD_NS=0.8 MC_PERIOD_NS=1.0 | throughput | grade-timing | grade-picture"
 	@echo "release 1.3: make eco2 | grade-eco2 | eco2-bench | grade-eco2-bench | eco2-equivalence | eco2-xprop | eco2-checks | grade-eco2-checks | eco2-handoff | grade-eco2-handoff | eco2-compare-lef | grade-eco2-compare-lef"
 	@echo "release 1.4 compact: make compact-place | compact-floorplan-check | compact-equivalence | compact-early | compact | compact-checks | compact-handoff | compact-compare-pins | compact-units | compact-pictures | compact-region-case"
+	@echo "release 1.5 spares: make compact-eco3 | compact-eco3-spares | compact-eco3-spare-cases | compact-eco3-floorplan-check | compact-eco3-equivalence | compact-eco3-early | compact-eco3-checks | compact-eco3-handoff | compact-eco3-compare-lef | compact-eco3-picture"
 
 # technology set-up
 TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl
@@ -206,16 +207,17 @@ $(FINAL).gds: $(FINAL).gds.sha
 	@source $(TECH_DIR)/tech.sh && python3 $(FLOW)/gds.py $(FINAL).def $@ > $(FINAL).gds.log 2>&1 \
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
-# the whole sign-off of release 1.0, of the 1.1 ECO, of the DDR5-8000 grade, of both 1.3 parts and of the 1.4
-# compact, then the project's checks on the final layouts of the 1.1 ECO, the grade, both 1.3 parts and the
-# compact; SIGNOFF_ARGS=--record renews runs/signoff.csv. Each step's result is summed up at the end.
+# the whole sign-off of release 1.0, of the 1.1 ECO, of the DDR5-8000 grade, of both 1.3 parts, of the 1.4
+# compact and of its 1.5 spares, then the four-state reset check on release 1.0's final netlist and the project's
+# checks on the final layouts of the 1.1 ECO, the grade, both 1.3 parts, the compact and its spares;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. Each step's result is summed up at the end.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG) $(COMPACT_CONFIG)
-SIGNOFF_CHECKS := eco-checks grade-checks eco2-checks grade-eco2-checks compact-checks
+SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG) $(COMPACT_CONFIG) $(COMPACT_ECO3_CONFIG)
+SIGNOFF_CHECKS := xprop-1.0 eco-checks grade-checks eco2-checks grade-eco2-checks compact-checks compact-eco3-checks
 # The sign-off runs, then the checks, go SIGNOFF_JOBS at a time, each with NUM_CORES threads and its own log in
 # $(CHECK_DIR); the layouts are all built before the first starts.
 SIGNOFF_JOBS ?= 2
-signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design compact
+signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design compact compact-eco3
 	@status=0; summary=""; mkdir -p $(CHECK_DIR); \
 	for step in $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS); do \
 	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n || true; done; \
@@ -242,7 +244,7 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-d
 	  esac; \
 	  summary="$$summary  $$step: $$result"$$'\n'; \
 	done; \
-	printf 'signoff: sign-off of the six configurations and the own checks:\n%s' "$$summary"; \
+	printf 'signoff: sign-off of the seven configurations and the own checks:\n%s' "$$summary"; \
 	echo "signoff: ended with status $$status"; exit $$status
 
 # the project's checks beside sign-off, each with its result: passed, FAILED or not applicable with the reason
@@ -271,6 +273,11 @@ signoff-1.0: $(FINAL).gds
 	echo "signoff: own checks and sign-off command ended with status $$status"; exit $$status
 
 $(FINAL).v: $(FINAL).odb
+
+# four-state reset check on release 1.0's final netlist, at its clocks (909 and 1,250 ps, the check's default)
+.PHONY: xprop-1.0
+xprop-1.0: $(FINAL).v
+	@$(MAKE) --no-print-directory check-xprop CHECK_DIR=$(BUILD_REAL)/checks-1.0 XPROP_SOURCES=$(FINAL).v
 
 # release 1.1: a functional ECO on the 1.0 final layout
 # The patches of eco/ are applied to a copy of the RTL and bench, which is
@@ -1068,3 +1075,120 @@ compact-region-case: eco2-synth $(PLACED).odb
 	if [ $$status -ne 0 ] && grep -q '^FAIL band density' $(BUILD_REAL)/compact-south/layout/floorplan_check.log; then \
 	  echo "compact-region-case: the check fails on the band, as wanted"; \
 	else echo "compact-region-case: the check did not fail on the band (status $$status), log $(BUILD_REAL)/compact-south.log"; exit 1; fi
+
+# release 1.5: spare groups in the compact's routed layout (doc/eco3.rst)
+# flow/eco3_plan.py derives the groups from release 1.4's final DEF, eco3_patch.tcl places them and ties their
+# inputs, and eco3_finish.tcl routes the tie nets with every wire of the start held, then fills. Where the router
+# finds a spare pin shut in by the start's wires, or leaves a marker at a spare cell or tie net, that cell's sites
+# are avoided and the groups planned again.
+COMPACT_ECO3_DIR := $(COMPACT_REAL)/eco3
+COMPACT_ECO3_FINAL := $(COMPACT_ECO3_DIR)/2_finish
+COMPACT_ECO3_CONFIG := signoff/sge_compact_eco3.toml
+COMPACT_ECO3_CHECK_DIR := $(COMPACT_ECO3_DIR)/checks
+COMPACT_ECO3_PASSES ?= 12
+SPARES_SETTINGS ?= flow/spares.json
+ECO3_ENV = GRADE_SETTINGS=$(COMPACT_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) RESULTS_DIR=$(COMPACT_ECO3_DIR) \
+  REPORTS_DIR=$(COMPACT_ECO3_DIR)/reports START_DB=$(COMPACT_FINAL).odb SPARES_TCL=$(COMPACT_ECO3_DIR)/spares.tcl \
+  SDC_FILE=$(FUNC_SDC)
+.PHONY: compact-eco3 compact-eco3-equivalence compact-eco3-early compact-eco3-checks compact-eco3-handoff \
+  compact-eco3-compare-lef compact-eco3-picture compact-eco3-spares compact-eco3-spare-cases compact-eco3-floorplan-check
+
+$(COMPACT_ECO3_FINAL).sha: compact FORCE
+	@$(call stamp,$(COMPACT_FINAL).def $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_SETTINGS) $(FLOW)/eco3_plan.py \
+	  $(FLOW)/eco3_patch.tcl $(FLOW)/eco3_finish.tcl $(FLOW)/settings.tcl $(COMPACT_SETTINGS) $(FLOW)/common.tcl \
+	  $(FUNC_SDC) $(COMPACT_REAL)/tech/tech.sh,$(TOOL_VERSIONS) $(NUM_CORES) $(COMPACT_ECO3_PASSES))
+
+$(COMPACT_ECO3_FINAL).odb: $(COMPACT_ECO3_FINAL).sha
+	@mkdir -p $(COMPACT_ECO3_DIR)/reports && : > $(COMPACT_ECO3_DIR)/avoid.txt && rm -f $(COMPACT_ECO3_DIR)/2_finish.pass*.log
+	@source $(COMPACT_REAL)/tech/tech.sh && lefs="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" && dir=$(COMPACT_ECO3_DIR) && \
+	for pass in $$(seq 1 $(COMPACT_ECO3_PASSES)); do \
+	  echo "eco3: pass $$pass: plan, patch and route, logs in $$dir"; rm -f $$dir/reports/eco3_drc.rpt; \
+	  python3 $(FLOW)/eco3_plan.py $(COMPACT_FINAL).def $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_SETTINGS) $$dir/avoid.txt \
+	    $$dir $$lefs > $$dir/plan.log 2>&1 || { tail -n 5 $$dir/plan.log; exit 1; }; \
+	  env $(ECO3_ENV) $(layout_tool) $(FLOW)/eco3_patch.tcl > $$dir/1_patch.log 2>&1 || { tail -n 5 $$dir/1_patch.log; exit 1; }; \
+	  if env $(ECO3_ENV) $(layout_tool) $(FLOW)/eco3_finish.tcl > $$dir/2_finish.log 2>&1; then \
+	    grep -h -e '^plan: [0-9]* groups' -e '^plan: .* avoided' -e '^eco3 ' $$dir/plan.log $$dir/1_patch.log $$dir/2_finish.log; exit 0; \
+	  fi; \
+	  cp $$dir/2_finish.log $$dir/2_finish.pass$$pass.log; \
+	  python3 $(FLOW)/eco3_plan.py avoid $$dir/spares.tcl $$dir/2_finish.log $$dir/reports/eco3_drc.rpt $$lefs > $$dir/avoid.new || exit 1; \
+	  test -s $$dir/avoid.new || { tail -n 20 $$dir/2_finish.log; echo "eco3: pass $$pass failed on no spare cell"; exit 1; }; \
+	  cat $$dir/avoid.new >> $$dir/avoid.txt; \
+	  echo "eco3: pass $$pass: $$(grep -c 'No access point for spare_' $$dir/2_finish.log) spare pins shut in, $$(grep -c 'violation type' $$dir/reports/eco3_drc.rpt 2>/dev/null) markers; $$(wc -l < $$dir/avoid.txt) cell sites avoided"; \
+	done; echo "eco3: spare cells still shut in or beside markers after $(COMPACT_ECO3_PASSES) passes"; exit 1
+
+$(COMPACT_ECO3_FINAL).def $(COMPACT_ECO3_FINAL).v $(COMPACT_ECO3_FINAL).spef: $(COMPACT_ECO3_FINAL).odb
+
+$(COMPACT_ECO3_FINAL).gds.sha: $(COMPACT_ECO3_FINAL).odb FORCE
+	@$(call stamp,$(COMPACT_ECO3_FINAL).def $(FLOW)/gds.py $(COMPACT_REAL)/tech/tech.sh,)
+
+$(COMPACT_ECO3_FINAL).gds: $(COMPACT_ECO3_FINAL).gds.sha
+	@echo "gds: $(FLOW)/gds.py, log $(COMPACT_ECO3_FINAL).gds.log"
+	@source $(COMPACT_REAL)/tech/tech.sh && python3 $(FLOW)/gds.py $(COMPACT_ECO3_FINAL).def $@ > $(COMPACT_ECO3_FINAL).gds.log 2>&1 \
+	  || { tail -20 $(COMPACT_ECO3_FINAL).gds.log; exit 1; }
+
+compact-eco3: $(COMPACT_ECO3_FINAL).gds
+
+# the spare check on the final DEF, with the hold-buffer blockages of the compact's floorplan
+SPARES_OPTIONS = --settings $(SPARES_SETTINGS) --lef $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS
+compact-eco3-spares: $(COMPACT_ECO3_FINAL).def
+	@source $(COMPACT_REAL)/tech/tech.sh && python3 checks/spares.py $< $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_OPTIONS)
+
+# the check on the good DEF and on two bad copies of it, each of which must fail on its own item
+compact-eco3-spare-cases: $(COMPACT_ECO3_FINAL).def
+	@source $(COMPACT_REAL)/tech/tech.sh || exit 1; cases=tests/cases/spares; out=$(COMPACT_ECO3_DIR)/cases; failed=0; mkdir -p $$out; \
+	for case in good:0: group_removed:1:group_count output_connected:1:outputs_open; do \
+	  name=$${case%%:*}; wanted=$$(echo $$case | cut -d: -f2); item=$$(echo $$case | cut -d: -f3 | tr _ ' '); def=$<; \
+	  if [ $$name != good ]; then def=$$out/$$name.def; python3 $$cases/make_case.py $$name $< $$def \
+	    || { echo "compact-eco3-spare-cases: $$name could not be made"; failed=1; continue; }; fi; \
+	  status=0; python3 checks/spares.py $$def $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_OPTIONS) > $$out/$$name.log || status=$$?; \
+	  if [ $$status -eq $$wanted ] && { [ -z "$$item" ] || grep -q "^FAIL $$item:" $$out/$$name.log; }; then \
+	    echo "compact-eco3-spare-cases: $$name exit $$status$${item:+, $$item fails}, as wanted"; \
+	  else echo "compact-eco3-spare-cases: $$name exit $$status, wanted $$wanted$${item:+ with $$item failing}, log $$out/$$name.log"; failed=1; fi; \
+	done; exit $$failed
+
+# equivalence of the ECO's final netlist, spare cells and all, with the RTL
+EQ_NETLIST ?=
+.PHONY: equivalence-of
+equivalence-of: $(EQ_NETLIST)
+	$(call run_equivalence,$(EQ_NETLIST))
+
+compact-eco3-equivalence: $(COMPACT_ECO3_FINAL).v
+	@$(COMPACT_MAKE) equivalence-of EQ_NETLIST=$(COMPACT_ECO3_FINAL).v EQ_DIR=$(COMPACT_ECO3_DIR)/equivalence
+
+# constraints and taps of the placed spares, before their tie nets are routed
+compact-eco3-early: $(COMPACT_ECO3_FINAL).odb
+	signoff run $(COMPACT_ECO3_CONFIG) -j $(NUM_CORES) -D stage=1_patch --early $(COMPACT_ECO3_DIR)/1_patch.def \
+	  --out $(COMPACT_ECO3_DIR)/signoff/early
+
+# The floorplan check on the ECO's final layout, with its own utilization, each region held to its density in
+# release 1.4's final layout, measured first by the same check, plus the spares' cap.
+COMPACT_ECO3_SETTINGS := flow/settings_compact_eco3.tcl
+compact-eco3-floorplan-check: $(COMPACT_ECO3_FINAL).odb
+	@source $(COMPACT_REAL)/tech/tech.sh && rm -f $(COMPACT_ECO3_DIR)/floorplan_start.txt && \
+	env GRADE_SETTINGS=$(COMPACT_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) STAGE_DB=$(COMPACT_FINAL).odb NETLIST=$(ECO2_SYNTH) \
+	  FLOORPLAN_FIGURES=$(COMPACT_ECO3_DIR)/floorplan_start.txt $(layout_tool) $(FLOORPLAN_CHECK) > $(COMPACT_ECO3_DIR)/floorplan_start.log 2>&1; \
+	test $$(wc -l < $(COMPACT_ECO3_DIR)/floorplan_start.txt) -eq 4 \
+	  || { echo "compact-eco3-floorplan-check: no region densities of the start, see $(COMPACT_ECO3_DIR)/floorplan_start.log"; exit 1; }
+	@source $(COMPACT_REAL)/tech/tech.sh && status=0; \
+	env GRADE_SETTINGS=$(COMPACT_ECO3_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) STAGE_DB=$(COMPACT_ECO3_FINAL).odb NETLIST=$(ECO2_SYNTH) \
+	  FLOORPLAN_BASELINE=$(COMPACT_ECO3_DIR)/floorplan_start.txt $(layout_tool) $(FLOORPLAN_CHECK) > $(COMPACT_ECO3_DIR)/floorplan_check.log 2>&1 \
+	  || status=$$?; grep -E '^(PASS|FAIL|INFO)' $(COMPACT_ECO3_DIR)/floorplan_check.log | grep -v '^PASS scan chain'; \
+	grep -q '^[0-9]* passed, 0 failed' $(COMPACT_ECO3_DIR)/floorplan_check.log && [ $$status -eq 0 ] \
+	  || { echo "compact-eco3-floorplan-check: failed, log $(COMPACT_ECO3_DIR)/floorplan_check.log"; exit 1; }
+
+# the ECO's final layout with its spare groups ringed, macros coloured by role as for release 1.4
+compact-eco3-picture: $(COMPACT_ECO3_FINAL).def
+	@mkdir -p $(COMPACT_ECO3_DIR)/pictures && rm -f $(COMPACT_ECO3_DIR)/pictures/spares.png
+	@source $(COMPACT_REAL)/tech/tech.sh && DEF=$(COMPACT_ECO3_FINAL).def PICTURE_DIR=$(COMPACT_ECO3_DIR)/pictures \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_spares.tcl > $(COMPACT_ECO3_DIR)/pictures.log 2>&1
+	@test -s $(COMPACT_ECO3_DIR)/pictures/spares.png || { grep '^picture:' $(COMPACT_ECO3_DIR)/pictures.log; exit 1; }
+	@echo "picture: $(COMPACT_ECO3_DIR)/pictures/spares.png"
+
+# the ECO's views, each timing model held to its own timing, and its abstract against release 1.4's
+COMPACT_ECO3_HANDOFF_DIR := $(COMPACT_ECO3_DIR)/handoff
+compact-eco3-handoff: compact-eco3
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(COMPACT_ECO3_FINAL) HANDOFF_DIR=$(COMPACT_ECO3_HANDOFF_DIR) \
+	  POWER_LOG=$(COMPACT_ECO3_CHECK_DIR)/power/power.log
+
+compact-eco3-compare-lef:
+	$(call compare_lef,$(COMPACT_HANDOFF_DIR)/sge.lef,$(COMPACT_ECO3_HANDOFF_DIR)/sge.lef,compact-eco3-compare-lef)

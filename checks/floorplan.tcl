@@ -63,10 +63,27 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
-set sized [expr {$netlist_area / $core_area}]
+
+# Spare cells (release 1.5) are found by name; their area joins the netlist's,
+# and the utilization target of a layout with spares is that release's own.
+set spare_area 0.0
+set spare_cells 0
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  incr spare_cells
+  set spare_area [expr {$spare_area + [box_area [$inst getBBox]]}]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend spare_flops [$inst getName]
+  }
+}
+if {$spare_cells} {
+  puts [format "INFO spare cells: %d, %.1f um2, %d of them scan flops off the chains" $spare_cells $spare_area [llength $spare_flops]]
+}
+set sized [expr {($netlist_area + $spare_area) / $core_area}]
 verdict utilization [expr {abs($sized - $core_utilization) <= 0.005}] \
-  [format "netlist with scan flops and macros %.1f%% of the core, target %.1f%%" \
-    [expr {100 * $sized}] [expr {100 * $core_utilization}]]
+  [format "netlist with scan flops and macros%s %.1f%% of the core, target %.1f%%" \
+    [expr {$spare_cells ? " and spare cells" : ""}] [expr {100 * $sized}] [expr {100 * $core_utilization}]]
 
 set cell_area 0.0
 set macros {}
@@ -74,7 +91,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+  } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set cell_area [expr {$cell_area + [box_area [$inst getBBox]]}]
   }
 }
@@ -178,16 +195,48 @@ foreach inst [$block getInsts] {
       lappend intruders "[$inst getName] at $name"
     }
   }
-  if {[$master getType] ne "CORE_WELLTAP"} {
+  if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     set channel_cells [expr {$channel_cells + [overlap $box $channel_x1 $cluster_bottom $channel_x2 $cluster_top]}]
   }
 }
 verdict halos [expr {![llength $intruders]}] \
   "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
 set channel_area [expr {double($channel_x2 - $channel_x1) * ($cluster_top - $cluster_bottom)}]
+
+# A routed layout with spares is held to the densities of its start's final
+# layout (FLOORPLAN_BASELINE, written by this check with FLOORPLAN_FIGURES)
+# plus the spares' cap, and a placed one to the settings' limits.
+set baseline {}
+if {[info exists ::env(FLOORPLAN_BASELINE)] && $::env(FLOORPLAN_BASELINE) ne ""} {
+  set channel [open $::env(FLOORPLAN_BASELINE)]
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set baseline [lindex $line 0] [lindex $line 1]
+  }
+  close $channel
+  if {![info exists spare_cap]} {
+    puts "FAIL baseline: the settings give no spare_cap to add to $::env(FLOORPLAN_BASELINE)"
+    exit 1
+  }
+  foreach name {channel west east band} {
+    if {![dict exists $baseline $name]} {
+      puts "FAIL baseline: $::env(FLOORPLAN_BASELINE) gives no $name density"
+      exit 1
+    }
+  }
+}
+set figures_out {}
+proc density_verdict {name density limit detail} {
+  global baseline spare_cap figures_out
+  lappend figures_out "$name $density"
+  if {[dict size $baseline]} {
+    set limit [expr {[dict get $baseline $name] + $spare_cap}]
+    set detail [format "%s, start's final layout %.2f%% and %.0f point for spares" $detail \
+      [expr {100 * [dict get $baseline $name]}] [expr {100 * $spare_cap}]]
+  }
+  verdict "$name density" [expr {$density <= $limit}] [format "%s, limit %.2f%%" $detail [expr {100 * $limit}]]
+}
 set density [expr {$channel_cells / $channel_area}]
-verdict "channel density" [expr {$density <= $channel_density_limit}] \
-  [format "%.1f%% of the channel rows, limit %.0f%%" [expr {100 * $density}] [expr {100 * $channel_density_limit}]]
+density_verdict channel $density $channel_density_limit [format "%.2f%% of the channel rows" [expr {100 * $density}]]
 
 # regions outside the channel: west and east of the cluster and the south band, each
 # as cells over its rows free of macros and halos, where the settings give a limit
@@ -197,12 +246,16 @@ if {$region_density_limit ne ""} {
   foreach name {west east band} {
     lassign [dict get $figures $name] cells free
     set density [expr {$free > 0 ? $cells / $free : 1.0}]
-    verdict "$name density" [expr {$free > 0 && $density <= $region_density_limit}] \
-      [format "%.0f um2 of cells on %.0f um2 of free rows, %.1f%%, limit %.0f%%" $cells $free \
-        [expr {100 * $density}] [expr {100 * $region_density_limit}]]
+    density_verdict $name $density [expr {$free > 0 ? $region_density_limit : -1}] \
+      [format "%.0f um2 of cells on %.0f um2 of free rows, %.2f%%" $cells $free [expr {100 * $density}]]
   }
 } else {
   puts "INFO region densities outside the channel not checked: the settings give no region_density_limit"
+}
+if {[info exists ::env(FLOORPLAN_FIGURES)] && $::env(FLOORPLAN_FIGURES) ne ""} {
+  set channel [open $::env(FLOORPLAN_FIGURES) w]
+  puts $channel [join $figures_out \n]
+  close $channel
 }
 
 # pins
@@ -375,13 +428,14 @@ proc driving_flop {net} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
 
 set chain 0
 set on_chains 0
+set chained_names {}
 foreach {clock count} $scan_chains {
   for {set i 0} {$i < $count} {incr i} {
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -406,6 +460,7 @@ foreach {clock count} $scan_chains {
         }
         set flop [$load getInst]
         lappend flops $flop
+        lappend chained_names [$flop getName]
         dict set domains [clock_port [[$flop findITerm CLK] getNet]] 1
         if {[llength $flops] > $scan_flops} {
           set problem "chain loops"
@@ -430,7 +485,9 @@ foreach {clock count} $scan_chains {
     incr chain
   }
 }
-verdict "scan coverage" [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops on the $chain chains"
+set spare_on_chains [llength [lsearch -all -glob $chained_names spare_*]]
+verdict "scan coverage" [expr {$on_chains == $scan_flops + $spare_on_chains && $spare_on_chains == 0}] \
+  "$on_chains of $scan_flops scan flops on the $chain chains, $spare_on_chains of [llength $spare_flops] spare flops on them"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -48,7 +48,7 @@ proc floorplan_regions {run_master halo_um} {
 }
 
 # cell area and free row area of each region, in um2: a dict of name {cells free}
-# Tap cells and macros are not cells; the free rows leave out each macro with its halo.
+# Tap cells, fill and macros are not cells; the free rows leave out each macro with its halo.
 proc region_figures {regions halo_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -73,7 +73,7 @@ proc region_figures {regions halo_um} {
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     set b [$inst getBBox]
     set cell [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
     dict for {name boxes} $regions {
