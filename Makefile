@@ -160,13 +160,14 @@ floorplan-check: $(PLACED).odb
 # Every step runs, so that one report shows all that fails.
 # The benches of releases 1.0 to 1.2 and release 1.1's constraints on its synthesized netlist run in make signoff
 # alone: their inputs are the locked bench and patches and the RTL frozen at release 1.0, which no commit changes.
-# The steps of CI_STEPS build and check in turn; those of CI_SIGNOFF_STEPS, which only run the sign-off command on
-# what the first built, then go CI_JOBS at a time, each with its log in $(BUILD_REAL)/ci.
+# The steps of CI_STEPS build and check in turn; those of CI_SIGNOFF_STEPS, which mostly run the sign-off command on
+# what the first built, then go CI_JOBS at a time, each with its log in $(BUILD_REAL)/ci. The longest, release 1.5's
+# ECO and its checks, goes first.
 CI_STEPS := prove-lane-credit synth place equivalence floorplan-check check-xprop check-scan check-slvt check-gating \
   grade-place grade-equivalence grade-floorplan-check grade-check-scan \
   eco2-equivalence eco2-xprop grade-eco2-design \
   compact-place compact-equivalence compact-floorplan-check compact-region-case compare-pins-cases
-CI_SIGNOFF_STEPS := early grade-early compact-early eco2-early grade-eco2-early eco2-bench grade-eco2-bench
+CI_SIGNOFF_STEPS := compact-eco3-ci early grade-early compact-early eco2-early grade-eco2-early eco2-bench grade-eco2-bench
 CI_JOBS ?= 2
 ci:
 	@passed=0; failed=0; ci_start=$$SECONDS; mkdir -p $(BUILD_REAL)/ci; \
@@ -1080,7 +1081,8 @@ compact-region-case: eco2-synth $(PLACED).odb
 # flow/eco3_plan.py derives the groups from release 1.4's final DEF, eco3_patch.tcl places them and ties their
 # inputs, and eco3_finish.tcl routes the tie nets with every wire of the start held, then fills. Where the router
 # finds a spare pin shut in by the start's wires, or leaves a marker at a spare cell or tie net, that cell's sites
-# are avoided and the groups planned again.
+# are avoided and the groups planned again. The passes start from flow/eco3_avoid.txt, the list that the last
+# build ended with, so that a build of the same start needs one pass.
 COMPACT_ECO3_DIR := $(COMPACT_REAL)/eco3
 COMPACT_ECO3_FINAL := $(COMPACT_ECO3_DIR)/2_finish
 COMPACT_ECO3_CONFIG := signoff/sge_compact_eco3.toml
@@ -1093,13 +1095,18 @@ ECO3_ENV = GRADE_SETTINGS=$(COMPACT_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) RESU
 .PHONY: compact-eco3 compact-eco3-equivalence compact-eco3-early compact-eco3-checks compact-eco3-handoff \
   compact-eco3-compare-lef compact-eco3-picture compact-eco3-spares compact-eco3-spare-cases compact-eco3-floorplan-check
 
-$(COMPACT_ECO3_FINAL).sha: compact FORCE
-	@$(call stamp,$(COMPACT_FINAL).def $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_SETTINGS) $(FLOW)/eco3_plan.py \
+# release 1.4's final database, without its GDS
+.PHONY: compact-final
+compact-final: eco2-synth $(PLACED).odb
+	@$(COMPACT_MAKE) $(COMPACT_FINAL).odb
+
+$(COMPACT_ECO3_FINAL).sha: compact-final FORCE
+	@$(call stamp,$(COMPACT_FINAL).def $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_SETTINGS) $(FLOW)/eco3_avoid.txt $(FLOW)/eco3_plan.py \
 	  $(FLOW)/eco3_patch.tcl $(FLOW)/eco3_finish.tcl $(FLOW)/settings.tcl $(COMPACT_SETTINGS) $(FLOW)/common.tcl \
 	  $(FUNC_SDC) $(COMPACT_REAL)/tech/tech.sh,$(TOOL_VERSIONS) $(NUM_CORES) $(COMPACT_ECO3_PASSES))
 
 $(COMPACT_ECO3_FINAL).odb: $(COMPACT_ECO3_FINAL).sha
-	@mkdir -p $(COMPACT_ECO3_DIR)/reports && : > $(COMPACT_ECO3_DIR)/avoid.txt && rm -f $(COMPACT_ECO3_DIR)/2_finish.pass*.log
+	@mkdir -p $(COMPACT_ECO3_DIR)/reports && cp $(FLOW)/eco3_avoid.txt $(COMPACT_ECO3_DIR)/avoid.txt && rm -f $(COMPACT_ECO3_DIR)/2_finish.pass*.log
 	@source $(COMPACT_REAL)/tech/tech.sh && lefs="$$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS" && dir=$(COMPACT_ECO3_DIR) && \
 	for pass in $$(seq 1 $(COMPACT_ECO3_PASSES)); do \
 	  echo "eco3: pass $$pass: plan, patch and route, logs in $$dir"; rm -f $$dir/reports/eco3_drc.rpt; \
@@ -1107,7 +1114,9 @@ $(COMPACT_ECO3_FINAL).odb: $(COMPACT_ECO3_FINAL).sha
 	    $$dir $$lefs > $$dir/plan.log 2>&1 || { tail -n 5 $$dir/plan.log; exit 1; }; \
 	  env $(ECO3_ENV) $(layout_tool) $(FLOW)/eco3_patch.tcl > $$dir/1_patch.log 2>&1 || { tail -n 5 $$dir/1_patch.log; exit 1; }; \
 	  if env $(ECO3_ENV) $(layout_tool) $(FLOW)/eco3_finish.tcl > $$dir/2_finish.log 2>&1; then \
-	    grep -h -e '^plan: [0-9]* groups' -e '^plan: .* avoided' -e '^eco3 ' $$dir/plan.log $$dir/1_patch.log $$dir/2_finish.log; exit 0; \
+	    grep -h -e '^plan: [0-9]* groups' -e '^plan: .* avoided' -e '^eco3 ' $$dir/plan.log $$dir/1_patch.log $$dir/2_finish.log; \
+	    cmp -s $$dir/avoid.txt $(FLOW)/eco3_avoid.txt || echo "eco3: $$dir/avoid.txt differs from $(FLOW)/eco3_avoid.txt, which it can renew"; \
+	    exit 0; \
 	  fi; \
 	  cp $$dir/2_finish.log $$dir/2_finish.pass$$pass.log; \
 	  python3 $(FLOW)/eco3_plan.py avoid $$dir/spares.tcl $$dir/2_finish.log $$dir/reports/eco3_drc.rpt $$lefs > $$dir/avoid.new || exit 1; \
@@ -1192,3 +1201,26 @@ compact-eco3-handoff: compact-eco3
 
 compact-eco3-compare-lef:
 	$(call compare_lef,$(COMPACT_HANDOFF_DIR)/sge.lef,$(COMPACT_ECO3_HANDOFF_DIR)/sge.lef,compact-eco3-compare-lef)
+
+# CI's steps of release 1.5, in one job, since each needs the ECO's layout: the compact's final database, the ECO
+# without its GDS, the spare check and its cases, equivalence with the RTL and the sign-off command's early check
+.PHONY: compact-eco3-ci
+compact-eco3-ci:
+	@status=0; for step in compact-eco3-spares compact-eco3-spare-cases compact-eco3-equivalence compact-eco3-early; do \
+	  start=$$SECONDS; if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; status=1; fi; \
+	  echo "compact-eco3-ci: $$step $$result in $$((SECONDS - start)) s"; \
+	done; exit $$status
+
+# the project's checks on the final layout with the spares, at release 1.3's clocks and on its workload (the margin
+# check times release 1.4's stages, which the spares start from, against this final layout), then the spare check,
+# the floorplan check, the views with their Liberty check, and the abstract against release 1.4's
+compact-eco3-checks: compact-eco3
+	@status=0; $(COMPACT_MAKE) own-checks CHECK_DIR=$(COMPACT_ECO3_CHECK_DIR) OWN_CHECKS="$(OWN_CHECKS) check-reset-block" \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(COMPACT_ECO3_CHECK_DIR) XPROP_SOURCES=$(COMPACT_ECO3_FINAL).v \
+	  SCAN_NETLIST=$(COMPACT_ECO3_FINAL).v SLVT_NETLIST=$(COMPACT_ECO3_FINAL).v GATING_NETLIST=$(COMPACT_ECO3_FINAL).v \
+	  ROUTED=$(COMPACT_ECO3_FINAL) POWER_BENCH="$(ECO2_BENCH)" \
+	  RESET_BLOCK_NETLIST=$(COMPACT_ECO3_FINAL).v RESET_BLOCK_BENCH="$(ECO2_BENCH)"' || status=1; \
+	for step in compact-eco3-spares compact-eco3-floorplan-check compact-handoff compact-eco3-handoff compact-eco3-compare-lef; do \
+	  echo "compact-eco3-checks: $$step"; $(MAKE) --no-print-directory $$step || { echo "compact-eco3-checks: $$step FAILED"; status=1; }; \
+	done; \
+	echo "compact-eco3-checks: own checks, spare and floorplan checks, views and abstract ended with status $$status"; exit $$status
