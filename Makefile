@@ -1199,8 +1199,11 @@ compact-eco3-handoff: compact-eco3
 	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(COMPACT_ECO3_FINAL) HANDOFF_DIR=$(COMPACT_ECO3_HANDOFF_DIR) \
 	  POWER_LOG=$(COMPACT_ECO3_CHECK_DIR)/power/power.log
 
-compact-eco3-compare-lef:
-	$(call compare_lef,$(COMPACT_HANDOFF_DIR)/sge.lef,$(COMPACT_ECO3_HANDOFF_DIR)/sge.lef,compact-eco3-compare-lef)
+# release 1.4's abstract is written afresh beside the ECO's, so that this step never waits on compact-checks
+compact-eco3-compare-lef: compact-final
+	@$(MAKE) --no-print-directory HANDOFF_FINAL=$(COMPACT_FINAL) HANDOFF_DIR=$(COMPACT_ECO3_DIR)/start_handoff \
+	  $(COMPACT_ECO3_DIR)/start_handoff/sge.lef
+	$(call compare_lef,$(COMPACT_ECO3_DIR)/start_handoff/sge.lef,$(COMPACT_ECO3_HANDOFF_DIR)/sge.lef,compact-eco3-compare-lef)
 
 # CI's steps of release 1.5, in one job, since each needs the ECO's layout: the compact's final database, the ECO
 # without its GDS, the spare check and its cases, equivalence with the RTL and the sign-off command's early check
@@ -1220,7 +1223,7 @@ compact-eco3-checks: compact-eco3
 	  SCAN_NETLIST=$(COMPACT_ECO3_FINAL).v SLVT_NETLIST=$(COMPACT_ECO3_FINAL).v GATING_NETLIST=$(COMPACT_ECO3_FINAL).v \
 	  ROUTED=$(COMPACT_ECO3_FINAL) POWER_BENCH="$(ECO2_BENCH)" \
 	  RESET_BLOCK_NETLIST=$(COMPACT_ECO3_FINAL).v RESET_BLOCK_BENCH="$(ECO2_BENCH)"' || status=1; \
-	for step in compact-eco3-spares compact-eco3-floorplan-check compact-handoff compact-eco3-handoff compact-eco3-compare-lef; do \
+	for step in compact-eco3-spares compact-eco3-floorplan-check compact-eco3-handoff compact-eco3-compare-lef; do \
 	  echo "compact-eco3-checks: $$step"; $(MAKE) --no-print-directory $$step || { echo "compact-eco3-checks: $$step FAILED"; status=1; }; \
 	done; \
 	echo "compact-eco3-checks: own checks, spare and floorplan checks, views and abstract ended with status $$status"; exit $$status
