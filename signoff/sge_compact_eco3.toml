@@ -45,6 +45,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The command counts a net that the start lacks as rerouted, so each new tie net, four a group of 25 cells, is in
+# nets_rerouted. The goal holds the nets rerouted beyond those to 0: no net of release 1.4 may be routed again.
 [[goal]]
-figure = "nets_rerouted"
+figure = "nets_rerouted_beyond_ties"
+value = "nets_rerouted - 4 * cells_added / 25"
 max = 0
