@@ -71,6 +71,24 @@ sge_compact,setup_slack_ns,0.084434
 sge_compact,synth_cells,61529
 sge_compact,timed_endpoints,98052
 sge_compact,wire_length_um,635045
+sge_compact-eco3,bench_block_interval_cycles,437.8
+sge_compact-eco3,bench_idle_end_ns,10256.7
+sge_compact-eco3,bench_idle_start_ns,7529.7
+sge_compact-eco3,bench_load_end_ns,6275.28
+sge_compact-eco3,bench_load_start_ns,1901.17
+sge_compact-eco3,cell_area_um2,14031.4
+sge_compact-eco3,core_area_um2,34292.2
+sge_compact-eco3,die_area_um2,35113.3
+sge_compact-eco3,excepted_endpoints,412
+sge_compact-eco3,exceptions,14
+sge_compact-eco3,hold_slack_ns,0.005508
+sge_compact-eco3,max_delays_ns,0.8
+sge_compact-eco3,period_ns,0.909
+sge_compact-eco3,power_mw,86.5792
+sge_compact-eco3,setup_slack_ns,0.084418
+sge_compact-eco3,synth_cells,61529
+sge_compact-eco3,timed_endpoints,98052
+sge_compact-eco3,wire_length_um,636762
 sge_ddr5_8000,bench_block_interval_cycles,403.9
 sge_ddr5_8000,bench_idle_end_ns,8575.6
 sge_ddr5_8000,bench_idle_start_ns,6175.6
