@@ -206,6 +206,13 @@ the first line that matches a pattern into a copy.
    * - ``check-gating``
      - ``tests/cases/ungated.v``
      - ``gated_flop_percent 33.3``
+   * - ``check-scan``, with spares
+     - two copies of release 1.5's final netlist: one with a spare flop put
+       between two chained flops, one with a spare flop renamed outside
+       ``spare_*``
+     - "chain 2 runs through the spare flop spare_0_35_flop0, whose clock
+       is tied low"; "1 on no chain, such as u_fix_flop0"; the gating
+       check and the four-state check's flop list stop on both
 
 Post-route checks
 -----------------
@@ -524,3 +531,117 @@ without a shape that it can read). ``make compare-pins-cases`` runs it on
 with two pins swapped fails ("order differs from place 0"), and one with a
 pin moved to the other edge fails on both edges. ``make
 compact-compare-pins`` holds the compact's abstract to release 1.3's.
+
+``make xprop-1.0`` runs the four-state reset check on release 1.0's final
+netlist at its clocks (909 and 1,250 ps), in ``build/checks-1.0``, and ``make
+signoff`` runs it with the checks of the other releases. It fails there in
+21 of 66 runs, line for line as on release 1.1's netlist (run xprop-2).
+
+Spare cells
+-----------
+
+From release 1.5 the compact's layout holds groups of spare cells, each named
+``spare_<column>_<row>_<cell>``, and every check finds them by the pattern
+``spare_*``. A spare flop is idle while its clock pin is tied low by a tie
+cell, and an idle spare flop must drive nothing, because it holds an unknown
+value from power-up. One with a tied clock that drives a net stops every check
+that reads the netlist. A metal fix that gives a spare flop a clock makes it an
+ordinary flop, which is then counted, must be on a chain and is set unknown
+with its domain. Every check prints one line on the spares with their count,
+zero included, so that they are never left out unseen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - spare cells
+   * - ``check-scan``
+     - Idle spare flops are left out of the scan flops that the chains must
+       hold and are listed in ``scan/spare_flops.txt``. A chain that runs
+       through an idle spare flop fails, and so does any other scan flop on
+       no chain, whatever its name.
+   * - ``check-gating``
+     - Idle spare flops are left out of the flop count. Any other flop with a
+       tied clock still stops the check.
+   * - ``check-slvt``
+     - Spare cells are counted apart. The share is judged without them, which
+       is the stricter figure since they are all LVT, and is also printed with
+       them.
+   * - ``check-xprop``, ``check-reset-block``
+     - Idle spare flops are left out of the flops that a single-reset run sets
+       unknown, since no clock and no reset reaches them. They stay unknown
+       through every run, and no output reads them.
+   * - ``check-skew``
+     - A spare flop is a sink only once a clock reaches it. The check prints
+       how many spare flops are among the sinks.
+   * - ``check-clock-slew``
+     - The check prints how many spare pins lie in the clock networks.
+   * - ``check-idle-power``
+     - Both standard-cell figures include the spare cells. Their leakage at TT
+       is printed as ``spare_leakage_uw``. Their open outputs get no activity
+       and count among the pins without it.
+   * - ``check-correlation``
+     - The check prints how many of the 1,000 paths pass through a spare cell.
+   * - ``check-margins``
+     - The check prints the number of spare cells in each stage's design and
+       whether a timed path passes through one.
+   * - floorplan check
+     - The spares' area joins the netlist's in the utilization, which
+       release 1.5's settings give as 63.7%. Each region's density, fill
+       left out, is held to its figure on release 1.4's final layout, which
+       ``make compact-eco3-floorplan-check`` measures first with the same
+       check (``FLOORPLAN_FIGURES``, then ``FLOORPLAN_BASELINE``), plus the
+       spares' cap of 1 point. Spare flops must be on no chain.
+
+On release 1.5's netlist the first line that matches the scan check's bad
+input pattern ``'\.SE\(\w+\)'`` belongs to a spare flop, whose scan enable is
+tied; there the pattern ``'\.SE\((net|_)\w+\)'`` takes the first chained
+flop.
+
+``checks/spares.py`` judges the spare groups on the ECO's final DEF (``make
+compact-eco3-spares``). The hold-buffer blockages come from the compact's
+floorplan DEF (``compact/layout/3_pdn.def``), because placement removes them.
+Cell sizes, pin directions and macros come from the LEFs, and the mix, the
+tie cell and its load limit, the reach, the box, the halo and the planned
+number of groups from ``flow/spares.json``. A group is the set of cells whose
+names share ``spare_<column>_<row>_``. It prints one PASS or FAIL line for
+each item below and exits 1 on a failure, and 2 when an input or a section is
+missing, a line cannot be parsed, or a master is not in the LEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - item
+     - passes when
+   * - group count
+     - the DEF holds the planned number of groups, which must be above zero
+   * - mix
+     - every group holds exactly the mix, plus one tie cell for every 12 inputs
+       of the mix (4 for 48)
+   * - box
+     - every group fits a box 12 um wide and three rows high
+   * - coverage
+     - every point of the rows is within 25 um (Manhattan) of every cell corner
+       of at least one complete group; along each row the distance is found
+       exactly, across it on lines an eighth of a row apart, with half that
+       spacing added
+   * - keep-outs
+     - no spare cell overlaps a hold-buffer blockage, or a macro grown by its
+       2 um halo
+   * - ties
+     - every tie cell drives a single net of its own group, named
+       ``spare_<column>_<row>_tie<n>``, with at most 12 loads, and every load is
+       an input of a spare cell in that group
+   * - inputs tied
+     - every signal input of a spare logic cell is on a tie net of its own
+       group, so none is on a rail, on any other net or left open
+   * - outputs open
+     - no output of a spare logic cell is on a net
+
+``make compact-eco3-spare-cases`` (in CI) runs it on the final DEF and on two
+copies that ``tests/cases/spares/make_case.py`` writes from it: with the
+first group taken out (the check fails on the group count, 69 of 70, and on
+coverage) and with a spare output joined to a functional net (it fails on
+outputs open).

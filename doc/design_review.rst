@@ -342,3 +342,82 @@ before the first layout script was written.
        carry the resulting utilization (63.1%)
      - the compact's floorplan and floorplan check in CI (``make
        compact-place``, ``make compact-floorplan-check``)
+
+A reading of the plan for the spare cells (:doc:`specification`, Release
+1.5), hunting faults in an ECO on a finished layout, at mode changes and
+against the density, coverage and frozen-figure budgets, added P1 to P7.
+Each but P3 was fixed in the plan before the first script was written; P3
+holds for the later metal-only fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A square lattice of 50 groups at 20 um pitch leaves its squares'
+       centres exactly 20 um from the nearest point, so with a group spread
+       over 10 to 15 um the farthest cell is 22 to 27 um away and a 20 um
+       coverage check fails at once; points on macros must also be moved,
+       not dropped, which makes 96 groups.
+     - serious
+     - each group in a box of at most 12 um by three rows round its point,
+       coverage of 25 um to a whole group's farthest cell, and the count
+       derived from release 1.4's free rows before the first run
+     - the spare check on the final DEF (``make compact-eco3-spares``:
+       70 groups, farthest row point 24.87 um, run eco3-1); the derivation
+       and goals in :doc:`eco3`
+   * - P2
+     - Lattice columns falling on the run buffers moved into the channel's
+       pin strips beside its own points would add 1.2 points to the region
+       held to 65% because 72% did not route.
+     - serious
+     - spare area capped at 1 point a region, read against release 1.4's
+       final figures; no group moved into the channel from outside
+     - the floorplan check with the spares in (``make
+       compact-eco3-floorplan-check``: channel 61.37% to 62.28%, run
+       eco3-1); the plan's per-region figures in :doc:`eco3`
+   * - P3
+     - Taking out the fill under the groups and filling again renames
+       fill cells, which a frozen comparison of placement might count.
+     - minor
+     - not a fault here: the frozen figures of ``sge_compact-eco3`` count
+       no fill; the later metal-only fix keeps the fill as it stands and
+       holds ``base_layers``
+     - frozen figures of ``sge_compact-eco3`` (run eco3-1); the fix's
+       rules in :doc:`eco3`, Later metal-only fixes
+   * - P4
+     - One tie cell for a group's 48 inputs is about 50 fF on one net over
+       three rows, which fanout and capacitance checks can fail, with 48
+       pin accesses on one net.
+     - serious
+     - one ``TIELOx1`` for at most 12 inputs, four a group, beside its
+       cells
+     - sign-off's electrical items of ``sge_compact-eco3`` (run eco3-1);
+       the spare check's tie item
+   * - P5
+     - A goal on nets rerouted of "about the tie nets" counts new nets as
+       reroutes and would let a router's repair rip up functional nets
+       unseen.
+     - minor
+     - tie nets counted with the cells added; ``nets_rerouted`` has a goal
+       of 0, and the finish stage holds every start wire and stops if one
+       changed
+     - goals of ``sge_compact-eco3`` (run eco3-1)
+   * - P6
+     - Tie nets named by the router fall outside the ``spare*`` exception.
+     - minor
+     - tie nets named ``spare_<column>_<row>_tie<n>``, and the tie cells
+       ``tielo<n>`` so that no cell shares a net's name
+     - frozen logic item of ``sge_compact-eco3`` (run eco3-1)
+   * - P7
+     - The floorplan check reads the compact's utilization, 63.1%, from
+       its settings, and the spares add about half a point.
+     - minor
+     - the release's own settings (``flow/settings_compact_eco3.tcl``,
+       63.7%), and each region read with the spares in
+     - the floorplan check on the ECO's layout (run eco3-1)

@@ -869,3 +869,47 @@ timing, and the RC correlation and stage margins, measured again on this
 layout because its wires are shorter and denser (:doc:`flow`). The
 floorplan, with the budget of each region and the place of each macro
 group, is given in :doc:`floorplan`, Compact derivative.
+
+Release 1.5: spare cells
+------------------------
+
+Release 1.5 adds groups of spare cells to the compact's routed layout, so
+that a logic fix after the controller's tape-out can be made in the metal
+and via layers alone, without a new set of base masks. It is signed off as
+the level ``sge_compact-eco3`` (configuration
+``signoff/sge_compact_eco3.toml``, which includes the compact's locked
+limits, build folder ``build/compact/eco3``). The spares serve no function
+now: their inputs are tied low and their outputs are open, so the block
+does at its ports exactly what release 1.4 does, and its function,
+synthesized netlist, clocks, ports, pins, outline, macro places and every
+cell and wire of release 1.4 are unchanged. The first metal-only fix is a
+later release. The plan, the ECO and how a fix uses the spares are given in
+:doc:`eco3`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - release 1.5
+   * - group
+     - 2 ``SDFHx1``, 4 ``INVx2``, 2 ``BUFx4f``, 4 ``NAND2x1``, 4 ``NOR2x1``,
+       2 ``AOI22x1``, 2 ``OAI22x1``, 1 ``XOR2x1``, all LVT, with 4
+       ``TIELOx1`` for their 48 inputs: 25 cells, 2.829 um2
+   * - groups
+     - 70, every point of the rows within 25 um (Manhattan) of a whole
+       group's farthest cell
+   * - spare cells and area
+     - 1,750 cells, 198.0 um2, 0.58% of the core and 1.4% of the standard
+       cells' area; not counted as logic in the size figures
+   * - density added in each region
+     - at most 1 point over release 1.4's final layout (channel, west, east
+       and band)
+   * - starting utilization with the spares
+     - 63.7% (release 1.4: 63.1%)
+   * - scan chains
+     - 16, as before; the 140 spare flops are on none of them
+
+Every other target is release 1.4's, and the frozen figures against its
+final layout are 1,750 cells added, none removed or moved and no net
+rerouted.

@@ -654,6 +654,17 @@ compact changes no function, and its layout is what the checks above read.
 What is not checked
 -------------------
 
+* The spare cells of release 1.5 in use. They serve no function now, so no
+  bench drives them: the spare flops hold an unknown value from power-up and
+  no output reads any spare. Each spare gate's function is the kit's, and a
+  later metal-only fix is verified with the release that makes it. The
+  router's access to a spare pin that a fix will need was seen only for the
+  tie connections that the ECO routed.
+
+* Whether the spare groups' coverage of 25 um serves every fix. The spare
+  check holds every point of the rows within 25 um of a whole group, but not
+  that the nearest group has a free cell of the kind that a fix needs.
+
 * The unit areas behind the compact's region budgets. ``flow/unit_areas.tcl``
   gives a cell with a flat name to the unit that most named cells on its nets
   belong to, a rule that was not checked against the netlist's hierarchy, so

@@ -46,7 +46,7 @@ The commit is the one that the run built from a fresh clone with an empty build 
 
 | release | part | sign-off level | status | commit | run |
 |---|---|---|---|---|---|
-| 1.0 | DDR5-6400, 909 / 1,250 ps | `sge` | signed off <!-- RELEASE-1.0-STATUS --> | `a72c6a5` | signoff-1 |
+| 1.0 | DDR5-6400, 909 / 1,250 ps | `sge` | not signed off, passes the sign-off command but fails the four-state reset check | `a72c6a5` | signoff-1, xprop-2 |
 | 1.1 | read errors delivered as zero, ECO on 1.0 | `sge-eco1` | not signed off, passes the sign-off command but fails the four-state reset check | `9cd6e7c` | signoff-2 |
 | 1.2 | DDR5-8000 grade, 800 / 1,000 ps | `sge_ddr5_8000` | not signed off, as 1.1 | `755fcde` | signoff-3 |
 | 1.3 | reset release ECO on 1.1, DDR5-6400 | `sge-eco2` | signed off | `cc33ee5` | signoff-5 |
@@ -58,7 +58,7 @@ Run signoff-6 passed all six levels through the sign-off command again at `e1674
 
 ## Open items
 
-- The final netlists of releases 1.1 and 1.2 fail the four-state reset check (`eco1-xprop-netlist` and `grade-xprop-netlist` in [signoff/pending](signoff/pending)), a fault of the reset release that release 1.3 mends. `make signoff` therefore ends with status 1.
+- The final netlists of releases 1.0, 1.1 and 1.2 fail the four-state reset check (`xprop-netlist-1.0`, `eco1-xprop-netlist` and `grade-xprop-netlist` in [signoff/pending](signoff/pending), runs xprop-1 and xprop-2), a fault of the reset release that release 1.3 mends. Release 1.0 gets no ECO of its own, and `sge-eco2` replaces it. `make signoff` therefore ends with status 1.
 - Six mutants survive, listed in [signoff/pending](signoff/pending) with their causes: `mutant-0`, `-5`, `-12` and `-24` of the main draw and `mutant-92` and `-94` of the control draw.
 - The benches of releases 1.0 to 1.2 count the memory side ready one `mc_clk` edge early after some drains of a core reset (run drain-1). The 1.3 bench follows the interface's rule.
 - The compact keeps 8.1 ps of boundary hold at FF on its AXI inputs against release 1.3's 11.7 ps (run compact-4).
