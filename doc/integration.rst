@@ -562,6 +562,30 @@ is the top return FIFO macro in the east column. The top's grid and bumps may
 therefore drop at most 1.82% on VDD and 2.05% on VSS up to the block's M9
 straps. The power per area is about a fifth higher than release 1.3's.
 
+Release 1.5: spare cells
+------------------------
+
+Release 1.5, ``sge_compact-eco3``, is the compact of release 1.4 with 70
+groups of spare cells in its free rows (:doc:`specification`, Release 1.5,
+and :doc:`eco3`). The spares are tied off and drive nothing, so the top
+connects it exactly as it connects ``sge_compact``, and it replaces that part
+with no change at the top. ``make compact-eco3-handoff`` writes its views into
+``build/compact/eco3/handoff/`` from ``build/compact/eco3/2_finish.*``. The
+figures below come from run eco3-1 and its views.
+
+- The abstract equals release 1.4's but for its first line, which names the
+  layout (``make compact-eco3-compare-lef``): outline, pins, layers and
+  obstructions are unchanged.
+- The timing models agree with the part's own timing within 2.0 ps at SS,
+  TT and FF on all 1,482 port figures (``check-liberty``).
+- Clock arrival and port slack differ from release 1.4's by at most 0.8 ps;
+  the worst boundary hold at FF stays on the AXI inputs, 8.0 ps.
+- Static IR drop is 1.18% on VDD and 0.95% on VSS, as for release 1.4, and
+  power on the workload is 86.6 mW; the spares add 1.8 uW of leakage.
+- A later metal-only fix changes only M1 to M7 and V1 to V6. Its views are
+  delivered again, since its timing changes, but its outline, pins and
+  power straps stay.
+
 Placement
 ---------
 

@@ -875,3 +875,105 @@ compact-units`` gives each unit's cell area by region, and ``make
 compact-pictures`` draws the pictures. ``make compact-region-case`` runs
 the floorplan check's failing case, and ``make compare-pins-cases`` the pin
 comparison's cases.
+
+Release 1.5: spare cells
+------------------------
+
+Release 1.5 adds 70 groups of spare cells to the compact's routed layout, so
+that a logic fix after the controller's tape-out can be made in the metal and
+via layers alone (Winneba-SGE specification, Release 1.5, and Release 1.5
+spares). Each group holds two scan flops, four inverters, two buffers, four
+NAND2, four NOR2, two AOI22, two OAI22 and one XOR2, all LVT, with four tie
+cells that hold their 48 inputs low; 1,750 cells and 198.0 um2 in all. It is a
+physical ECO on release 1.4's final layout in ``build/compact/eco3``, signed
+off as the level ``sge_compact-eco3``. No cell of release 1.4 moves or goes
+away and no wire of it changes.
+
+.. figure:: ../runs/eco3-1.png
+   :width: 600
+
+   Final layout of the compact with its spare groups ringed in magenta (run
+   eco3-1).
+
+Sign-off
+~~~~~~~~
+
+Run eco3-1 passed every check of the sign-off command on the ECO's layout but
+the goal on reroutes, which counted the 280 new tie nets; the goal now bounds
+the nets rerouted beyond them, at 0. Every project check passed on the
+layout. The whole ``make signoff`` from a clean checkout is run signoff-7.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.5
+     - release 1.4
+     - run
+   * - setup at SS, hold at FF
+     - +84.4, +5.5 ps
+     - +84.4, +5.5 ps
+     - eco3-1, sign-off
+   * - IR drop VDD / VSS, power
+     - 1.18 / 0.95%, 86.6 mW
+     - the same
+     - eco3-1, sign-off
+   * - idle standard-cell power
+     - 4.1%, with 1.8 uW of spare leakage
+     - 4.1%
+     - eco3-1, check-idle-power
+   * - spare groups, cells, area
+     - 70, 1,750, 198.0 um2
+     - none
+     - eco3-1, spare check
+   * - farthest row point from a whole group
+     - 24.87 um (at most 25)
+     -
+     - eco3-1, spare check
+   * - density added, channel / west / east / band
+     - +0.91 / +0.71 / +0.88 / +0.97 points (at most 1)
+     -
+     - eco3-1, floorplan check
+   * - frozen figures
+     - 1,750 cells added, 0 removed, 0 moved; 280 nets rerouted, all new tie
+       nets
+     -
+     - eco3-1, sign-off
+   * - AXI inputs' boundary hold at FF
+     - 8.0 ps
+     - 8.1 ps
+     - eco3-1 and compact-4, integration figures
+
+Release 1.0's status changed with this release: the four-state reset check,
+run on its final netlist for the first time, fails 21 of 66 runs, line for
+line as on release 1.1's (run xprop-2), so release 1.0 passes the sign-off
+command but is not signed off. ``make signoff`` runs that check (``make
+xprop-1.0``) and lists its failure with those of releases 1.1 and 1.2.
+
+Open items
+~~~~~~~~~~
+
+* The spares serve no function yet; the first metal-only fix that uses them
+  is a later release.
+* The plan's staggered lattice was not used: built per region or over the
+  core it took the east region to its 1 point cap before the rows were
+  covered, and could not keep the channel's groups on its centre line. A
+  greedy cover placed the groups (Release 1.5 spares, Placement rules).
+* The command counts each new tie net as rerouted; the goal bounds the nets
+  rerouted beyond them at 0.
+* Release 1.4's open items hold.
+
+Make targets
+~~~~~~~~~~~~
+
+``make compact-eco3`` builds the ECO, ``make compact-eco3-checks`` runs every
+project check on its layout with the spare and floorplan checks, the views
+and the abstract comparison, and ``make compact-eco3-handoff`` writes the
+views. ``make compact-eco3-spares`` and ``make compact-eco3-spare-cases`` run
+the spare check and its failing cases, ``make compact-eco3-equivalence`` and
+``make compact-eco3-early`` the equivalence and early checks, and ``make
+compact-eco3-picture`` draws the picture.

@@ -27,8 +27,9 @@ eco2-2,"release 1.3, both parts: layouts of eco2-1","whole sign-off of sge-eco2 
 signoff-4,"five levels: 1.0, 1.1, grade as signoff-3; 1.3 as eco2-1","make signoff from a clean checkout of 8c30c82 (SIGNOFF PASS sge, sge-eco1, sge_ddr5_8000; OPEN sge-eco2; FAIL sge_ddr5_8000-eco2, design description not built)",64.3 / 63.0,354.4 / 104.3,0,4.6 / 6.4,as eco2-1,0,as eco2-1,signoff-4.rst
 signoff-5,"five levels, final DEFs as signoff-4","make signoff --release from a clean checkout of cc33ee5 (SIGNOFF PASS at all five levels; own checks pass on both 1.3 parts, check-xprop FAILED on 1.1 and grade, listed)",64.3 / 63.0,354.4 / 104.3,0,4.6 / 6.4,as eco2-1,0,as eco2-1,signoff-5.rst
 compact-1,"release 1.3 synthesis, compact die 35,113 um2, return FIFO in an east column","10_finish; every region under 65% at placement; own checks pass, check-liberty fails by 2.4 ps at m_axi_rdata[230] (107 um port wire); sign-off stopped after coverage, all passed",100.5,325.1,0,1.9,0,0,"22,989",compact-1.rst
-compact-2,"as compact-1","10_finish with port buffers kept from repair; check-liberty still fails by 2.4 ps (synthesis's buffer kept at its register)",107.4,265.2,0,5.3,0,0,,compact-2.rst
-compact-3,"as compact-1","10_finish with port buffers set at their pins; check-liberty within 2 ps; some pins one track apart; sign-off stopped after lvs, all passed",65.8,280.5,0,4.8,0,0,,compact-3.rst
-compact-4,"as compact-1","whole sign-off with --record: SIGNOFF PASS sge_compact, 29 passed; every own check and check-liberty pass; pins two tracks apart",84.4,286.4,0,5.5,0,0,"22,982",compact-4.rst
+compact-2,as compact-1,10_finish with port buffers kept from repair; check-liberty still fails by 2.4 ps (synthesis's buffer kept at its register),107.4,265.2,0,5.3,0,0,,compact-2.rst
+compact-3,as compact-1,"10_finish with port buffers set at their pins; check-liberty within 2 ps; some pins one track apart; sign-off stopped after lvs, all passed",65.8,280.5,0,4.8,0,0,,compact-3.rst
+compact-4,as compact-1,"whole sign-off with --record: SIGNOFF PASS sge_compact, 29 passed; every own check and check-liberty pass; pins two tracks apart",84.4,286.4,0,5.5,0,0,"22,982",compact-4.rst
 signoff-6,"six levels: releases 1.0 to 1.3 as signoff-5, the compact as compact-4","make signoff --release from a clean checkout of e1674ce (SIGNOFF PASS at all six levels; own checks pass on both 1.3 parts and the compact, check-xprop FAILED on 1.1 and grade, listed)",64.3 / 63.0 / 84.4,354.4 / 104.3 / 286.4,0,4.6 / 6.4 / 5.5,as eco2-1 and compact-4,0,as eco2-1 and compact-4,signoff-6.rst
 xprop-2,"release 1.0 final netlist (build of the signoff-1 DEF), release 1.1 final again","four-state reset check across the clock phases at 909 / 1,250 ps (1.0 fails 21 of 66, the same runs as 1.1; not signed off, listed)",,,,,,,,xprop-2.rst
+eco3-1,"compact-4's final layout with 70 spare groups (1,750 cells, 198.0 um2)","2_finish: every start wire held, 0 markers; whole sign-off with --record: 28 passed, goals failed on nets_rerouted 280 (the new tie nets), goal rewritten to the nets beyond them (0); every own check, spare and floorplan check, check-liberty and abstract pass",84.4,286.4,0,5.5,0,0,"23,180",eco3-1.rst

@@ -41,6 +41,11 @@ extraction, but for compact-4, whose ``core_clk`` setup and hold are
 sign-off's. Their overflow is that of the placement's global route; the area of
 compact-2 and compact-3 was not kept. The compact's die is 35,113 um2.
 
+The row eco3-1 is release 1.5's spare ECO on compact-4's final layout, in
+``build/compact/eco3``. Its setup and hold are sign-off's, its ``mc_clk``
+setup that of its start, and its area the finish stage's design area with the
+spares. Its tie nets were routed incrementally, with every start wire held.
+
 .. csv-table::
    :file: runs.csv
    :header-rows: 1
