@@ -83,6 +83,7 @@ sge_compact-eco3,excepted_endpoints,412
 sge_compact-eco3,exceptions,14
 sge_compact-eco3,hold_slack_ns,0.005508
 sge_compact-eco3,max_delays_ns,0.8
+sge_compact-eco3,nets_rerouted_beyond_ties,0
 sge_compact-eco3,period_ns,0.909
 sge_compact-eco3,power_mw,86.5792
 sge_compact-eco3,setup_slack_ns,0.084418
