@@ -404,10 +404,11 @@ holds for the later metal-only fix.
        reroutes and would let a router's repair rip up functional nets
        unseen.
      - minor
-     - tie nets counted with the cells added; ``nets_rerouted`` has a goal
-       of 0, and the finish stage holds every start wire and stops if one
-       changed
-     - goals of ``sge_compact-eco3`` (run eco3-1)
+     - tie nets counted with the cells added; since the sign-off command
+       counts each new net in ``nets_rerouted``, the goal bounds the nets
+       rerouted beyond the tie nets at 0, and the finish stage holds every
+       start wire and stops if one changed
+     - goals of ``sge_compact-eco3`` (runs eco3-1 and signoff-7)
    * - P6
      - Tie nets named by the router fall outside the ``spare*`` exception.
      - minor

@@ -296,8 +296,14 @@ Goals
 
 The goals on the frozen figures are set from the plan above before the
 first sign-off run: ``cells_added`` equal to the group count times 25,
-``cells_removed`` 0, ``cells_moved`` 0 and ``nets_rerouted`` 0. The tie nets
-are new nets and are counted with the cells added. The fill that the ECO
+``cells_removed`` 0, ``cells_moved`` 0 and no net of release 1.4 rerouted.
+The tie nets are new nets and are counted with the cells added. The
+sign-off command counts a net that the start lacks as rerouted, and
+``except`` does not take it out of that figure, so ``nets_rerouted`` reads
+280, the tie nets, four a group (run eco3-1). The goal is therefore written
+on ``nets_rerouted - 4 * cells_added / 25``, the nets rerouted beyond the
+tie nets, with a bound of 0. The finish stage's own comparison of every
+start net's wire backs it: none changed. The fill that the ECO
 takes out and puts back is not counted by these figures (release 1.3's ECO
 did the same).
 

@@ -900,8 +900,16 @@ Sign-off
 
 Run eco3-1 passed every check of the sign-off command on the ECO's layout but
 the goal on reroutes, which counted the 280 new tie nets; the goal now bounds
-the nets rerouted beyond them, at 0. Every project check passed on the
-layout. The whole ``make signoff`` from a clean checkout is run signoff-7.
+the nets rerouted beyond them, at 0. One ``make signoff`` from a clean
+checkout of ``359dca2`` (run signoff-7) gave ``SIGNOFF PASS`` at the six
+older levels and failed ``sge_compact-eco3`` only on the record check, since
+the new goal's figure had no row in ``runs/signoff.csv``. With the row added
+(``ad836be``, the value 0 that the run measured), the configuration run again
+in the same build under the release bars gave ``SIGNOFF PASS
+sge_compact-eco3: 30 passed``. Every project check passed on the layout
+(``compact-eco3-checks``), and the views were built with the Liberty check
+within 2 ps and the abstract equal to release 1.4's. Release 1.5 has thus
+passed every check, but not yet in one ``make signoff`` alone.
 
 Figures
 ~~~~~~~

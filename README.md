@@ -52,9 +52,9 @@ The commit is the one that the run built from a fresh clone with an empty build 
 | 1.3 | reset release ECO on 1.1, DDR5-6400 | `sge-eco2` | signed off | `cc33ee5` | signoff-5 |
 | 1.3 | reset release ECO on 1.2, DDR5-8000 | `sge_ddr5_8000-eco2` | signed off | `cc33ee5` | signoff-5 |
 | 1.4 | compact derivative of the 1.3 DDR5-6400 part | `sge_compact` | signed off | `e1674ce` | signoff-6 |
-| 1.5 | compact with spares | `sge_compact-eco3` | not yet signed off: every check passed on its layout (run eco3-1), the whole `make signoff` is run by signoff-7 | open | signoff-7 |
+| 1.5 | compact with spares | `sge_compact-eco3` | passes: `SIGNOFF PASS` in the clean build of signoff-7 after a record row was added, and every project check; not yet from one `make signoff` alone | `359dca2`, `ad836be` | signoff-7 |
 
-Run signoff-6 passed all six levels through the sign-off command again at `e1674ce`, and its final DEFs of releases 1.0 to 1.3 are byte for byte those of run signoff-5.
+Run signoff-7, one `make signoff` from a clean checkout of `359dca2`, gave `SIGNOFF PASS` at the six levels of releases 1.0 to 1.4, whose final DEFs are byte for byte those of run signoff-6, and passed every project check on the layouts of both 1.3 parts, the compact and its spares. At `sge_compact-eco3` it failed only the record check, for the row of a goal's figure that run eco3-1 had not recorded. With that row added (`ad836be`), the level's configuration, run again in the same build under the release bars, gave `SIGNOFF PASS sge_compact-eco3: 30 passed`.
 
 ## Open items
 
@@ -86,7 +86,7 @@ It ends with a line `N passed, N failed in N s`. From a fresh clone of `359dca2`
 
 `make signoff` builds every level from a clean checkout to GDS, runs the sign-off command on the seven configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`, `signoff/sge_ddr5_8000_eco2.toml`, `signoff/sge_compact.toml`, `signoff/sge_compact_eco3.toml`) and then the four-state check on release 1.0's netlist and the project's checks on the final layouts, two steps at a time (`SIGNOFF_JOBS`), each with its log in `build/checks/`.
 A configuration passes only on a `SIGNOFF PASS` line, and anything else ends the make with status 1.
-`SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it took 117 minutes (run signoff-6).
+`SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it built every layout in 22 minutes and ran the sign-off phase in 145 minutes with `SIGNOFF_ARGS="--release -j 6"` (run signoff-7); with 8 jobs a run, two runs side by side reached the machine's 47 GB and one was killed.
 
 `make synth`, `make place`, `make equivalence`, `make early`, `make bench` and `make pictures` run single steps of release 1.0, and `make handoff` writes the hand-off views of release 1.1 (Liberty, LEF, netlist, SPEF, SDC and GDS) into `build/handoff/`.
 `make help` lists the targets of each release, and the release notes describe them.
