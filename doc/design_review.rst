@@ -408,7 +408,7 @@ holds for the later metal-only fix.
        counts each new net in ``nets_rerouted``, the goal bounds the nets
        rerouted beyond the tie nets at 0, and the finish stage holds every
        start wire and stops if one changed
-     - goals of ``sge_compact-eco3`` (runs eco3-1 and signoff-7)
+     - goals of ``sge_compact-eco3`` (runs eco3-1, signoff-7 and signoff-8)
    * - P6
      - Tie nets named by the router fall outside the ``spare*`` exception.
      - minor

@@ -908,8 +908,14 @@ the new goal's figure had no row in ``runs/signoff.csv``. With the row added
 in the same build under the release bars gave ``SIGNOFF PASS
 sge_compact-eco3: 30 passed``. Every project check passed on the layout
 (``compact-eco3-checks``), and the views were built with the Liberty check
-within 2 ps and the abstract equal to release 1.4's. Release 1.5 has thus
-passed every check, but not yet in one ``make signoff`` alone.
+within 2 ps and the abstract equal to release 1.4's. One ``make signoff``
+from a clean checkout of ``fa8195c`` under the release bars (run signoff-8)
+then gave ``SIGNOFF PASS`` at all seven levels, rebuilt every final DEF byte
+for byte, passed every project check on the layouts of both 1.3 parts, the
+compact and its spares, and built the spares' views, with the Liberty check
+within 2.0 ps at SS, TT and FF. Its status of 1 came only from the listed
+four-state misses of releases 1.0 to 1.2. Release 1.5 is signed off at
+``fa8195c``.
 
 Figures
 ~~~~~~~

@@ -98,7 +98,8 @@ finish stage compares every start net's wire and found none changed. The
 goal now bounds ``nets_rerouted - 4 * cells_added / 25``, the nets rerouted
 beyond the tie nets, at 0 (commit ``ea94fa8``); ``--only frozen,goals``
 then read ``nets_rerouted_beyond_ties=0``. The whole sign-off under the
-release bars is run by run signoff-7.
+release bars was run by runs signoff-7 and signoff-8 (all seven levels pass in
+one make in signoff-8).
 
 Against run compact-4
 ---------------------

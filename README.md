@@ -52,9 +52,9 @@ The commit is the one that the run built from a fresh clone with an empty build 
 | 1.3 | reset release ECO on 1.1, DDR5-6400 | `sge-eco2` | signed off | `cc33ee5` | signoff-5 |
 | 1.3 | reset release ECO on 1.2, DDR5-8000 | `sge_ddr5_8000-eco2` | signed off | `cc33ee5` | signoff-5 |
 | 1.4 | compact derivative of the 1.3 DDR5-6400 part | `sge_compact` | signed off | `e1674ce` | signoff-6 |
-| 1.5 | compact with spares | `sge_compact-eco3` | passes: `SIGNOFF PASS` in the clean build of signoff-7 after a record row was added, and every project check; not yet from one `make signoff` alone | `359dca2`, `ad836be` | signoff-7 |
+| 1.5 | compact with spares | `sge_compact-eco3` | signed off | `fa8195c` | signoff-8 |
 
-Run signoff-7, one `make signoff` from a clean checkout of `359dca2`, gave `SIGNOFF PASS` at the six levels of releases 1.0 to 1.4, whose final DEFs are byte for byte those of run signoff-6, and passed every project check on the layouts of both 1.3 parts, the compact and its spares. At `sge_compact-eco3` it failed only the record check, for the row of a goal's figure that run eco3-1 had not recorded. With that row added (`ad836be`), the level's configuration, run again in the same build under the release bars, gave `SIGNOFF PASS sge_compact-eco3: 30 passed`.
+Run signoff-8, one `make signoff` from a clean checkout of `fa8195c` under the release bars, gave `SIGNOFF PASS` at all seven levels, built every final DEF byte for byte as runs signoff-6 and eco3-1, and passed every project check on the layouts of both 1.3 parts, the compact and its spares, with the compact's views built. It ended with status 1 only for the listed four-state misses of releases 1.0 to 1.2.
 
 ## Open items
 
@@ -86,7 +86,7 @@ It ends with a line `N passed, N failed in N s`. From a fresh clone of `359dca2`
 
 `make signoff` builds every level from a clean checkout to GDS, runs the sign-off command on the seven configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`, `signoff/sge_ddr5_8000_eco2.toml`, `signoff/sge_compact.toml`, `signoff/sge_compact_eco3.toml`) and then the four-state check on release 1.0's netlist and the project's checks on the final layouts, two steps at a time (`SIGNOFF_JOBS`), each with its log in `build/checks/`.
 A configuration passes only on a `SIGNOFF PASS` line, and anything else ends the make with status 1.
-`SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it built every layout in 22 minutes and ran the sign-off phase in 145 minutes with `SIGNOFF_ARGS="--release -j 6"` (run signoff-7); with 8 jobs a run, two runs side by side reached the machine's 47 GB and one was killed.
+`SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. From an empty build folder it built every layout in 20 minutes and ran the sign-off phase in 147 minutes with `SIGNOFF_ARGS="--release -j 6"`, at most 43.0 GB in use (run signoff-8); with 8 jobs a run, two runs side by side reached the machine's 47 GB and one was killed (run signoff-7).
 
 `make synth`, `make place`, `make equivalence`, `make early`, `make bench` and `make pictures` run single steps of release 1.0, and `make handoff` writes the hand-off views of release 1.1 (Liberty, LEF, netlist, SPEF, SDC and GDS) into `build/handoff/`.
 `make help` lists the targets of each release, and the release notes describe them.
