@@ -33,6 +33,42 @@ close $channel
 file delete -force $folder/in/stages
 file copy $stages $folder/in/stages
 
+# A metal-only fix builds a new register from a spare flop of another name, so
+# the hints' line for that register names the flop of the netlist instead.
+if {[info exists ::env(EQ_REGISTERS)] && $::env(EQ_REGISTERS) ne ""} {
+  set channel [open $::env(EQ_REGISTERS)]
+  set renames {}
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+    if {[llength $line] != 2} {
+      puts stderr "eqcheck_job: cannot read '$line' in $::env(EQ_REGISTERS)"
+      exit 1
+    }
+    lappend renames {*}$line
+  }
+  close $channel
+  set channel [open $folder/in/stages/ladder.txt]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach {source instance} $renames {
+    set found 0
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+      set fields [split [lindex $lines $index] \t]
+      if {[lindex $fields 0] eq $source && [lindex $fields 1] eq "kept"} {
+        lset lines $index [join [lreplace $fields 2 2 $instance] \t]
+        incr found
+      }
+    }
+    if {$found != 1} {
+      puts stderr "eqcheck_job: $found lines for register $source in the synthesis hints"
+      exit 1
+    }
+  }
+  set channel [open $folder/in/stages/ladder.txt w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+}
+
 # An x of the reference (a read past the end of a vector, say) lets any value of the netlist pass, as in the RTL.
 set channel [open $folder/in/ref.findings]
 set kinds [lmap line [split [read $channel] \n] { lindex $line 0 }]
