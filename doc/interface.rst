@@ -318,34 +318,85 @@ Read errors
 -----------
 
 Beats are counted two to a read, whatever RLAST says, so that a line never
-takes data from another line's beats.
+takes data from another line's beats. The engine issues no exclusive read, so
+EXOKAY counts as an error response like SLVERR and DECERR. Every index that
+falls on a zeroed offset, a duplicate too, gets zero.
 
-The engine issues no exclusive read, so EXOKAY counts as an error response
-like SLVERR and DECERR. The response is judged beat by beat. A line whose first beat is OKAY and whose
-second is not delivers its elements at offsets 0 to 3 as returned and those at
-offsets 4 to 7 as zero, and every index that falls on a zeroed offset, a
-duplicate too, gets zero.
-
-Release 1.0 used a beat with an error response as returned, so its data
-reached the gathered stream. Release 1.1 delivers such a beat as zero, and
-changes nothing else at the ports: an early or a missing RLAST has the same
-outcome in both releases, and ``m_axis_tuser[0]`` is set on the same block.
+Two rules are in use. Under release 1.1's rule each beat is judged by its own
+response, and a beat with an error response is delivered as zero. Under
+release 1.6's rule a line whose first beat has an error response is delivered
+as zero in full, at offsets 0 to 7, whatever its second beat returns. This
+suits a memory controller that gives an uncorrectable line's error response
+on the line's first beat only. A second beat with an error response is zero
+under both rules. Release 1.0 used a beat with an error response as returned.
+``m_axis_tuser[0]`` is set on the same blocks under every rule, and nothing
+else at the ports differs between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 50 50
+
+   * - part
+     - rule
+   * - DDR5-6400 part, releases 1.1 to 1.3
+     - release 1.1
+   * - DDR5-8000 part, releases 1.2 and 1.3
+     - release 1.1
+   * - compact, releases 1.4 and 1.5
+     - release 1.1
+   * - compact, from release 1.6
+     - release 1.6
+
+The table gives the elements of one line at offsets 0 to 3 (first beat) and 4
+to 7 (second beat). In every case the line's block, if it is sent, has
+``m_axis_tuser[0]`` set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
    * - returned beats
-     - outcome
-   * - ``m_axi_rresp`` not OKAY on a beat
-     - every element taken from the beat is delivered as zero; the block has
-       ``m_axis_tuser[0]`` set
-   * - RLAST high on the first beat of a read (early RLAST)
-     - the line's second beat is taken as zero; the next beat is the first
-       beat of the next read; the block has ``m_axis_tuser[0]`` set
+     - release 1.1's rule
+     - release 1.6's rule
+   * - error response on the first beat, OKAY on the second
+     - offsets 0 to 3 zero, 4 to 7 as returned
+     - offsets 0 to 7 zero
+   * - OKAY on the first beat, error response on the second
+     - offsets 0 to 3 as returned, 4 to 7 zero
+     - offsets 0 to 3 as returned, 4 to 7 zero
+   * - error response on both beats
+     - offsets 0 to 7 zero
+     - offsets 0 to 7 zero
+   * - RLAST high on the first beat of a read (early RLAST), first beat OKAY
+     - offsets 0 to 3 as returned, 4 to 7 zero, and the next beat is the
+       first beat of the next read
+     - as under release 1.1's rule
+   * - early RLAST on a first beat with an error response
+     - offsets 0 to 7 zero, and the next beat is the first beat of the next
+       read
+     - as under release 1.1's rule
    * - RLAST low on the second beat of a read (missing RLAST)
-     - the beat is taken as the second beat; the block has
-       ``m_axis_tuser[0]`` set
+     - the beat is taken as the second beat and judged as above
+     - the beat is taken as the second beat and judged as above
+   * - missing RLAST, error response on the first beat, OKAY on the second
+     - offsets 0 to 3 zero, 4 to 7 as returned
+     - offsets 0 to 7 zero
+   * - a line with an error response on its first beat, then an OKAY line
+     - the OKAY line as returned
+     - the OKAY line as returned
+   * - beats of either kind taken just before ``m_axi_rready`` falls, and
+       delivered after it rises again
+     - as when returned without back-pressure
+     - as when returned without back-pressure
+   * - ``mc_rst_n`` asserted between the two beats of a line
+     - the line is lost and delivered as zero at offsets 0 to 7 (Resets),
+       and the first line read after the reset is judged on its own beats
+     - as under release 1.1's rule
+   * - ``core_rst_n`` alone while a line with an error response on its first
+       beat is in flight
+     - the line's block is discarded and its beats are dropped (Resets), and
+       the first line read after the reset is judged on its own beats
+     - as under release 1.1's rule
 
 Resets
 ------
