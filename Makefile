@@ -57,6 +57,7 @@ help:
 	@echo "release 1.3: make eco2 | grade-eco2 | eco2-bench | grade-eco2-bench | eco2-equivalence | eco2-xprop | eco2-checks | grade-eco2-checks | eco2-handoff | grade-eco2-handoff | eco2-compare-lef | grade-eco2-compare-lef"
 	@echo "release 1.4 compact: make compact-place | compact-floorplan-check | compact-equivalence | compact-early | compact | compact-checks | compact-handoff | compact-compare-pins | compact-units | compact-pictures | compact-region-case"
 	@echo "release 1.5 spares: make compact-eco3 | compact-eco3-spares | compact-eco3-spare-cases | compact-eco3-floorplan-check | compact-eco3-equivalence | compact-eco3-early | compact-eco3-checks | compact-eco3-handoff | compact-eco3-compare-lef | compact-eco3-picture"
+	@echo "release 1.6 fix: make eco4-bench | eco4-synth | compact-eco4 | compact-eco4-spares | compact-eco4-spare-cases | compact-eco4-equivalence | compact-eco4-early | compact-eco4-floorplan-check | compact-eco4-checks | compact-eco4-handoff | compact-eco4-compare-lef | compact-eco4-mask-layers | compact-eco4-picture"
 
 # technology set-up
 TECH_INPUTS := flow/tech/kit.tcl flow/tech/dont_use.tcl flow/tech/rc.tcl flow/tech/rc_fitted.tcl
@@ -161,13 +162,16 @@ floorplan-check: $(PLACED).odb
 # The benches of releases 1.0 to 1.2 and release 1.1's constraints on its synthesized netlist run in make signoff
 # alone: their inputs are the locked bench and patches and the RTL frozen at release 1.0, which no commit changes.
 # The steps of CI_STEPS build and check in turn; those of CI_SIGNOFF_STEPS, which mostly run the sign-off command on
-# what the first built, then go CI_JOBS at a time, each with its log in $(BUILD_REAL)/ci. The longest, release 1.5's
-# ECO and its checks, goes first.
+# what the first built, then go CI_JOBS at a time, each with its log in $(BUILD_REAL)/ci. The first steps build the
+# compact to its final database and releases 1.5 and 1.6 on it, so that the checks of both fixes can go side by side;
+# the longest, release 1.6's, goes first.
 CI_STEPS := prove-lane-credit synth place equivalence floorplan-check check-xprop check-scan check-slvt check-gating \
   grade-place grade-equivalence grade-floorplan-check grade-check-scan \
   eco2-equivalence eco2-xprop grade-eco2-design \
-  compact-place compact-equivalence compact-floorplan-check compact-region-case compare-pins-cases
-CI_SIGNOFF_STEPS := compact-eco3-ci early grade-early compact-early eco2-early grade-eco2-early eco2-bench grade-eco2-bench
+  compact-place compact-equivalence compact-floorplan-check compact-region-case compare-pins-cases \
+  eco4-synth compact-eco4-layout
+CI_SIGNOFF_STEPS := compact-eco4-ci compact-eco3-ci early grade-early compact-early eco2-early grade-eco2-early eco2-bench \
+  grade-eco2-bench eco4-bench
 CI_JOBS ?= 2
 ci:
 	@passed=0; failed=0; ci_start=$$SECONDS; mkdir -p $(BUILD_REAL)/ci; \
@@ -209,23 +213,28 @@ $(FINAL).gds: $(FINAL).gds.sha
 	  || { tail -20 $(FINAL).gds.log; exit 1; }
 
 # the whole sign-off of release 1.0, of the 1.1 ECO, of the DDR5-8000 grade, of both 1.3 parts, of the 1.4
-# compact and of its 1.5 spares, then the four-state reset check on release 1.0's final netlist and the project's
-# checks on the final layouts of the 1.1 ECO, the grade, both 1.3 parts, the compact and its spares;
+# compact, of its 1.5 spares and of its 1.6 fix, then the four-state reset check on release 1.0's final netlist and
+# the project's checks on the final layouts of the 1.1 ECO, the grade, both 1.3 parts, the compact, its spares and
+# its fix;
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. Each step's result is summed up at the end.
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG) $(COMPACT_CONFIG) $(COMPACT_ECO3_CONFIG)
-SIGNOFF_CHECKS := xprop-1.0 eco-checks grade-checks eco2-checks grade-eco2-checks compact-checks compact-eco3-checks
-# The sign-off runs, then the checks, go SIGNOFF_JOBS at a time, each with NUM_CORES threads and its own log in
-# $(CHECK_DIR); the layouts are all built before the first starts.
+SIGNOFF_CONFIGS = signoff/sge.toml $(ECO_CONFIG) $(GRADE_CONFIG) $(ECO2_CONFIG) $(GRADE_ECO2_CONFIG) $(COMPACT_CONFIG) \
+  $(COMPACT_ECO3_CONFIG) $(COMPACT_ECO4_CONFIG)
+SIGNOFF_CHECKS := xprop-1.0 eco-checks grade-checks eco2-checks grade-eco2-checks compact-checks compact-eco3-checks \
+  compact-eco4-checks
+# The sign-off runs, then the checks, go SIGNOFF_JOBS at a time, each with its own log in $(CHECK_DIR); the layouts
+# are all built before the first starts. Two sign-off runs of 8 threads each outgrew the machine's 47 GB (run
+# signoff-7), and two of 6 peaked at 43 GB (run signoff-8), so a run takes SIGNOFF_THREADS threads.
 SIGNOFF_JOBS ?= 2
-signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design compact compact-eco3
+SIGNOFF_THREADS ?= 6
+signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-design compact compact-eco3 eco4-synth compact-eco4
 	@status=0; summary=""; mkdir -p $(CHECK_DIR); \
 	for step in $(SIGNOFF_CONFIGS) $(SIGNOFF_CHECKS); do \
 	  while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n || true; done; \
 	  log=$(CHECK_DIR)/signoff_$$(basename $$step .toml).out; rm -f $$log.status; \
 	  echo "signoff: $$step started at $$(date -u +%H:%M:%S), log $$log"; \
 	  case $$step in \
-	    *.toml) ( if signoff run $$step -j $(NUM_CORES) $(SIGNOFF_ARGS) > $$log 2>&1; then echo 0; else echo $$?; fi > $$log.status ) & ;; \
+	    *.toml) ( if signoff run $$step -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $$log 2>&1; then echo 0; else echo $$?; fi > $$log.status ) & ;; \
 	    *) ( if $(MAKE) --no-print-directory $$step > $$log 2>&1; then echo 0; else echo $$?; fi > $$log.status ) & ;; \
 	  esac; \
 	done; wait; \
@@ -245,7 +254,7 @@ signoff: $(FINAL).gds $(ECO_FINAL).gds grade-layout eco2 grade-eco2 grade-eco2-d
 	  esac; \
 	  summary="$$summary  $$step: $$result"$$'\n'; \
 	done; \
-	printf 'signoff: sign-off of the seven configurations and the own checks:\n%s' "$$summary"; \
+	printf 'signoff: sign-off of the eight configurations and the own checks:\n%s' "$$summary"; \
 	echo "signoff: ended with status $$status"; exit $$status
 
 # the project's checks beside sign-off, each with its result: passed, FAILED or not applicable with the reason
@@ -1227,3 +1236,201 @@ compact-eco3-checks: compact-eco3
 	  echo "compact-eco3-checks: $$step"; $(MAKE) --no-print-directory $$step || { echo "compact-eco3-checks: $$step FAILED"; status=1; }; \
 	done; \
 	echo "compact-eco3-checks: own checks, spare and floorplan checks, views and abstract ended with status $$status"; exit $$status
+
+# release 1.6: the first metal-only fix on the compact's spare cells (doc/eco4.rst)
+# The patches of eco/ are applied after release 1.3's to a copy, which is synthesized by the release script;
+# that netlist is the sign-off's files.synth, against which the fixed layout's netlist is compared.
+ECO4_PATCHES := $(ECO2_PATCHES) eco/eco4_rtl.patch eco/eco4_bench.patch
+ECO4_RUNS := eco/eco4_runs
+ECO4_DIR := $(BUILD_REAL)/eco4
+ECO4_SRC := $(BUILD)/eco4/src
+ECO4_DESIGN := $(BUILD)/eco4/design.json
+ECO4_SYNTH := $(ECO4_DIR)/synth/$(TOP).v
+ECO4_BENCH = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(ECO4_DESIGN))
+COMPACT_ECO4_CONFIG := signoff/sge_compact_eco4.toml
+.PHONY: eco4-src eco4-synth eco4-equivalence eco4-bench
+
+$(ECO4_DIR)/src.sha: FORCE
+	@$(call stamp,$(RTL) $(wildcard tb/*.sv) $(DESIGN) $(ECO4_PATCHES) $(ECO4_RUNS) eco/design.py,)
+
+$(ECO4_DESIGN): $(ECO4_DIR)/src.sha
+	@echo "eco4: $(ECO4_PATCHES) onto a copy in $(ECO4_SRC)"
+	@rm -rf $(ECO4_SRC) && mkdir -p $(ECO4_SRC) && cp -r rtl tb $(ECO4_SRC)/
+	@for patch in $(ECO4_PATCHES); do patch -s -p1 -d $(ECO4_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@python3 eco/design.py $(DESIGN) $(ECO4_SRC) $@ $(ECO4_RUNS)
+
+eco4-src: $(ECO4_DESIGN)
+
+eco4-synth: $(ECO4_DESIGN)
+	@$(MAKE) --no-print-directory synth DESIGN=$(ECO4_DESIGN) BUILD=$(BUILD)/eco4 NUM_CORES=$(NUM_CORES)
+
+# the synthesized netlist against the patched RTL
+eco4-equivalence: eco4-synth
+	@$(MAKE) --no-print-directory synth-equivalence DESIGN=$(ECO4_DESIGN) BUILD=$(BUILD)/eco4 NUM_CORES=$(NUM_CORES)
+
+# the 1.6 bench on the patched copy
+eco4-bench: $(ECO4_DESIGN)
+	signoff run $(COMPACT_ECO4_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco4-bench
+
+# the fix on release 1.5's final database
+# eco4_patch.tcl connects the listed spare pins and moves the listed pins, and takes out the wires of every
+# net whose pins change; eco4_finish.tcl routes those nets and the new ones with every other wire held, on
+# the layers that the fix may change, and stops if any held wire changed or the router left a marker.
+COMPACT_ECO4_DIR := $(COMPACT_REAL)/eco4
+COMPACT_ECO4_FINAL := $(COMPACT_ECO4_DIR)/2_finish
+COMPACT_ECO4_CHECK_DIR := $(COMPACT_ECO4_DIR)/checks
+ECO4_SPARES := flow/eco4_spares.txt
+ECO4_SIGNAL_LAYERS := M2-M5
+ECO4_CLOCK_LAYERS := M4-M5
+ECO4_ENV = GRADE_SETTINGS=$(COMPACT_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) RESULTS_DIR=$(COMPACT_ECO4_DIR) \
+  REPORTS_DIR=$(COMPACT_ECO4_DIR)/reports START_DB=$(COMPACT_ECO3_FINAL).odb ECO4_SPARES=$(ECO4_SPARES) \
+  ECO4_SIGNAL_LAYERS=$(ECO4_SIGNAL_LAYERS) ECO4_CLOCK_LAYERS=$(ECO4_CLOCK_LAYERS) SDC_FILE=$(FUNC_SDC)
+.PHONY: compact-eco4
+
+$(COMPACT_ECO4_DIR)/1_patch.sha: $(COMPACT_ECO3_FINAL).odb FORCE
+	@$(call stamp,$(COMPACT_ECO3_FINAL).def $(ECO4_SPARES) $(FLOW)/eco4_patch.tcl $(FLOW)/settings.tcl $(COMPACT_SETTINGS) \
+	  $(FLOW)/common.tcl $(COMPACT_REAL)/tech/tech.sh,$(TOOL_VERSIONS) $(NUM_CORES))
+
+$(COMPACT_ECO4_DIR)/1_patch.odb: $(COMPACT_ECO4_DIR)/1_patch.sha
+	@echo "eco4 patch: $(ECO4_SPARES) on $(COMPACT_ECO3_FINAL).odb, log $(COMPACT_ECO4_DIR)/1_patch.log"
+	@mkdir -p $(COMPACT_ECO4_DIR)/reports && source $(COMPACT_REAL)/tech/tech.sh && \
+	  env $(ECO4_ENV) $(layout_tool) $(FLOW)/eco4_patch.tcl > $(COMPACT_ECO4_DIR)/1_patch.log 2>&1 \
+	  || { tail -n 5 $(COMPACT_ECO4_DIR)/1_patch.log; exit 1; }
+	@grep -h '^eco4 ' $(COMPACT_ECO4_DIR)/1_patch.log
+
+$(COMPACT_ECO4_DIR)/1_patch.def $(COMPACT_ECO4_DIR)/1_patch.v: $(COMPACT_ECO4_DIR)/1_patch.odb
+
+$(COMPACT_ECO4_FINAL).sha: $(COMPACT_ECO4_DIR)/1_patch.odb FORCE
+	@$(call stamp,$(COMPACT_ECO4_DIR)/1_patch.def $(FLOW)/eco4_finish.tcl $(FLOW)/settings.tcl $(COMPACT_SETTINGS) \
+	  $(FLOW)/common.tcl $(FUNC_SDC) $(COMPACT_REAL)/tech/tech.sh,$(TOOL_VERSIONS) $(NUM_CORES) $(ECO4_SIGNAL_LAYERS) $(ECO4_CLOCK_LAYERS))
+
+$(COMPACT_ECO4_FINAL).odb: $(COMPACT_ECO4_FINAL).sha
+	@echo "eco4 finish: route the changed and new nets, log $(COMPACT_ECO4_DIR)/2_finish.log"
+	@source $(COMPACT_REAL)/tech/tech.sh && env $(ECO4_ENV) $(layout_tool) $(FLOW)/eco4_finish.tcl \
+	  > $(COMPACT_ECO4_DIR)/2_finish.log 2>&1 || { grep '^eco4 ' $(COMPACT_ECO4_DIR)/2_finish.log; tail -n 5 $(COMPACT_ECO4_DIR)/2_finish.log; exit 1; }
+	@grep -h '^eco4 ' $(COMPACT_ECO4_DIR)/2_finish.log
+
+$(COMPACT_ECO4_FINAL).def $(COMPACT_ECO4_FINAL).v $(COMPACT_ECO4_FINAL).spef: $(COMPACT_ECO4_FINAL).odb
+
+$(COMPACT_ECO4_FINAL).gds.sha: $(COMPACT_ECO4_FINAL).odb FORCE
+	@$(call stamp,$(COMPACT_ECO4_FINAL).def $(FLOW)/gds.py $(COMPACT_REAL)/tech/tech.sh,)
+
+$(COMPACT_ECO4_FINAL).gds: $(COMPACT_ECO4_FINAL).gds.sha
+	@echo "gds: $(FLOW)/gds.py, log $(COMPACT_ECO4_FINAL).gds.log"
+	@source $(COMPACT_REAL)/tech/tech.sh && python3 $(FLOW)/gds.py $(COMPACT_ECO4_FINAL).def $@ > $(COMPACT_ECO4_FINAL).gds.log 2>&1 \
+	  || { tail -20 $(COMPACT_ECO4_FINAL).gds.log; exit 1; }
+
+compact-eco4: $(COMPACT_ECO4_FINAL).gds
+
+# the fixed database without its GDS, for CI
+.PHONY: compact-eco4-layout
+compact-eco4-layout: $(COMPACT_ECO4_FINAL).odb
+
+# release 1.6 checks: the spare check against the fix's list of used spares and its cases, equivalence of the
+# fixed netlist with the patched RTL, the early check on the patched layout, and the project's checks
+.PHONY: compact-eco4-spares compact-eco4-spare-cases compact-eco4-equivalence compact-eco4-early \
+  compact-eco4-floorplan-check compact-eco4-checks compact-eco4-ci
+
+compact-eco4-spares: $(COMPACT_ECO4_FINAL).def
+	@source $(COMPACT_REAL)/tech/tech.sh && python3 checks/spares.py $< $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_OPTIONS) \
+	  --used $(ECO4_SPARES)
+
+# the good DEF, a used spare pin left on its tie net, and release 1.5's two cases, each failing on its own item
+compact-eco4-spare-cases: $(COMPACT_ECO4_FINAL).def
+	@source $(COMPACT_REAL)/tech/tech.sh || exit 1; cases=tests/cases/spares; out=$(COMPACT_ECO4_DIR)/cases; failed=0; mkdir -p $$out; \
+	for case in good:0: used_left_tied:1:used_cells group_removed:1:group_count output_connected:1:outputs_open; do \
+	  name=$${case%%:*}; wanted=$$(echo $$case | cut -d: -f2); item=$$(echo $$case | cut -d: -f3 | tr _ ' '); def=$<; \
+	  if [ $$name != good ]; then def=$$out/$$name.def; python3 $$cases/make_case.py $$name $< $$def \
+	    || { echo "compact-eco4-spare-cases: $$name could not be made"; failed=1; continue; }; fi; \
+	  status=0; python3 checks/spares.py $$def $(COMPACT_LAYOUT_DIR)/3_pdn.def $(SPARES_OPTIONS) --used $(ECO4_SPARES) \
+	    > $$out/$$name.log || status=$$?; \
+	  if [ $$status -eq $$wanted ] && { [ -z "$$item" ] || grep -q "^FAIL $$item:" $$out/$$name.log; }; then \
+	    echo "compact-eco4-spare-cases: $$name exit $$status$${item:+, $$item fails}, as wanted"; \
+	  else echo "compact-eco4-spare-cases: $$name exit $$status, wanted $$wanted$${item:+ with $$item failing}, log $$out/$$name.log"; failed=1; fi; \
+	done; exit $$failed
+
+# The synthesis hints name the new register by its RTL name, so flow/eco4_registers.txt gives the spare flop instead.
+compact-eco4-equivalence: $(COMPACT_ECO4_FINAL).v eco4-synth
+	@EQ_REGISTERS=flow/eco4_registers.txt $(COMPACT_MAKE) equivalence-of DESIGN=$(ECO4_DESIGN) SYNTH_DIR=$(ECO4_DIR)/synth \
+	  EQ_NETLIST=$(COMPACT_ECO4_FINAL).v EQ_DIR=$(COMPACT_ECO4_DIR)/equivalence
+
+# constraints and connections of the patched layout, before the changed nets are routed
+compact-eco4-early: $(COMPACT_ECO4_DIR)/1_patch.def
+	signoff run $(COMPACT_ECO4_CONFIG) -j $(NUM_CORES) -D stage=1_patch --early $< --out $(COMPACT_ECO4_DIR)/signoff/early
+
+# The floorplan check on the fixed layout, each region held to its density in release 1.5's final layout, measured
+# first by the same check, plus the spares' cap. The used spare flops of the list count as chain flops.
+compact-eco4-floorplan-check: $(COMPACT_ECO4_FINAL).odb
+	@source $(COMPACT_REAL)/tech/tech.sh && rm -f $(COMPACT_ECO4_DIR)/floorplan_start.txt && \
+	env GRADE_SETTINGS=$(COMPACT_ECO3_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) STAGE_DB=$(COMPACT_ECO3_FINAL).odb NETLIST=$(ECO2_SYNTH) \
+	  FLOORPLAN_FIGURES=$(COMPACT_ECO4_DIR)/floorplan_start.txt $(layout_tool) $(FLOORPLAN_CHECK) > $(COMPACT_ECO4_DIR)/floorplan_start.log 2>&1; \
+	test $$(wc -l < $(COMPACT_ECO4_DIR)/floorplan_start.txt) -eq 4 \
+	  || { echo "compact-eco4-floorplan-check: no region densities of the start, see $(COMPACT_ECO4_DIR)/floorplan_start.log"; exit 1; }
+	@source $(COMPACT_REAL)/tech/tech.sh && status=0; \
+	env GRADE_SETTINGS=$(COMPACT_ECO3_SETTINGS) LIMITS_TOML=$(COMPACT_LIMITS) STAGE_DB=$(COMPACT_ECO4_FINAL).odb NETLIST=$(ECO2_SYNTH) \
+	  FLOORPLAN_BASELINE=$(COMPACT_ECO4_DIR)/floorplan_start.txt FLOORPLAN_USED_SPARES=$(ECO4_SPARES) \
+	  $(layout_tool) $(FLOORPLAN_CHECK) > $(COMPACT_ECO4_DIR)/floorplan_check.log 2>&1 \
+	  || status=$$?; grep -E '^(PASS|FAIL|INFO)' $(COMPACT_ECO4_DIR)/floorplan_check.log | grep -v '^PASS scan chain'; \
+	grep -q '^[0-9]* passed, 0 failed' $(COMPACT_ECO4_DIR)/floorplan_check.log && [ $$status -eq 0 ] \
+	  || { echo "compact-eco4-floorplan-check: failed, log $(COMPACT_ECO4_DIR)/floorplan_check.log"; exit 1; }
+
+# CI's steps of release 1.6 in one job: the fixed layout without its GDS, the spare check and its cases, equivalence
+# with the patched RTL and the sign-off command's early check
+compact-eco4-ci:
+	@status=0; for step in compact-eco4-spares compact-eco4-spare-cases compact-eco4-equivalence compact-eco4-early; do \
+	  start=$$SECONDS; if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; status=1; fi; \
+	  echo "compact-eco4-ci: $$step $$result in $$((SECONDS - start)) s"; \
+	done; exit $$status
+
+# The project's checks on the fixed layout, on the 1.6 bench for power and reset blocking, then the spare check, the
+# floorplan check, the views and the abstract against release 1.5's. SCAN_USED_SPARES reaches the scan check in its
+# environment, as make exports a variable given on its command line.
+compact-eco4-checks: compact-eco4 $(ECO4_DESIGN)
+	@status=0; $(COMPACT_MAKE) own-checks CHECK_DIR=$(COMPACT_ECO4_CHECK_DIR) OWN_CHECKS="$(OWN_CHECKS) check-reset-block" \
+	  OWN_CHECK_ARGS='CHECK_DIR=$(COMPACT_ECO4_CHECK_DIR) XPROP_SOURCES=$(COMPACT_ECO4_FINAL).v \
+	  SCAN_NETLIST=$(COMPACT_ECO4_FINAL).v SCAN_USED_SPARES=$(ECO4_SPARES) SLVT_NETLIST=$(COMPACT_ECO4_FINAL).v \
+	  GATING_NETLIST=$(COMPACT_ECO4_FINAL).v ROUTED=$(COMPACT_ECO4_FINAL) POWER_BENCH="$(ECO4_BENCH)" \
+	  RESET_BLOCK_NETLIST=$(COMPACT_ECO4_FINAL).v RESET_BLOCK_BENCH="$(ECO4_BENCH)"' || status=1; \
+	for step in compact-eco4-spares compact-eco4-floorplan-check compact-eco4-handoff compact-eco4-compare-lef \
+	  compact-eco4-mask-layers; do \
+	  echo "compact-eco4-checks: $$step"; $(MAKE) --no-print-directory $$step || { echo "compact-eco4-checks: $$step FAILED"; status=1; }; \
+	done; \
+	echo "compact-eco4-checks: own checks, spare and floorplan checks, views, abstract and mask layers ended with status $$status"; \
+	exit $$status
+
+# release 1.6 views, the abstract against release 1.5's own, the mask layers that changed, and a picture of the fix
+COMPACT_ECO4_HANDOFF_DIR := $(COMPACT_ECO4_DIR)/handoff
+COMPACT_ECO4_MASK_START := $(COMPACT_ECO3_FINAL).gds
+.PHONY: compact-eco4-handoff compact-eco4-compare-lef compact-eco4-mask-layers compact-eco4-picture
+
+compact-eco4-handoff: compact-eco4
+	@$(MAKE) --no-print-directory handoff HANDOFF_FINAL=$(COMPACT_ECO4_FINAL) HANDOFF_DIR=$(COMPACT_ECO4_HANDOFF_DIR) \
+	  POWER_LOG=$(COMPACT_ECO4_CHECK_DIR)/power/power.log
+
+# Release 1.5's abstract is written into a folder of release 1.6's own, since make signoff may run release 1.5's
+# checks, which write its hand-off folder, beside these.
+compact-eco4-compare-lef:
+	@$(MAKE) --no-print-directory HANDOFF_FINAL=$(COMPACT_ECO3_FINAL) HANDOFF_DIR=$(COMPACT_ECO4_DIR)/start_handoff \
+	  $(COMPACT_ECO4_DIR)/start_handoff/sge.lef
+	$(call compare_lef,$(COMPACT_ECO4_DIR)/start_handoff/sge.lef,$(COMPACT_ECO4_HANDOFF_DIR)/sge.lef,compact-eco4-compare-lef)
+
+# The list is a report for the mask order and judges nothing, so the step fails only when the comparison does not finish.
+compact-eco4-mask-layers: $(COMPACT_ECO4_MASK_START) $(COMPACT_ECO4_FINAL).gds
+	@echo "mask layers: $^ layer by layer, about 8 minutes, log $(COMPACT_ECO4_DIR)/mask_layers.log"
+	@source $(COMPACT_REAL)/tech/tech.sh && test -f "$$KLAYOUT_TECH_FILE" \
+	  || { echo "compact-eco4-mask-layers: no KLAYOUT_TECH_FILE from $(COMPACT_REAL)/tech/tech.sh"; exit 1; }; \
+	rm -f $(COMPACT_ECO4_DIR)/mask_layers.txt; status=0; \
+	python3 checks/mask_layers.py $^ $$KLAYOUT_TECH_FILE > $(COMPACT_ECO4_DIR)/mask_layers.txt \
+	  2> $(COMPACT_ECO4_DIR)/mask_layers.log || status=$$?; \
+	cat $(COMPACT_ECO4_DIR)/mask_layers.txt; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(COMPACT_ECO4_DIR)/mask_layers.txt | grep -q '^mask layers that differ: '; then \
+	  tail -n 3 $(COMPACT_ECO4_DIR)/mask_layers.log; \
+	  echo "compact-eco4-mask-layers: FAILED with exit $$status, no final list of differing layers"; exit 1; fi
+
+compact-eco4-picture: $(COMPACT_ECO4_FINAL).def
+	@mkdir -p $(COMPACT_ECO4_DIR)/pictures && rm -f $(COMPACT_ECO4_DIR)/pictures/eco4.png
+	@source $(COMPACT_REAL)/tech/tech.sh && DEF=$(COMPACT_ECO4_FINAL).def ECO4_SPARES=$(ECO4_SPARES) \
+	  ECO4_NETS=$(COMPACT_ECO4_DIR)/eco4_nets.txt PICTURE_DIR=$(COMPACT_ECO4_DIR)/pictures \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW)/picture_eco4.tcl > $(COMPACT_ECO4_DIR)/pictures.log 2>&1
+	@test -s $(COMPACT_ECO4_DIR)/pictures/eco4.png || { grep '^picture:' $(COMPACT_ECO4_DIR)/pictures.log; exit 1; }
+	@echo "picture: $(COMPACT_ECO4_DIR)/pictures/eco4.png"

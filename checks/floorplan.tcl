@@ -485,9 +485,35 @@ foreach {clock count} $scan_chains {
     incr chain
   }
 }
-set spare_on_chains [llength [lsearch -all -glob $chained_names spare_*]]
-verdict "scan coverage" [expr {$on_chains == $scan_flops + $spare_on_chains && $spare_on_chains == 0}] \
-  "$on_chains of $scan_flops scan flops on the $chain chains, $spare_on_chains of [llength $spare_flops] spare flops on them"
+
+# spare flops that a metal fix uses, named in its list (FLOORPLAN_USED_SPARES), belong on the chains
+set used_flops {}
+if {[info exists ::env(FLOORPLAN_USED_SPARES)] && $::env(FLOORPLAN_USED_SPARES) ne ""} {
+  set channel [open $::env(FLOORPLAN_USED_SPARES)]
+  foreach line [split [read $channel] \n] {
+    set name [lindex [regexp -all -inline {\S+} [lindex [split $line #] 0]] 0]
+    if {[lsearch -exact $spare_flops $name] >= 0 && [lsearch -exact $used_flops $name] < 0} {
+      lappend used_flops $name
+    }
+  }
+  close $channel
+}
+set spare_on_chains 0
+set used_on_chains 0
+foreach name [lsearch -all -inline -glob $chained_names spare_*] {
+  if {[lsearch -exact $used_flops $name] >= 0} {
+    incr used_on_chains
+  } else {
+    incr spare_on_chains
+  }
+}
+set detail "$on_chains of $scan_flops scan flops on the $chain chains, $spare_on_chains of [llength $spare_flops] spare flops on them"
+if {[llength $used_flops]} {
+  set detail "$on_chains of $scan_flops scan flops and [llength $used_flops] used spare flops on the $chain chains,\
+    $used_on_chains used and $spare_on_chains of [expr {[llength $spare_flops] - [llength $used_flops]}] unused spare flops among them"
+}
+verdict "scan coverage" [expr {$on_chains == $scan_flops + $used_on_chains && $spare_on_chains == 0 &&
+  $used_on_chains == [llength $used_flops]}] $detail
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -15,6 +15,40 @@ if {[catch {read_netlist $netlist} cells]} {
   exit 2
 }
 
+# Spare flops that a metal fix uses are named in its list of used spares (SCAN_USED_SPARES, one
+# cell, pin and net a line); each must be clocked and on a chain, and every other spare stays idle.
+set used_list ""
+if {[info exists ::env(SCAN_USED_SPARES)]} {
+  set used_list $::env(SCAN_USED_SPARES)
+}
+set used {}
+if {$used_list ne ""} {
+  if {[catch {open $used_list} channel]} {
+    puts stderr "check-scan: $channel"
+    exit 2
+  }
+  set number 0
+  foreach line [split [read $channel] \n] {
+    incr number
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {![llength $words]} continue
+    if {[llength $words] != 3} {
+      puts stderr "check-scan: $used_list:$number: cannot parse: [string trim $line]"
+      exit 2
+    }
+    set name [lindex $words 0]
+    if {![regexp {^spare_\d+_\d+_} $name] || [lsearch -exact $used $name] >= 0} continue
+    if {![info exists cell($name)]} {
+      puts stderr "check-scan: $used_list names $name, which the netlist lacks"
+      exit 1
+    }
+    if {[regexp {^(DFF|SDF)} $cell($name)]} {
+      lappend used $name
+    }
+  }
+  close $channel
+}
+
 # Scan loads of a net: the SI pins and scan_out ports that it reaches through
 # buffers, inverters and assignments, each with the inversions on the way.
 proc scan_loads {net inversions depth} {
@@ -118,6 +152,20 @@ if {[catch idle_spare_flops spares]} {
 foreach inst $spares {
   set spare($inst) 1
 }
+foreach inst $used {
+  if {[info exists spare($inst)]} {
+    puts stderr "check-scan: $inst is a used spare flop in $used_list, but its clock is tied low"
+    exit 1
+  }
+}
+if {$used_list ne ""} {
+  foreach inst [lsort [array names cell spare_*]] {
+    if {[regexp {^(DFF|SDF)} $cell($inst)] && ![info exists spare($inst)] && [lsearch -exact $used $inst] < 0} {
+      puts stderr "check-scan: $inst is clocked, but $used_list does not list it as used"
+      exit 1
+    }
+  }
+}
 set scan_flops 0
 set off_chains {}
 foreach inst [lsort [array names cell]] {
@@ -139,6 +187,13 @@ puts -nonewline $list [join [concat $spares {""}] \n]
 close $list
 puts "spare flops: [llength $spares] (spare_*, clock tied low, outputs open), left out of the $scan_flops scan flops\
   that the chains must hold, listed in $folder/spare_flops.txt"
+if {$used_list ne ""} {
+  set placed {}
+  foreach inst $used {
+    lappend placed "$inst on chain $chained($inst)"
+  }
+  puts "used spare flops: [llength $used] of $used_list ([join $placed {, }]), counted with the scan flops"
+}
 puts "scan chains: $chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, [llength [lsearch -all $inverts 1]] inverting"
 
 # chain table and sources for the bench

@@ -49,6 +49,34 @@ def read_settings(path):
     return settings
 
 
+def plain(name):
+    """A DEF name without its escapes, as the used list writes it."""
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Pins of the used list, each (cell, pin) with its net, in the list's order."""
+    used = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise InputError(f"{path}:{number}: cannot parse: {line.strip()}")
+            cell, pin, net = words
+            if (cell, pin) in used:
+                raise InputError(f"{path}:{number}: {cell} {pin} is listed twice")
+            used[(cell, pin)] = net
+    if not any(SPARE_CELL.match(cell) for cell, _ in used):
+        raise InputError(f"{path}: no spare cell in the list")
+    return used
+
+
 def read_lefs(paths):
     masters = {}
     sites = {}
@@ -207,9 +235,10 @@ def connections(tokens, path, number):
     return pairs
 
 
-def read_nets(handle, path, counter, end):
+def read_nets(handle, path, counter, end, watched):
     """Read a NETS or SPECIALNETS section. Only the connection part of each entry is split,
-    since the wiring after it is most of the file."""
+    since the wiring after it is most of the file. Nets of spare cells and of the watched
+    instances are kept."""
     count = 0
     kept = {}
     head = []
@@ -236,14 +265,15 @@ def read_nets(handle, path, counter, end):
             raise InputError(f"{path}:{counter[0]}: net without a name")
         pairs = connections(head, path, counter[0])
         count += 1
-        if end == "SPECIALNETS" or head[1].startswith("spare") or any(instance.startswith("spare") for instance, _ in pairs):
+        if (end == "SPECIALNETS" or head[1].startswith("spare")
+                or any(instance.startswith("spare") or plain(instance) in watched for instance, _ in pairs)):
             kept[head[1]] = pairs
         wiring = words[-1] != ";"
         head = []
     raise InputError(f"{path}: END {end} is missing")
 
 
-def read_design(path, masters):
+def read_design(path, masters, watched):
     design = {"units": None, "die": None, "rows": [], "spares": {}, "macros": [], "misnamed": [],
               "nets": {}, "special": {}, "blockages": []}
     counter = [0]
@@ -295,7 +325,7 @@ def read_design(path, masters):
             elif key in ("NETS", "SPECIALNETS"):
                 sections.add(key)
                 expected = section_count(words, path, counter)
-                found, kept = read_nets(handle, path, counter, key)
+                found, kept = read_nets(handle, path, counter, key, watched)
                 if found != expected:
                     raise InputError(f"{path}: {key} says {expected}, holds {found}")
                 design["nets" if key == "NETS" else "special"] = kept
@@ -448,7 +478,7 @@ def worst_on_line(y, left, right, groups):
         start = end
 
 
-def check_coverage(groups, design, settings, sites, complete):
+def check_coverage(groups, design, settings, sites, complete, reaching):
     units = design["units"]
     reach = settings["reach_um"]
     extents = {}
@@ -462,7 +492,7 @@ def check_coverage(groups, design, settings, sites, complete):
                           min(x - y for x, y in corners), max(x - y for x, y in corners))
         names.append(group)
     if not extents:
-        return False, "no complete, placed group to reach the rows from"
+        return False, f"no placed group to reach the rows from ({len(complete)} {reaching})"
     values = [extents[group] for group in names]
 
     # Each row is read on horizontal lines an eighth of a row apart, each of them exactly
@@ -492,7 +522,7 @@ def check_coverage(groups, design, settings, sites, complete):
     figure = (value + spacing / 2) / units
     detail = (f"worst point ({x / units:.3f}, {y / units:.3f}) um lies {value / units:.3f} um from the farthest cell of "
               f"{group_name(nearest)}, {figure:.3f} um with half the line spacing, limit {reach} um, "
-              f"{len(names)} complete groups")
+              f"{len(names)} {reaching}")
     return figure <= reach, detail
 
 
@@ -539,7 +569,7 @@ def on_rail(instance, pin, rails):
     return (instance, pin) in rails[0] or pin in rails[1]
 
 
-def check_ties(design, settings, masters, pin_nets, rails):
+def check_ties(design, settings, masters, pin_nets, rails, used_groups):
     spares = design["spares"]
     tie = settings["tie"]
     output = pin_kinds(masters, tie)[1]
@@ -549,12 +579,16 @@ def check_ties(design, settings, masters, pin_nets, rails):
     faults = []
     most = 0
     driven = set()
+    unloaded = 0
     ties = [name for name, cell in sorted(spares.items()) if cell["master"] == tie]
     for name in ties:
         group = spares[name]["group"]
         nets = pin_nets.get((name, output), [])
         if on_rail(name, output, rails):
             faults.append(f"{name} drives a rail")
+        elif not nets and group in used_groups:
+            unloaded += 1
+            continue
         if len(nets) != 1:
             faults.append(f"{name} is on {len(nets)} nets")
             continue
@@ -578,6 +612,8 @@ def check_ties(design, settings, masters, pin_nets, rails):
         if TIE_NET.match(net) and net not in driven:
             faults.append(f"{net} has no tie cell of its group")
     detail = f"{counted(len(ties), 'tie cell')}, at most {counted(most, 'load')} each, limit {settings['tie_loads']}"
+    if unloaded:
+        detail += f", {unloaded} left without a net in groups of used cells"
     if faults:
         detail += f"; {counted(len(faults), 'fault')}: {listed(faults)}"
     return bool(ties) and not faults, detail
@@ -595,12 +631,12 @@ def tie_drivers(design, settings, masters):
     return drivers
 
 
-def check_inputs(design, settings, masters, pin_nets, rails):
+def check_inputs(design, settings, masters, pin_nets, rails, used):
     drivers = tie_drivers(design, settings, masters)
     faults = []
     checked = 0
     for name, cell in sorted(design["spares"].items()):
-        if cell["master"] == settings["tie"]:
+        if cell["master"] == settings["tie"] or name in used:
             continue
         for pin in pin_kinds(masters, cell["master"])[0]:
             checked += 1
@@ -615,27 +651,91 @@ def check_inputs(design, settings, masters, pin_nets, rails):
                 match = TIE_NET.match(nets[0])
                 if not match or match.group(1, 2) != cell["group"] or drivers.get(nets[0]) != {cell["group"]}:
                     faults.append(f"{name} {pin} on {nets[0]}")
-    detail = f"{checked} inputs of the spare logic cells"
+    detail = f"{checked} inputs of the {'unused ' if used else ''}spare logic cells"
     if faults:
         detail += f"; {counted(len(faults), 'input')} not on a tie net of their group: {listed(faults)}"
     return checked > 0 and not faults, detail
 
 
-def check_outputs(design, settings, masters, pin_nets, rails):
+def check_outputs(design, settings, masters, pin_nets, rails, used):
     faults = []
     checked = 0
     for name, cell in sorted(design["spares"].items()):
-        if cell["master"] == settings["tie"]:
+        if cell["master"] == settings["tie"] or name in used:
             continue
         for pin in pin_kinds(masters, cell["master"])[1]:
             checked += 1
             nets = pin_nets.get((name, pin), [])
             if nets or on_rail(name, pin, rails):
                 faults.append(f"{name} {pin} on {listed(nets) or 'a rail'}")
-    detail = f"{checked} outputs of the spare logic cells"
+    detail = f"{checked} outputs of the {'unused ' if used else ''}spare logic cells"
     if faults:
         detail += f"; {counted(len(faults), 'output')} connected: {listed(faults)}"
     return checked > 0 and not faults, detail
+
+
+def free_cells(design, settings, masters, pin_nets, rails, used):
+    """Unused spare logic cells with every input on a tie net of their group and every output open."""
+    drivers = tie_drivers(design, settings, masters)
+    free = set()
+    for name, cell in design["spares"].items():
+        if cell["master"] == settings["tie"] or name in used:
+            continue
+        inputs, outputs = pin_kinds(masters, cell["master"])
+        tied = True
+        for pin in inputs:
+            nets = pin_nets.get((name, pin), [])
+            match = TIE_NET.match(nets[0]) if len(nets) == 1 else None
+            if (not match or match.group(1, 2) != cell["group"] or drivers.get(nets[0]) != {cell["group"]}
+                    or on_rail(name, pin, rails)):
+                tied = False
+        if tied and not any(pin_nets.get((name, pin)) or on_rail(name, pin, rails) for pin in outputs):
+            free.add(name)
+    return free
+
+
+def check_used(design, settings, masters, pin_nets, rails, used, watched_nets):
+    faults = []
+    cells = sorted({cell for cell, _ in used if SPARE_CELL.match(cell)})
+    for name in cells:
+        cell = design["spares"].get(name)
+        if cell is None:
+            faults.append(f"{name} is not in the DEF")
+            continue
+        if cell["master"] == settings["tie"]:
+            faults.append(f"{name} is a tie cell")
+            continue
+        inputs, outputs = pin_kinds(masters, cell["master"])
+        for pin in sorted(pin for listed_cell, pin in used if listed_cell == name and pin not in inputs + outputs):
+            faults.append(f"{name} {pin} is not a signal pin of {cell['master']}")
+        for pin in inputs + outputs:
+            wanted = used.get((name, pin))
+            nets = [plain(net) for net in pin_nets.get((name, pin), [])]
+            ties = [net for net in nets if TIE_NET.match(net)]
+            if on_rail(name, pin, rails):
+                faults.append(f"{name} {pin} on a rail")
+            elif ties:
+                faults.append(f"{name} {pin} left on {ties[0]}")
+            elif wanted is None and pin in inputs:
+                faults.append(f"{name} {pin} not in the list, on {listed(nets) or 'no net'}")
+            elif wanted is None and nets:
+                faults.append(f"{name} {pin} on {listed(nets)}, listed open")
+            elif wanted is not None and nets != [wanted]:
+                faults.append(f"{name} {pin} on {listed(nets) or 'no net'}, listed {wanted}")
+
+    # pins of other cells that the fix moves
+    others = [(cell, pin, net) for (cell, pin), net in used.items() if not SPARE_CELL.match(cell)]
+    for cell, pin, wanted in others:
+        nets = watched_nets.get((cell, pin), [])
+        if nets != [wanted]:
+            faults.append(f"{cell} {pin} on {listed(nets) or 'no net'}, listed {wanted}")
+
+    groups = {design["spares"][name]["group"] for name in cells if name in design["spares"]}
+    detail = (f"{counted(len(cells), 'used cell')} in {counted(len(groups), 'group')} and "
+              f"{counted(len(others), 'pin')} of other cells against the list")
+    if faults:
+        detail += f"; {counted(len(faults), 'fault')}: {listed(faults)}"
+    return not faults, detail
 
 
 def main():
@@ -644,14 +744,17 @@ def main():
     parser.add_argument("floorplan", help="floorplan DEF with the hold-buffer blockages")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="list of the spare pins that a fix uses, with their nets")
     arguments = parser.parse_args()
 
     try:
         settings = read_settings(arguments.settings)
+        used = read_used(arguments.used) if arguments.used else {}
+        watched = {cell for cell, _ in used if not SPARE_CELL.match(cell)}
         masters, sites = read_lefs(arguments.lef)
         for master in list(settings["mix"]) + [settings["tie"]]:
             pin_kinds(masters, master)
-        design = read_design(arguments.final, masters)
+        design = read_design(arguments.final, masters, watched)
         units, die, blockages = read_floorplan(arguments.floorplan)
         if (units, die) != (design["units"], design["die"]):
             raise InputError(f"{arguments.floorplan}: units or die area differ from those of the final DEF")
@@ -668,6 +771,13 @@ def main():
                     raise InputError(f"net {net} names pin {pin} of {instance}, which {cell['master']} lacks")
                 pin_nets[(instance, pin)].append(net)
         rails = rail_pins(design)
+        watched_nets = defaultdict(list)
+        for net, pairs in design["nets"].items():
+            for instance, pin in pairs:
+                if plain(instance) in watched:
+                    watched_nets[(plain(instance), pin)].append(plain(net))
+        used_cells = {cell for cell, _ in used if SPARE_CELL.match(cell)}
+        used_groups = {design["spares"][cell]["group"] for cell in used_cells if cell in design["spares"]}
 
         groups = defaultdict(list)
         for name, cell in design["spares"].items():
@@ -678,21 +788,31 @@ def main():
         row_height = min(round(sites[site][1] * design["units"]) for site in row_sites)
 
         results = [("group count", check_count(groups, settings))]
-        items = ["mix", "box", "coverage", "keep-outs", "ties", "inputs tied", "outputs open"]
+        items = ["mix", "box", "coverage", "keep-outs", "ties", "inputs tied", "outputs open"] + ["used cells"] * bool(used)
         if not groups:
             results += [(item, (False, "no spare cell in the DEF")) for item in items]
         else:
             wanted = expected_mix(settings, masters)[0]
-            complete = [group for group, cells in groups.items()
-                        if Counter(design["spares"][cell]["master"] for cell in cells) == wanted]
+            if used:
+                # a group reaches the rows while it keeps a free cell of every kind of the mix
+                free = Counter()
+                for name in free_cells(design, settings, masters, pin_nets, rails, used_cells):
+                    free[design["spares"][name]["group"], design["spares"][name]["master"]] += 1
+                complete = [group for group in groups if all(free[group, master] for master in settings["mix"])]
+                reaching = "groups with a free cell of each kind"
+            else:
+                complete = [group for group, cells in groups.items()
+                            if Counter(design["spares"][cell]["master"] for cell in cells) == wanted]
+                reaching = "complete groups"
             results += zip(items, [
                 check_mix(groups, design, settings, masters),
                 check_box(groups, design, settings, row_height),
-                check_coverage(groups, design, settings, sites, complete),
+                check_coverage(groups, design, settings, sites, complete, reaching),
                 check_keepouts(design, settings, blockages),
-                check_ties(design, settings, masters, pin_nets, rails),
-                check_inputs(design, settings, masters, pin_nets, rails),
-                check_outputs(design, settings, masters, pin_nets, rails)])
+                check_ties(design, settings, masters, pin_nets, rails, used_groups),
+                check_inputs(design, settings, masters, pin_nets, rails, used_cells),
+                check_outputs(design, settings, masters, pin_nets, rails, used_cells)]
+                + [check_used(design, settings, masters, pin_nets, rails, used, watched_nets)] * bool(used))
     except InputError as error:
         print(f"spares: cannot check: {error}")
         return 2
@@ -704,6 +824,8 @@ def main():
                for cell in design["spares"].values())
     print(f"INFO spare cells: {len(design['spares'])} in {counted(len(groups), 'group')}")
     print(f"INFO spare area: {area:.2f} um2")
+    if used:
+        print(f"INFO used list: {arguments.used}, {len(used_cells)} spare cells")
     failed = 0
     for name, (passed, detail) in results:
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")

@@ -6,6 +6,7 @@
 #
 # remove_group N        deletes every cell of the Nth spare group in COMPONENTS order and its tie nets
 # connect_output N M    adds the output of the Nth spare logic cell to the Mth net not named spare_*
+# leave_tied CELL PIN NET  moves the pin of a spare cell that a fix uses from its net back onto the tie net NET
 
 import os
 import re
@@ -23,7 +24,7 @@ def read_edits(case):
         for line in handle:
             words = line.split("#")[0].split()
             if words:
-                edits.append((words[0], [int(word) for word in words[1:]]))
+                edits.append((words[0], [int(word) if word.isdigit() else word for word in words[1:]]))
     return edits
 
 
@@ -65,7 +66,7 @@ def find(path, edits):
             elif not words[1].startswith("spare"):
                 nets.append(words[1])
 
-    edit = {"group": None, "cells": 0, "nets": 0, "added": {}}
+    edit = {"group": None, "cells": 0, "nets": 0, "added": {}, "moved": None}
     for action, numbers in edits:
         if action == "remove_group":
             edit["group"] = groups[numbers[0] - 1]
@@ -75,6 +76,10 @@ def find(path, edits):
             cell, master = logic[numbers[0] - 1]
             pin = "QN" if master.startswith(("SDF", "DFF")) else "Y"
             edit["added"][nets[numbers[1] - 1]] = f"( {cell} {pin} )"
+        elif action == "leave_tied":
+            cell, pin, net = numbers
+            edit["moved"] = f"( {cell} {pin} )"
+            edit["added"][net] = edit["moved"]
         else:
             raise ValueError(f"unknown edit {action}")
     return edit
@@ -93,6 +98,7 @@ def main():
         return bool(match) and match.group(1, 2) == edit["group"]
 
     skipping = False
+    taken = 0
     with open(target, "w") as out:
         for section, words, line in entries(source):
             if skipping:
@@ -105,17 +111,24 @@ def main():
             elif section == "COMPONENTS" and words[:1] == ["-"] and removed(SPARE_CELL, words[1]):
                 skipping = ";" not in line
                 continue
-            elif section == "NETS" and words[:1] == ["-"]:
-                if removed(TIE_NET, words[1]):
-                    skipping = ";" not in line
-                    continue
-                if words[1] in added:
-                    line = line.replace(f"- {words[1]}", f"- {words[1]} {added.pop(words[1])}", 1)
+            elif section == "NETS" and words[:1] == ["-"] and removed(TIE_NET, words[1]):
+                skipping = ";" not in line
+                continue
+
+            # the moved pin leaves its net, which may list it on a continuation line
+            if section == "NETS" and edit["moved"] and edit["moved"] in line:
+                taken += line.count(edit["moved"])
+                line = line.replace(f" {edit['moved']}", "")
+            if section == "NETS" and words[:1] == ["-"] and words[1] in added:
+                line = line.replace(f"- {words[1]}", f"- {words[1]} {added.pop(words[1])}", 1)
             out.write(line)
     if added:
         raise ValueError(f"net {next(iter(added))} was not found")
+    if edit["moved"] and taken != 1:
+        raise ValueError(f"{edit['moved']} was found on {taken} nets, not one")
+    tied = f", {edit['moved']} left on its tie net" if edit["moved"] else ""
     print(f"make_case: {case}: {edit['cells']} cells and {edit['nets']} nets removed, "
-          f"{len(edit['added'])} outputs connected, {target}")
+          f"{len(edit['added']) - bool(edit['moved'])} outputs connected{tied}, {target}")
     return 0
 
 
