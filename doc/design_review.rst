@@ -422,3 +422,49 @@ holds for the later metal-only fix.
      - the release's own settings (``flow/settings_compact_eco3.tcl``,
        63.7%), and each region read with the spares in
      - the floorplan check on the ECO's layout (run eco3-1)
+
+A reading of the plan for the first metal-only fix (:doc:`specification`,
+Release 1.6), against the read unit's RTL, the spare cells as built and the
+flow's layer settings, added M1 to M3. Each was fixed in the plan before
+the first script was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - An RTL register that loads only at a first beat's take differs from
+       spare gates that load at every take (0 on a second beat). On a line
+       with an error and then OKAY, the RTL keeps 1 at the second take and
+       the gates go to 0, which the ports do not show but a register by
+       register equivalence does.
+     - serious
+     - the RTL loads at every take: ``first_error <= !second &&
+       (source_resp != 2'b00)``
+     - ``equiv`` and ``rtl`` of ``sge_compact-eco4`` (run eco4-1); the
+       project's equivalence of the fixed netlist with the patched RTL
+       (``make compact-eco4-equivalence``)
+   * - M2
+     - ``SDFHx1`` has only ``QN``. Wired as if it were ``Q``, every OKAY
+       line has its second beat zeroed from reset and a poisoned line's
+       second beat passes.
+     - serious
+     - the flop stores the true bit and the gates that read it take ``QN``
+       as the inverted bit (:doc:`eco4`, Logic on the spares)
+     - the 1.6 bench on the patched RTL and sign-off's gate-level run of it
+       on the fixed netlist; equivalence (run eco4-1)
+   * - M3
+     - Clocks route on M4 to M7 and M1 carries no routed wire, so a new
+       clock branch needs M4 and M5 with V1 to V4, and a leaf laid again in
+       full can land on M6 or M7.
+     - serious
+     - open layers derived from the layer rules and the changed nets'
+       start wires (M2 to M5, V1 to V4); the fix routed with clocks on M4
+       and M5; M6 to M9 and V5 to V9 frozen
+     - frozen check of ``sge_compact-eco4`` (run eco4-1); the mask layers
+       read from the two GDS files (``make compact-eco4-mask-layers``)

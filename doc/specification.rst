@@ -913,3 +913,49 @@ later release. The plan, the ECO and how a fix uses the spares are given in
 Every other target is release 1.4's, and the frozen figures against its
 final layout are 1,750 cells added, none removed or moved and no net
 rerouted.
+
+Release 1.6: first-beat error
+-----------------------------
+
+Release 1.6 changes how the compact delivers a poisoned line, for memory
+controllers that give an uncorrectable line's error response on its first
+beat and may give OKAY on its second. A line whose first beat has an error
+response is delivered as zero in full. A line whose first beat is OKAY and
+whose second is not keeps release 1.1's outcome, because its first beat has
+already been written to the return FIFO. ``m_axis_tuser[0]`` is set on the
+same blocks as before, and nothing else changes at the ports. The outcome of
+every case is in the read error table of the interface description
+(:doc:`interface`, Read errors).
+
+The change is made on release 1.5's routed layout as a fix after tape-out
+would be made, on its spare cells and in the metal and via layers M2 to M5
+alone. It is signed off as the level ``sge_compact-eco4`` (configuration
+``signoff/sge_compact_eco4.toml``, which includes the compact's locked
+limits, build folder ``build/compact/eco4``). The mapping onto the spares
+and the layers that change are given in :doc:`eco4`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - release 1.6
+   * - new register
+     - ``first_error`` in ``sge_mc_read``: at every take, the beat's error on
+       a first beat and 0 on a second; cleared by the memory side's reset
+   * - zeroed beat
+     - a fill, a beat with an error response, or the second beat of a line
+       whose first beat had an error response
+   * - spare cells used
+     - 10 of two groups (``spare_55_46`` and ``spare_54_31``), each group
+       keeping at least one free cell of every kind
+   * - cells added, removed, moved or resized
+     - none
+   * - scan chains
+     - 16; the ``mc_clk`` chain is one flop longer (1,789), and 139 spare
+       flops are on none
+   * - mask layers changed
+     - M2 to M5 and V1 to V4
+
+The DDR5-6400 and DDR5-8000 parts of release 1.3, and every older release,
+keep release 1.1's rule.
