@@ -49,8 +49,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# twelve nets of release 1.5 change pins (six signals, the clock leaf, a scan link, scan_en and three tie
-# nets) and nine are new
+# thirteen nets of release 1.5 change pins (six signals, the clock leaf, a scan link, scan_en and four tie
+# nets) and ten are new
 [[goal]]
 figure = "nets_rerouted"
-max = 21
+max = 23
