@@ -189,9 +189,10 @@ grows from 1,788 to 1,789 flops. Its ``SE`` goes on ``net335``, the
 ``scan_en`` net with a load nearest the flop. The link that it lengthens
 least is ``u_mc_read.g_skid[1].entry[222]`` to
 ``u_mc_read.g_skid[2].entry[247]`` (1.5 um), but the second of those is
-clocked behind its skid entry gate, which at FF arrives 23 ps after leaf 13.
-The first reading of the patched netlist (Reading, below) timed that link
-at -3.0 ps of hold at FF in both modes. The fix therefore takes the link
+clocked behind its skid entry gate, later than leaf 13. The first reading of
+the patched netlist by the sign-off command (run eco4-1) timed that link at
+-3.0 ps of hold at FF in both modes, where the clock's early and late
+spread puts the entry flop's edge 23 ps after the spare flop's. The fix therefore takes the link
 that it lengthens least between two flops of leaf 13,
 ``u_mc_read.skid_write_index[0]`` to ``u_mc_read.skid_write_index[1]``
 (10.2 um longer). The chain's ends do not change, and no chain ends on a
@@ -269,3 +270,18 @@ ECO stages
    stay full.
 
 The GDS is written from the final DEF as for the earlier releases.
+
+Sign-off
+--------
+
+The sign-off command pairs ``spare_55_46_flop1`` with the RTL's
+``first_error`` as a renamed register, with no setting, and its ``equiv``
+and ``rtl`` checks prove every register's next state. The project's own
+equivalence with the patched RTL (``make compact-eco4-equivalence``) needs
+the pair named, since the synthesis hints that guide it name the register
+by its RTL name: ``flow/eco4_registers.txt`` gives the flop.
+
+The two spare cells in series add 83 ps to the zero term's worst path into
+the return FIFO's write data, which keeps +313.7 ps at SS. The new flop's
+data input has +632.6 ps of setup at SS and +41.5 ps of hold at FF. The
+figures, and the comparison with release 1.5, are those of run eco4-1.

@@ -582,9 +582,81 @@ figures below come from run eco3-1 and its views.
   the worst boundary hold at FF stays on the AXI inputs, 8.0 ps.
 - Static IR drop is 1.18% on VDD and 0.95% on VSS, as for release 1.4, and
   power on the workload is 86.6 mW; the spares add 1.8 uW of leakage.
-- A later metal-only fix changes only M1 to M7 and V1 to V6. Its views are
-  delivered again, since its timing changes, but its outline, pins and
-  power straps stay.
+- A later metal-only fix changes only metal and via layers below M8. Its
+  views are delivered again, since its timing changes, but its outline, pins
+  and power straps stay. Release 1.6 is the first such fix.
+
+Release 1.6: first-beat error
+-----------------------------
+
+Release 1.6, ``sge_compact-eco4``, is release 1.5's compact with a metal-only
+fix on two of its spare groups (:doc:`specification`, Release 1.6, and
+:doc:`eco4`). A line whose first beat has an error response is delivered as
+zero in full. The DDR5-6400 and DDR5-8000 parts of release 1.3 keep release
+1.1's rule, so a controller that gives its error on the first beat only needs
+this part. The top connects it exactly as it connects ``sge_compact-eco3``.
+``make compact-eco4-handoff`` writes its views into
+``build/compact/eco4/handoff/`` from ``build/compact/eco4/2_finish.*``. The
+figures below come from run eco4-1 and its views.
+
+- The abstract equals release 1.5's but for its first line, which names the
+  layout (``make compact-eco4-compare-lef``).
+- The timing models agree with the part's own timing within 2.0 ps at SS,
+  TT and FF on all 1,482 port figures (``check-liberty``).
+- Port slack changes by at most 0.05 ps from release 1.5's. The worst
+  boundary hold at FF stays on the AXI inputs, 8.1 ps (release 1.5: 8.0 ps).
+- The ``mc_clk`` register arrivals keep their mean and latest values within
+  0.1 ps; the earliest at SS moves from 204.9 to 207.7 ps, because the leaf
+  that the new flop joins was routed again.
+- Power on the workload at TT is 20.83 mW for the standard cells, as in
+  release 1.5.
+
+The mask layers that differ from release 1.5's GDS, read layer by layer from
+the two files by XOR of each layer (``make compact-eco4-mask-layers``), are
+those below. Every other layer, M1, V0 and the front-end layers among them,
+is the same. The list is a report for the mask order; the sign-off command's
+frozen check judges the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - layer
+     - GDS layer
+     - area in release 1.5 (um2)
+     - area that differs (um2)
+   * - M2
+     - 20/0
+     - 5,024.747
+     - 0.430
+   * - V1
+     - 21/0
+     - 959.223
+     - 0.023
+   * - V2
+     - 25/0
+     - 133.348
+     - 0.049
+   * - M3
+     - 30/0
+     - 3,058.730
+     - 2.184
+   * - V3
+     - 35/0
+     - 72.248
+     - 0.035
+   * - M4
+     - 40/0
+     - 3,575.973
+     - 1.729
+   * - V4
+     - 45/0
+     - 53.884
+     - 0.019
+   * - M5
+     - 50/0
+     - 3,894.677
+     - 5.599
 
 Placement
 ---------

@@ -73,6 +73,13 @@ selects zero data for the zero beat of a short line, and from release 1.1 also
 for a beat whose response is not OKAY (``eco/rtl.patch``). Release 1.0 wrote
 such a beat as returned.
 
+From release 1.6 the compact also writes the second beat of a line as zero
+when the line's first beat had an error response, whatever the second beat's
+own response (``eco/eco4_rtl.patch``). The register ``first_error`` holds the
+first beat's error from its take to the second beat's take. It loads at every
+take, with 0 at a second beat, and the memory side's reset clears it. The
+error bits written to the return FIFO do not change.
+
 The zero beat of a short line takes one extra write cycle, which the skid
 buffer absorbs. Two short lines in one unbroken burst of R beats leave
 RREADY high, and a third can take it low for one cycle.

@@ -651,19 +651,72 @@ written for this release; each was seen to fail on its bad input. The
 bench itself is unchanged and locked, so no bench run was added: the
 compact changes no function, and its layout is what the checks above read.
 
+Release 1.6 bench
+-----------------
+
+Release 1.6 delivers a line whose first beat has an error response as zero
+in full (:doc:`interface`, Read errors). Its bench is release 1.3's with
+``eco/eco4_bench.patch`` on top, in the patched copy under
+``build/eco4/src``. The reference model zeroes all eight offsets of such a
+line. The read slave gains one fault kind, an error on the first beat and
+OKAY on a second beat that lacks RLAST, which the random run also draws.
+
+A new test, ``poisoned_lines``, runs inside ``+test=read_errors``, because
+the sign-off command takes at most 12 runs of a bench, and alone as
+``+test=poisoned_lines``.
+Each case is checked at the ports against the model:
+
+* an error then OKAY, for SLVERR, DECERR and EXOKAY, each line read at all
+  eight offsets, with OKAY then an error, errors on both beats, a first-beat
+  error with early RLAST and one with a missing RLAST
+* a poisoned line followed by an OKAY line, within a block, across a block
+  boundary and after an early RLAST, with late second beats and random gaps
+  between the beats
+* beats from the skid buffer: four rounds with ``m_axis_tready`` held low,
+  so that the return FIFO fills and ``m_axi_rready`` falls; the bench fails
+  unless a poisoned first beat and its OKAY second beat are among the last
+  three beats taken before the fall in at least one round (two of four in
+  the run below)
+* ``mc_rst_n`` between a poisoned line's two beats, then a block checked in
+  full, three rounds
+* ``core_rst_n`` alone with a poisoned line in flight (the second beat
+  dropped after the release, both beats taken before the reset, no beat yet
+  returned), then a block checked in full, three rounds
+
+The bench passes all 12 runs on the patched RTL, with the workload at 437.8
+cycles a block, as release 1.3's. On release 1.3's RTL (release 1.5's
+function) it fails ``+test=read_errors``, ``+test=random +seed=1`` and
+``+test=poisoned_lines`` at an element of a poisoned line's second beat that
+comes through as returned. The ``mc_rst_n`` case cannot tell the two rules
+apart, since the line is lost and zero under both; it checks the block
+after it.
+
+The sign-off command's mutant draw on the patched RTL caught 26 of 30 and
+18 of 20 in control logic, the same lines surviving as in
+``signoff/pending`` (numbered 0, 6, 13, 25, 92 and 94 in this draw). No mutant
+of the draw fell on the new lines, so ten were made by hand in a scratch copy
+and run with ``+test=read_errors``. Eight were caught: the bit stuck at 0,
+loaded at every cycle instead of at a take, each response bit compared
+alone, the second-beat state inverted in either line, and the second-beat
+state dropped from the zero term or standing alone in it. The load at every
+cycle is caught only by the late second beats. Two survive and are
+equivalent at the ports: the ``!second`` term of the next state, since the
+bit is read only at a second beat and is reloaded at the next first beat,
+and the reset of the bit, since the first beat taken after any reset reloads
+it. The ``!second`` term is there for the register by register equivalence
+(review finding M1).
+
 What is not checked
 -------------------
 
-* The spare cells of release 1.5 in use. They serve no function now, so no
-  bench drives them: the spare flops hold an unknown value from power-up and
-  no output reads any spare. Each spare gate's function is the kit's, and a
-  later metal-only fix is verified with the release that makes it. The
-  router's access to a spare pin that a fix will need was seen only for the
-  tie connections that the ECO routed.
+* The unused spare cells. They serve no function, so no bench drives them,
+  and the router's access to a spare pin was seen only for the tie
+  connections of release 1.5 and the pins that release 1.6 uses.
 
-* Whether the spare groups' coverage of 25 um serves every fix. The spare
-  check holds every point of the rows within 25 um of a whole group, but not
-  that the nearest group has a free cell of the kind that a fix needs.
+* Whether the spare groups' coverage serves every later fix. From release
+  1.6 the spare check holds every point of the rows within 25 um of a group
+  that has at least one free cell of every kind, but a fix that needs two
+  cells of one kind may have to reach a farther group.
 
 * The unit areas behind the compact's region budgets. ``flow/unit_areas.tcl``
   gives a cell with a flat name to the unit that most named cells on its nets

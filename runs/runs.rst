@@ -46,6 +46,12 @@ The row eco3-1 is release 1.5's spare ECO on compact-4's final layout, in
 setup that of its start, and its area the finish stage's design area with the
 spares. Its tie nets were routed incrementally, with every start wire held.
 
+The row eco4-1 is release 1.6's metal-only fix on eco3-1's final layout, in
+``build/compact/eco4``. Its ``core_clk`` setup and hold are sign-off's, its
+``mc_clk`` setup the finish stage's own, and its area that of eco3-1, since
+no cell changed. Only the 23 changed and new nets were routed, with every
+other wire held.
+
 .. csv-table::
    :file: runs.csv
    :header-rows: 1

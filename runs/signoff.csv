@@ -90,6 +90,24 @@ sge_compact-eco3,setup_slack_ns,0.084418
 sge_compact-eco3,synth_cells,61529
 sge_compact-eco3,timed_endpoints,98052
 sge_compact-eco3,wire_length_um,636762
+sge_compact-eco4,bench_block_interval_cycles,437.8
+sge_compact-eco4,bench_idle_end_ns,10256.7
+sge_compact-eco4,bench_idle_start_ns,7529.7
+sge_compact-eco4,bench_load_end_ns,6275.28
+sge_compact-eco4,bench_load_start_ns,1901.17
+sge_compact-eco4,cell_area_um2,14031.4
+sge_compact-eco4,core_area_um2,34292.2
+sge_compact-eco4,die_area_um2,35113.3
+sge_compact-eco4,excepted_endpoints,412
+sge_compact-eco4,exceptions,14
+sge_compact-eco4,hold_slack_ns,0.005508
+sge_compact-eco4,max_delays_ns,0.8
+sge_compact-eco4,period_ns,0.909
+sge_compact-eco4,power_mw,86.5816
+sge_compact-eco4,setup_slack_ns,0.084418
+sge_compact-eco4,synth_cells,61502
+sge_compact-eco4,timed_endpoints,98056
+sge_compact-eco4,wire_length_um,636961
 sge_ddr5_8000,bench_block_interval_cycles,403.9
 sge_ddr5_8000,bench_idle_end_ns,8575.6
 sge_ddr5_8000,bench_idle_start_ns,6175.6
