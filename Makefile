@@ -172,7 +172,7 @@ CI_STEPS := prove-lane-credit synth place equivalence floorplan-check check-xpro
   eco4-synth compact-eco4-layout
 CI_SIGNOFF_STEPS := compact-eco4-ci compact-eco3-ci early grade-early compact-early eco2-early grade-eco2-early eco2-bench \
   grade-eco2-bench eco4-bench
-CI_JOBS ?= 2
+CI_JOBS ?= 4
 ci:
 	@passed=0; failed=0; ci_start=$$SECONDS; mkdir -p $(BUILD_REAL)/ci; \
 	for step in $(CI_STEPS); do \
