@@ -645,3 +645,50 @@ copies that ``tests/cases/spares/make_case.py`` writes from it: with the
 first group taken out (the check fails on the group count, 69 of 70, and on
 coverage) and with a spare output joined to a functional net (it fails on
 outputs open).
+
+Used spare cells
+----------------
+
+From release 1.6 a fix connects some spare cells, listed with every pin and
+its net in ``flow/eco4_spares.txt``. The list is given to three checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - with the list
+   * - spare check (``--used``)
+     - A new item, used cells, passes when each listed pin of a used cell is
+       on its listed net, no used cell keeps a tie net and every other output
+       of a used cell is open; the list's pins of other cells are checked
+       too. Unused cells keep the items inputs tied and outputs open.
+       Coverage counts only groups that keep at least one free cell of every
+       kind of the mix. A list that cannot be read or parsed ends the check
+       with exit 2.
+   * - ``check-scan`` (``SCAN_USED_SPARES``)
+     - A listed spare flop must have a clock and be on a chain, and the check
+       prints its chain. A clocked spare flop that the list lacks, or a
+       listed one that the netlist lacks, fails.
+   * - floorplan check (``FLOORPLAN_USED_SPARES``)
+     - Listed flops must be on the chains and the unused ones off them.
+
+``make compact-eco4-spare-cases`` (in CI) runs the spare check with the list
+on release 1.6's final DEF and on three copies: a used pin left on its tie net
+(it fails on used cells) and release 1.5's two cases. Each of the three
+checks was seen to fail on a bad input: the spare check on release 1.5's DEF
+with the list (32 faults), on a list with one pin changed and on a list that
+uses all four NOR2 of one group (coverage 29.447 um); the scan check on a
+netlist whose used flop is off its chain, on one whose used flop keeps its
+scan enable tied (the shift of chain 15 fails) and on a list without the flop;
+the floorplan check on release 1.6's layout without the list.
+
+``make compact-eco4-mask-layers`` reads release 1.5's and release 1.6's GDS
+layer by layer (``checks/mask_layers.py``), merges each layer's shapes, and
+prints the area of their XOR and whether the layer differs. It judges
+nothing, since the sign-off command's frozen check does, but it fails if a
+file has more than one top cell, if a layer has no name in the platform's
+layer properties or layer map, or if it prints no final list; each of these
+was seen on a bad input. The finish stage of the fix stops if any routed net
+has a wire or patch on M1, which was seen to fail on a probe net with one M1
+segment.
