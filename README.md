@@ -87,7 +87,7 @@ It runs the lane credit proof, builds release 1.0, the DDR5-8000 grade and the c
 The placement fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
 The sign-off command then runs `signoff run --early` on the placed layouts and the synthesized 1.3 netlist, and the 1.3 bench at both parts' clocks, two steps at a time.
 Before them it builds the compact to its final database with release 1.5's spares and release 1.6's fix, and synthesizes release 1.6's RTL. Beside the other steps, one step per release runs the spare check with its failing cases, the equivalence of the fixed netlist with the patched RTL and the early check of the patched layout, and the release 1.6 bench runs.
-It ends with a line `N passed, N failed in N s`. From a fresh clone of `359dca2`, held to 8 cores (`taskset -c 0-7`) while a `make signoff` built layouts on the other 7, it gave 29 passed, 0 failed in 1037 s (17 minutes 19 seconds with its package step).
+It ends with a line `N passed, N failed in N s`. From a fresh clone of `b91aff7`, held to 8 cores (`taskset -c 0-7`) while a `make signoff` built its layouts on the same machine, it gave 33 passed, 0 failed in 1318 s (22 minutes); building the compact with both fixes took 310 s of it and the seven early checks most of the rest. An unloaded run has not been timed.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the sign-off command on the eight configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`, `signoff/sge_ddr5_8000_eco2.toml`, `signoff/sge_compact.toml`, `signoff/sge_compact_eco3.toml`, `signoff/sge_compact_eco4.toml`) and then the four-state check on release 1.0's netlist and the project's checks on the final layouts, two steps at a time (`SIGNOFF_JOBS`), each sign-off run with 6 threads (`SIGNOFF_THREADS`) and each step with its log in `build/checks/`.
 A configuration passes only on a `SIGNOFF PASS` line, and anything else ends the make with status 1.
