@@ -446,7 +446,7 @@ the first script was written.
      - serious
      - the RTL loads at every take: ``first_error <= !second &&
        (source_resp != 2'b00)``
-     - ``equiv`` and ``rtl`` of ``sge_compact-eco4`` (run eco4-1); the
+     - ``equiv`` and ``rtl`` of ``sge_compact-eco4`` (runs eco4-1 and signoff-9); the
        project's equivalence of the fixed netlist with the patched RTL
        (``make compact-eco4-equivalence``)
    * - M2
@@ -457,7 +457,7 @@ the first script was written.
      - the flop stores the true bit and the gates that read it take ``QN``
        as the inverted bit (:doc:`eco4`, Logic on the spares)
      - the 1.6 bench on the patched RTL and sign-off's gate-level run of it
-       on the fixed netlist; equivalence (run eco4-1)
+       on the fixed netlist; equivalence (runs eco4-1 and signoff-9)
    * - M3
      - Clocks route on M4 to M7 and M1 carries no routed wire, so a new
        clock branch needs M4 and M5 with V1 to V4, and a leaf laid again in
@@ -466,5 +466,5 @@ the first script was written.
      - open layers derived from the layer rules and the changed nets'
        start wires (M2 to M5, V1 to V4); the fix routed with clocks on M4
        and M5; M6 to M9 and V5 to V9 frozen
-     - frozen check of ``sge_compact-eco4`` (run eco4-1); the mask layers
+     - frozen check of ``sge_compact-eco4`` (runs eco4-1 and signoff-9); the mask layers
        read from the two GDS files (``make compact-eco4-mask-layers``)

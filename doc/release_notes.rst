@@ -1039,8 +1039,13 @@ frozen figures passed.
 Every project check passed on the final layout, among them the spare check
 with the list of used cells, the scan check with the ``mc_clk`` chain one flop
 longer, the equivalence of the fixed netlist with the patched RTL and the
-views with the Liberty check within 2.0 ps. One ``make signoff`` over the
-eight levels from a clean checkout is still to run.
+views with the Liberty check within 2.0 ps. One ``make signoff`` from a clean
+checkout of ``b91aff7`` under the release bars, with its default of six
+threads a run (run signoff-9), gave ``SIGNOFF PASS`` at all eight levels,
+rebuilt every final DEF byte for byte, passed every project check on the
+layouts of both 1.3 parts, the compact, its spares and its fix, and built the
+fix's views. Its status of 1 came only from the listed four-state misses of
+releases 1.0 to 1.2. Release 1.6 is signed off at ``b91aff7``.
 
 Figures
 ~~~~~~~

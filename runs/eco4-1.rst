@@ -196,4 +196,5 @@ Not done in this run
 --------------------
 
 The whole sign-off with every check passing in one run under the release
-bars is left to ``make signoff``.
+bars was left to ``make signoff``; run signoff-9 gave ``SIGNOFF PASS
+sge_compact-eco4: 30 passed`` on the same final DEF.

@@ -36,3 +36,4 @@ eco3-1,"compact-4's final layout with 70 spare groups (1,750 cells, 198.0 um2)",
 signoff-7,"seven levels: releases 1.0 to 1.4 as signoff-6, the spares as eco3-1","make signoff --release from a clean checkout of 359dca2 (SIGNOFF PASS at six levels; sge_compact-eco3 failed only record, a figure row missing; own checks pass on both 1.3 parts, the compact and its spares; check-xprop FAILED on 1.0, 1.1 and grade, listed); sge_compact-eco3 run again in that build at ad836be",64.3 / 63.0 / 84.4 / 84.4,354.4 / 104.3 / 286.4 / 286.4,0,4.6 / 6.4 / 5.5 / 5.5,"as eco2-1, compact-4 and eco3-1",0,"as eco2-1, compact-4 and eco3-1",signoff-7.rst
 signoff-8,"seven levels: releases 1.0 to 1.4 as signoff-6, the spares as eco3-1","make signoff --release -j 6 from a clean checkout of fa8195c (SIGNOFF PASS at all seven levels; own checks pass on both 1.3 parts, the compact and its spares with views built; check-xprop FAILED on 1.0, 1.1 and grade, listed)",64.3 / 63.0 / 84.4 / 84.4,354.4 / 104.3 / 286.4 / 286.4,0,4.6 / 6.4 / 5.5 / 5.5,"as eco2-1, compact-4 and eco3-1",0,"as eco2-1, compact-4 and eco3-1",signoff-8.rst
 eco4-1,"eco3-1's final layout with 10 spare cells of 2 groups connected (23 nets routed, no cell added or moved)","2_finish: every other wire held, 0 markers, no M1 wire; whole sign-off with --record: 28 passed, goals failed on nets_rerouted 23 against a stale bound of 21, passed with 23; every own check, spare, floorplan and equivalence check, check-liberty and abstract pass",84.4,286.3,0,5.5,0,0,"23,180",eco4-1.rst
+signoff-9,"eight levels: releases 1.0 to 1.5 as signoff-8, the fix as eco4-1","make signoff --release from a clean checkout of b91aff7 with the default 6 threads a run (SIGNOFF PASS at all eight levels; own checks pass on both 1.3 parts, the compact, its spares and its fix with views built; check-xprop FAILED on 1.0, 1.1 and grade, listed)",64.3 / 63.0 / 84.4 / 84.4 / 84.4,354.4 / 104.3 / 286.4 / 286.4 / 286.3,0,4.6 / 6.4 / 5.5 / 5.5 / 5.5,"as eco2-1, compact-4, eco3-1 and eco4-1",0,"as eco2-1, compact-4, eco3-1 and eco4-1",signoff-9.rst

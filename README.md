@@ -14,7 +14,7 @@ The history of each release, with its figures and runs, is in the [release notes
 
 ## Targets and results
 
-The figures of the release 1.6 compact, the tape-out part, come from run eco4-1, on the layout that `make compact-eco4` builds from commit `c849182`.
+The figures of the release 1.6 compact, the tape-out part, come from run eco4-1, on the layout that `make compact-eco4` builds from commit `c849182`, and were read again, equal, by run signoff-9 at commit `b91aff7`.
 Those of the two 1.3 parts come from runs eco2-1 and eco2-2, on the layouts that `make eco2` and `make grade-eco2` build from commit `7868533`, and were read again, equal, by run signoff-5 at commit `cc33ee5`.
 
 | target | goal | 1.3 DDR5-6400, `sge-eco2` | 1.3 DDR5-8000, `sge_ddr5_8000-eco2` | 1.6 compact, tape-out part, `sge_compact-eco4` | run, 1.3 parts | run, 1.6 compact |
@@ -55,9 +55,9 @@ The commit is the one that the run built from a fresh clone with an empty build 
 | 1.3 | reset release ECO on 1.2, DDR5-8000 | `sge_ddr5_8000-eco2` | signed off | `cc33ee5` | signoff-5 |
 | 1.4 | compact derivative of the 1.3 DDR5-6400 part | `sge_compact` | signed off | `e1674ce` | signoff-6 |
 | 1.5 | compact with spares | `sge_compact-eco3` | signed off | `fa8195c` | signoff-8 |
-| 1.6 | first-beat error delivers the line as zero, metal-only fix on 1.5 | `sge_compact-eco4` | not yet signed off: every check passed in run eco4-1 but the goal on reroutes, whose stale bound was then mended; one `make signoff` of eight levels is still to run | | eco4-1 |
+| 1.6 | first-beat error delivers the line as zero, metal-only fix on 1.5 | `sge_compact-eco4` | signed off | `b91aff7` | signoff-9 |
 
-Run signoff-8, one `make signoff` from a clean checkout of `fa8195c` under the release bars, gave `SIGNOFF PASS` at all seven levels, built every final DEF byte for byte as runs signoff-6 and eco3-1, and passed every project check on the layouts of both 1.3 parts, the compact and its spares, with the compact's views built. It ended with status 1 only for the listed four-state misses of releases 1.0 to 1.2.
+Run signoff-9, one `make signoff` from a clean checkout of `b91aff7` under the release bars with its default threads, gave `SIGNOFF PASS` at all eight levels, built the seven older final DEFs byte for byte as run signoff-8 and release 1.6's as run eco4-1, and passed every project check on the layouts of both 1.3 parts, the compact, its spares and its fix, with the views of the fix built. It ended with status 1 only for the listed four-state misses of releases 1.0 to 1.2. It took 3 h 36 min (25 min of layout, 191 of sign-off), at most 41.3 GB in use.
 
 ## Open items
 
@@ -91,7 +91,7 @@ It ends with a line `N passed, N failed in N s`. From a fresh clone of `b91aff7`
 
 `make signoff` builds every level from a clean checkout to GDS, runs the sign-off command on the eight configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`, `signoff/sge_ddr5_8000_eco2.toml`, `signoff/sge_compact.toml`, `signoff/sge_compact_eco3.toml`, `signoff/sge_compact_eco4.toml`) and then the four-state check on release 1.0's netlist and the project's checks on the final layouts, two steps at a time (`SIGNOFF_JOBS`), each sign-off run with 6 threads (`SIGNOFF_THREADS`) and each step with its log in `build/checks/`.
 A configuration passes only on a `SIGNOFF PASS` line, and anything else ends the make with status 1.
-`SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. With 8 threads a run, two runs side by side reached the machine's 47 GB and one was killed (run signoff-7); with 6, seven levels took 20 minutes of layout and 147 minutes of sign-off, at most 43.0 GB in use (run signoff-8).
+`SIGNOFF_ARGS=--release` applies the release bars and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. With 8 threads a run, two runs side by side reached the machine's 47 GB and one was killed (run signoff-7); with the default of 6, the eight levels took 25 minutes of layout and 191 minutes of sign-off from an empty build folder, at most 41.3 GB in use (run signoff-9).
 
 `make synth`, `make place`, `make equivalence`, `make early`, `make bench` and `make pictures` run single steps of release 1.0, and `make handoff` writes the hand-off views of release 1.1 (Liberty, LEF, netlist, SPEF, SDC and GDS) into `build/handoff/`.
 `make help` lists the targets of each release, and the release notes describe them.
