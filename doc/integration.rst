@@ -995,6 +995,7 @@ Resets
 time, independently of each other and of either clock, from any source. Each
 must be held low for at least 16 cycles of ``core_clk`` and 16 cycles of
 ``mc_clk`` (20 ns with both clocks at their functional periods, 160 ns in scan
-shift mode), with both clocks running. Release is synchronized inside the
-block, and the first beat of each stream may be presented in the first cycle
+shift mode), with both clocks running. Both must be asserted at power-up,
+because a reset alone leaves the other domain in the state that earlier
+resets and traffic left there. Release is synchronized inside the block, and the first beat of each stream may be presented in the first cycle
 after a reset ends. :doc:`interface` (Resets) gives what each reset does.

@@ -273,16 +273,16 @@ is repeated at every fourth position.
 Back-pressure
 ~~~~~~~~~~~~~
 
-``s_axis_tready`` is low while the engine cannot take a beat: while either
-reset is in progress, while the memory side is draining after a core reset,
-while the configuration tables of a new configuration are being computed, and
-while both block slots are in use. ``m_axis_tready`` may be held low for any
-time. The engine then holds the beat and, once its internal buffers fill,
-stops taking new blocks. ``m_axi_arready`` may be held low for any time.
-``m_axi_rready`` is low while the return buffer is full (64 beats), for one
-cycle when the zero beats that fill short lines use up its write slots, and
-from a memory-side reset until the memory side is ready again. Back-pressure never changes the data, the order of
-the reads or the status bits.
+``s_axis_tready`` is low while the engine cannot take a beat: after a reset
+until it rises as given under Resets, while the configuration tables of a new
+configuration are being computed, and while both block slots are in use.
+``m_axis_tready`` may be held low for any time. The engine then holds the beat
+and, once its internal buffers fill (four blocks and the first beats of a
+fifth), stops taking new blocks. ``m_axi_arready`` may be held low for any
+time. ``m_axi_rready`` is low only while the return buffer is full (64 beats),
+for at most one cycle for each early RLAST, whose zero beat takes a write
+slot, and while a reset holds it low (Resets). Back-pressure never changes the
+data, the order of the reads or the status bits.
 
 Malformed input
 ---------------
@@ -317,7 +317,8 @@ unaffected.
 Read errors
 -----------
 
-Beats are counted two to a read, whatever RLAST says, so that a line never
+A read ends at its first beat when RLAST is high there (early RLAST), and
+otherwise at its second beat, whatever RLAST says there, so that a line never
 takes data from another line's beats. The engine issues no exclusive read, so
 EXOKAY counts as an error response like SLVERR and DECERR. Every index that
 falls on a zeroed offset, a duplicate too, gets zero.
@@ -407,19 +408,24 @@ of ``core_clk`` and 16 cycles of ``mc_clk`` (20 ns with both clocks at their
 functional periods, 160 ns in scan shift mode). That length covers the two-flop
 release synchronizer and the two further assertion stages in the other
 domain, the opening of every clock gate, and one edge of synchronous reset at
-every flop behind a gate.
+every flop behind a gate. Both resets must be asserted at power-up. A reset
+alone starts from the state that earlier resets and traffic left in the other
+domain.
 
 The logic resets synchronously, so a port reaches its reset value at the
 second edge of its own clock after its own domain's reset is asserted, and at
-the fifth edge after the other domain's reset is asserted. From then on, and
-until the engine is ready again, ``s_axis_tready`` and ``m_axis_tvalid`` are
-low while either reset is in progress, and ``m_axi_arvalid`` and
-``m_axi_rready`` are low while ``mc_rst_n`` is in progress, so no port
-accepts a transfer while the logic behind it is in reset. During a core reset
-alone, ``m_axi_rready`` is low too while the reset is in progress, and
-``m_axi_arvalid`` stays high only for an address already presented. Once the
-core reset ends, the memory side takes and drops the beats of every read
-already issued before ``s_axis_tready`` rises.
+the third edge after the other domain's reset is asserted. From then on,
+``s_axis_tready`` and ``m_axis_tvalid`` are low until the core leaves its
+hold, at the third ``core_clk`` edge after the memory side is ready (Ready
+after a reset). ``m_axis_tvalid`` can rise from the next edge, before
+``s_axis_tready``. ``m_axi_arvalid`` and ``m_axi_rready`` are low while
+``mc_rst_n`` is in progress, so no port accepts a transfer while the logic
+behind it is in reset. During a core reset alone, ``m_axi_rready`` is low too
+while the reset is in progress, and ``m_axi_arvalid`` stays high only for an
+address already presented. Once the core reset ends, the memory side takes
+and drops the beats of every read already issued before ``s_axis_tready``
+rises. Beats taken at the first two ``core_clk`` edges after ``core_rst_n`` is
+asserted are dropped.
 
 .. list-table::
    :header-rows: 1
@@ -439,9 +445,11 @@ already issued before ``s_axis_tready`` rises.
    * - ``mc_rst_n`` alone
      - The memory side and the AXI slave are taken to be reset, so every read
        in flight is lost. Every block past its last merge pass (that is, with
-       its reads issued or being issued) is completed on the gathered stream,
-       with zero elements for every line not yet received and
-       ``m_axis_tuser[0]`` set. Blocks that had not reached that point are
+       its reads issued or being issued) is completed on the gathered stream
+       and issues no further read. A line keeps its data if both its beats
+       had left the return buffer (64 beats) when the reset reached the core.
+       Every other line of the block is zero, and ``m_axis_tuser[0]`` is set
+       if any line is zero. Blocks that had not reached that point are
        processed normally once the memory side is out of reset.
    * - both
      - Everything is discarded, and the engine starts as from power-up.
@@ -514,10 +522,13 @@ or both), but not before ``mc_clk`` edge 5 (``core_rst_n`` alone or both) or
 
 Each synchronizer can take one edge more in silicon, as above. Where an
 ``mc_clk`` edge falls in the same instant as the ``core_clk`` edge at which the
-status rises, S is that edge or the next. When ``mc_rst_n`` is asserted while
-the memory side is still draining after a core reset, ``s_axis_tready`` rises
-at ``core_clk`` edge 5 after the memory side is ready, as after a core reset,
-in every release.
+status rises, S is that edge or the next. From release 1.3, when
+``mc_rst_n`` is asserted after a core reset and before the memory side is
+ready, ``s_axis_tready`` rises at ``core_clk`` edge 5 after the memory side is
+ready. When it is asserted later, but before ``s_axis_tready`` has risen, it
+rises at edge 4 or 5. After resets that overlap and are released apart, or a
+reset asserted before the engine is ready after another, the ready edges are
+not specified beyond ``m_axi_rready`` rising before ``s_axis_tready``.
 
 The memory side is ready at the ``mc_clk`` edge at which ``m_axi_rready``
 rises or, when reads issued before a core reset are still returning, at the

@@ -43,7 +43,8 @@ register and then framed, either at once or from a skid buffer of four beats
 when the framing stage is stalled. RREADY stays high while the skid buffer
 has room for the beat that may be taken on the current edge and one more on
 the next. It falls while the return FIFO is full and the skid buffer has
-filled behind it, and while the memory-side crossing logic is in reset.
+filled behind it, for at most one cycle for each early RLAST, whose zero beat
+takes a write slot, and while the memory-side crossing logic is in reset.
 
 The framing stage writes exactly two beats a line into the return FIFO,
 whatever RLAST says.

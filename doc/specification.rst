@@ -113,7 +113,9 @@ because the output does not depend on it.
 Block sequencing and memories
 -----------------------------
 
-Two blocks are in flight at most, in slots 0 and 1, used alternately.
+Two blocks at most hold a slot, slots 0 and 1 in turn, from ingest until the
+read issue and the scatter have taken them. The map and the permutation buffer
+keep up to two more, so up to four accepted blocks can wait for output.
 
 .. list-table::
    :header-rows: 1

@@ -558,9 +558,9 @@ The bench takes no signal from inside the design. At 909 and 1,250 ps every
 run passes on the 1.3 RTL in 19 s in all, and at 800 and 1,000 ps in 16 s.
 
 After a core reset the ready check finds the memory side's ready edge by the
-rule in :doc:`interface`, Ready after a reset. It counts the returned beats
-two to a read at the port, as the engine does, so that an early RLAST is
-told from the RLAST of a second beat, and adds one cycle of the return path
+rule in :doc:`interface`, Ready after a reset. It ends a read at the port
+as the engine does, at an early RLAST or else at the second beat, so that an
+early RLAST is told from the RLAST of a second beat, and adds one cycle of the return path
 for each early RLAST's zero beat. The four drains at the end of
 ``reset_release`` also check that the expected backlog formed: with the
 early RLAST term taken out of the rule, the first three fail (``s_axis_tready``
@@ -744,12 +744,13 @@ What is not checked
   register-bank gates. An enable that holds one of them open too long
   changes power and no port or macro pin, so only the gated-flop share and
   idle power checks on the layout see it.
-* Which blocks an ``mc_rst_n`` completes with zeros, and whether a block
-  with every line received before it sets ``m_axis_tuser[0]``. Both depend
-  on the cycle at which the reset arrives.
-* Whether the pending invalid-configuration flag survives a core reset.
-  The specification does not say, so no run asserts a core reset between
-  an invalid configuration and the next block.
+* Which lines of the blocks that an ``mc_rst_n`` completes keep their data,
+  and that ``m_axis_tuser[0]`` is clear on such a block with no zero line
+  (:doc:`interface`, Resets). Both depend on the cycle at which the reset
+  arrives.
+* That a core reset clears the pending invalid-configuration flag
+  (:doc:`interface`, Resets). No run asserts a core reset between an
+  invalid configuration and the next block.
 * How many blocks the engine holds while ``m_axis_tready`` is low, how soon
   ``s_axis_tready`` rises after a configuration, and after ``mc_rst_n``
   alone with two blocks in flight.

@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the lane credit proof, builds release 1.0, the DDR5-8000 grade and the compact through placement with scan stitching and the 1.3 netlist through synthesis, and checks them: equivalence with the RTL, the floorplan and scan checks, the four-state reset, SLVT and gating checks, and the cases of the compact's floorplan and pin checks.
 The placement fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-The sign-off command then runs `signoff run --early` on the placed layouts and the synthesized 1.3 netlist, and the 1.3 bench at both parts' clocks, two steps at a time.
+The sign-off command then runs `signoff run --early` on the placed layouts and the synthesized 1.3 netlist, and the 1.3 bench at both parts' clocks, four steps at a time (`CI_JOBS`).
 Before them it builds the compact to its final database with release 1.5's spares and release 1.6's fix, and synthesizes release 1.6's RTL. Beside the other steps, one step per release runs the spare check with its failing cases, the equivalence of the fixed netlist with the patched RTL and the early check of the patched layout, and the release 1.6 bench runs.
 It ends with a line `N passed, N failed in N s`. From a fresh clone of `b91aff7`, held to 8 cores (`taskset -c 0-7`) while a `make signoff` built its layouts on the same machine, it gave 33 passed, 0 failed in 1318 s (22 minutes); building the compact with both fixes took 310 s of it and the seven early checks most of the rest. An unloaded run has not been timed.
 
