@@ -1,6 +1,7 @@
 BUILD ?= build
 DESIGN ?= design.json
 NUM_CORES ?= 8
+BENCH_THREADS ?= $(NUM_CORES)
 # top parameters other than the RTL's defaults, as NAME VALUE pairs
 TOP_PARAMS ?=
 FUNC_SDC ?= constraints/func.sdc
@@ -161,20 +162,30 @@ floorplan-check: $(PLACED).odb
 # Every step runs, so that one report shows all that fails.
 # The benches of releases 1.0 to 1.2 and release 1.1's constraints on its synthesized netlist run in make signoff
 # alone: their inputs are the locked bench and patches and the RTL frozen at release 1.0, which no commit changes.
-# The steps of CI_STEPS build and check in turn; those of CI_SIGNOFF_STEPS, which mostly run the sign-off command on
-# what the first built, then go CI_JOBS at a time, each with its log in $(BUILD_REAL)/ci. The first steps build the
-# compact to its final database and releases 1.5 and 1.6 on it, so that the checks of both fixes can go side by side;
-# the longest, release 1.6's, goes first.
+# The patched benches of releases 1.3 and 1.6, whose patches a commit can change, run with coverage and mutants in
+# CI_BENCH_STEPS; they need only the patched sources, so they start first and run beside the builds, with
+# CI_BENCH_THREADS each. The steps of CI_STEPS build and check in turn; those of CI_SIGNOFF_STEPS, which mostly run
+# the sign-off command on what the first built, then go CI_JOBS at a time counting the benches still running, each
+# with its log in $(BUILD_REAL)/ci. The first steps build the compact to its final database and releases 1.5 and 1.6
+# on it, so that the checks of both fixes can go side by side; the longest, release 1.6's, goes first.
+CI_BENCH_STEPS := eco4-bench eco2-bench grade-eco2-bench
+CI_BENCH_THREADS ?= 4
 CI_STEPS := prove-lane-credit synth place equivalence floorplan-check check-xprop check-scan check-slvt check-gating \
   grade-place grade-equivalence grade-floorplan-check grade-check-scan \
   eco2-equivalence eco2-xprop grade-eco2-design \
   compact-place compact-equivalence compact-floorplan-check compact-region-case compare-pins-cases \
   eco4-synth compact-eco4-layout
-CI_SIGNOFF_STEPS := compact-eco4-ci compact-eco3-ci early grade-early compact-early eco2-early grade-eco2-early eco2-bench \
-  grade-eco2-bench eco4-bench
+CI_SIGNOFF_STEPS := compact-eco4-ci compact-eco3-ci early grade-early compact-early eco2-early grade-eco2-early
 CI_JOBS ?= 4
 ci:
 	@passed=0; failed=0; ci_start=$$SECONDS; mkdir -p $(BUILD_REAL)/ci; \
+	run_logged() { \
+	  log=$(BUILD_REAL)/ci/$$1.log; rm -f $$log.status; \
+	  ( start=$$SECONDS; if $(MAKE) --no-print-directory "$$@" > $$log 2>&1; then code=0; else code=$$?; fi; \
+	    echo "$$code $$((SECONDS - start))" > $$log.status ) & \
+	}; \
+	$(MAKE) --no-print-directory eco2-src eco4-src grade-eco2-design; \
+	for step in $(CI_BENCH_STEPS); do run_logged $$step BENCH_THREADS=$(CI_BENCH_THREADS); done; \
 	for step in $(CI_STEPS); do \
 	  start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
@@ -183,11 +194,9 @@ ci:
 	done; \
 	for step in $(CI_SIGNOFF_STEPS); do \
 	  while [ $$(jobs -rp | wc -l) -ge $(CI_JOBS) ]; do wait -n || true; done; \
-	  log=$(BUILD_REAL)/ci/$$step.log; rm -f $$log.status; \
-	  ( start=$$SECONDS; if $(MAKE) --no-print-directory $$step > $$log 2>&1; then code=0; else code=$$?; fi; \
-	    echo "$$code $$((SECONDS - start))" > $$log.status ) & \
+	  run_logged $$step; \
 	done; wait; \
-	for step in $(CI_SIGNOFF_STEPS); do \
+	for step in $(CI_BENCH_STEPS) $(CI_SIGNOFF_STEPS); do \
 	  log=$(BUILD_REAL)/ci/$$step.log; read code seconds < $$log.status || { code=none; seconds=?; }; \
 	  grep -E '^(PASS|FAIL|OPEN|N/A|ERROR|SIGNOFF) ' $$log || tail -n 5 $$log; \
 	  if [ "$$code" = 0 ]; then passed=$$((passed + 1)); result=passed; else failed=$$((failed + 1)); result="FAILED (exit $$code)"; fi; \
@@ -834,12 +843,13 @@ $(GRADE_ECO2_DESIGN): $(GRADE_REAL)/eco2/design.sha
 
 grade-eco2-design: $(GRADE_ECO2_DESIGN)
 
-# the 1.3 bench on the patched copy at each part's clocks, for CI
+# the 1.3 bench with coverage and mutants on the patched copy at each part's clocks, for CI
 eco2-bench: $(ECO2_DESIGN)
-	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco2-bench
+	signoff run $(ECO2_CONFIG) -j $(BENCH_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/eco2-bench
 
 grade-eco2-bench: $(GRADE_ECO2_DESIGN)
-	signoff run $(GRADE_ECO2_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(GRADE_REAL)/signoff/eco2-bench
+	signoff run $(GRADE_ECO2_CONFIG) -j $(BENCH_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(GRADE_REAL)/signoff/eco2-bench
 
 # the four-state reset check on the synthesized 1.3 netlist at a few offsets of each part's clocks, among
 # them offsets where release 1.1's and the grade's final netlists fail (run xprop-1), for CI
@@ -1268,9 +1278,10 @@ eco4-synth: $(ECO4_DESIGN)
 eco4-equivalence: eco4-synth
 	@$(MAKE) --no-print-directory synth-equivalence DESIGN=$(ECO4_DESIGN) BUILD=$(BUILD)/eco4 NUM_CORES=$(NUM_CORES)
 
-# the 1.6 bench on the patched copy
+# the 1.6 bench with coverage and mutants on the patched copy, for CI
 eco4-bench: $(ECO4_DESIGN)
-	signoff run $(COMPACT_ECO4_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out $(SIGNOFF_DIR)/eco4-bench
+	signoff run $(COMPACT_ECO4_CONFIG) -j $(BENCH_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_DIR)/eco4-bench
 
 # the fix on release 1.5's final database
 # eco4_patch.tcl connects the listed spare pins and moves the listed pins, and takes out the wires of every
