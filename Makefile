@@ -166,17 +166,18 @@ floorplan-check: $(PLACED).odb
 # CI_BENCH_STEPS; they need only the patched sources, so they start first and run beside the builds, with
 # CI_BENCH_THREADS each. The steps of CI_STEPS build and check in turn; those of CI_SIGNOFF_STEPS, which mostly run
 # the sign-off command on what the first built, then go CI_JOBS at a time counting the benches still running, each
-# with its log in $(BUILD_REAL)/ci. The first steps build the compact to its final database and releases 1.5 and 1.6
-# on it, so that the checks of both fixes can go side by side; the longest, release 1.6's, goes first.
+# with its log in $(BUILD_REAL)/ci. They keep every core busy in any order, so by default all go at once, and none
+# is left to run alone at the end. The first steps build the compact to its final database and releases 1.5 and 1.6
+# on it, so that the checks of both fixes can go side by side.
 CI_BENCH_STEPS := eco4-bench eco2-bench grade-eco2-bench
-CI_BENCH_THREADS ?= 4
+CI_BENCH_THREADS ?= 3
 CI_STEPS := prove-lane-credit synth place equivalence floorplan-check check-xprop check-scan check-slvt check-gating \
   grade-place grade-equivalence grade-floorplan-check grade-check-scan \
   eco2-equivalence eco2-xprop grade-eco2-design \
   compact-place compact-equivalence compact-floorplan-check compact-region-case compare-pins-cases \
   eco4-synth compact-eco4-layout
 CI_SIGNOFF_STEPS := compact-eco4-ci compact-eco3-ci early grade-early compact-early eco2-early grade-eco2-early
-CI_JOBS ?= 4
+CI_JOBS ?= 7
 ci:
 	@passed=0; failed=0; ci_start=$$SECONDS; mkdir -p $(BUILD_REAL)/ci; \
 	run_logged() { \
