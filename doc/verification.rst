@@ -493,7 +493,8 @@ synchronizers hold a stale or random pointer at that edge, and the hold is
 decided on a value that the reset has not cleared. It is a fault of the
 reset release, which release 1.3 mends (below).
 
-CI runs six steps of the grade after those of the release:
+The grade has these steps, all in CI but ``grade-bench``. ``make signoff``
+runs the grade's bench within the grade's whole sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -68,6 +68,7 @@ Run signoff-9, one `make signoff` from a clean checkout of `b91aff7` under the r
 - Release 1.5's goal on reroutes bounds the nets rerouted beyond its 280 new tie nets at 0, since the sign-off command counts each new net as rerouted (run eco3-1). Release 1.6's goal counts its 10 new nets in the 23 (run eco4-1).
 - Release 1.6 leaves M1 open in its frozen layers, because the sign-off command counts each new V1 via under M1; no M1 shape changes in the GDS (run eco4-1), and the finish stage stops on any M1 wire.
 - Two mutants made by hand on release 1.6's new lines survive and are equivalent at the ports: the `!second` term of `first_error`'s next state, which the register by register equivalence needs, and its reset. The sign-off draw put no mutant on those lines.
+- CI takes 23 minutes against its aim of 20, with coverage and mutants of the patched benches running beside the builds and every core busy in the sign-off steps that follow (1403 s from a fresh clone of `22bb74a`).
 - Unchecked: one SPEF serves SS, TT and FF because the kit's extraction rules have one corner, DRC judges 89 of 442 windows a draw without saying which, and the macros are black boxes with no layout.
 - The project's post-route checks time the router's own extraction, which on the 1.1 layout reads `core_clk` setup 6.9 ps worse than sign-off (run grade-1), so their slacks are pessimistic.
 
@@ -85,9 +86,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the lane credit proof, builds release 1.0, the DDR5-8000 grade and the compact through placement with scan stitching and the 1.3 netlist through synthesis, and checks them: equivalence with the RTL, the floorplan and scan checks, the four-state reset, SLVT and gating checks, and the cases of the compact's floorplan and pin checks.
 The placement fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
-The sign-off command then runs `signoff run --early` on the placed layouts and the synthesized 1.3 netlist, and the 1.3 bench at both parts' clocks, four steps at a time (`CI_JOBS`).
-Before them it builds the compact to its final database with release 1.5's spares and release 1.6's fix, and synthesizes release 1.6's RTL. Beside the other steps, one step per release runs the spare check with its failing cases, the equivalence of the fixed netlist with the patched RTL and the early check of the patched layout, and the release 1.6 bench runs.
-It ends with a line `N passed, N failed in N s`. From a fresh clone of `b91aff7`, held to 8 cores (`taskset -c 0-7`) while a `make signoff` built its layouts on the same machine, it gave 33 passed, 0 failed in 1318 s (22 minutes); building the compact with both fixes took 310 s of it and the seven early checks most of the rest. An unloaded run has not been timed.
+From its start, beside the builds, the sign-off command runs the patched benches of release 1.3, at both parts' clocks, and of release 1.6 with coverage and mutants under the command's bars (`--only lock,design,bench,coverage,mutants`, 3 threads each, `CI_BENCH_THREADS`).
+The compact's releases 1.4 and 1.5 have release 1.3's design description and clocks, so that bench is theirs too.
+CI leaves out the benches of releases 1.0 to 1.2, whose RTL and patches are frozen, and their coverage and mutants; `make signoff` runs them.
+After the builds, the sign-off command runs `signoff run --early` on the placed layouts and the synthesized 1.3 netlist, all steps at once (`CI_JOBS`).
+Before them it builds the compact to its final database with release 1.5's spares and release 1.6's fix, and synthesizes release 1.6's RTL. Beside the early checks, one step per release runs the spare check with its failing cases, the equivalence of the fixed netlist with the patched RTL and the early check of the patched layout.
+It ends with a line `N passed, N failed in N s`. From a fresh clone of `22bb74a` on the otherwise idle machine (15 cores), `.ci/run` gave 33 passed, 0 failed in 1403 s (23 min 28 s with its package step), so CI misses its 20-minute aim. The three benches took 756 to 830 s beside the builds, which took 887 s, and the sign-off steps after them 515 s at a load of 25 to 31.
 
 `make signoff` builds every level from a clean checkout to GDS, runs the sign-off command on the eight configurations (`signoff/sge.toml`, `signoff/sge_eco1.toml`, `signoff/sge_ddr5_8000.toml`, `signoff/sge_eco2.toml`, `signoff/sge_ddr5_8000_eco2.toml`, `signoff/sge_compact.toml`, `signoff/sge_compact_eco3.toml`, `signoff/sge_compact_eco4.toml`) and then the four-state check on release 1.0's netlist and the project's checks on the final layouts, two steps at a time (`SIGNOFF_JOBS`), each sign-off run with 6 threads (`SIGNOFF_THREADS`) and each step with its log in `build/checks/`.
 A configuration passes only on a `SIGNOFF PASS` line, and anything else ends the make with status 1.
