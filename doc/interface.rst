@@ -526,9 +526,10 @@ status rises, S is that edge or the next. From release 1.3, when
 ``mc_rst_n`` is asserted after a core reset and before the memory side is
 ready, ``s_axis_tready`` rises at ``core_clk`` edge 5 after the memory side is
 ready. When it is asserted later, but before ``s_axis_tready`` has risen, it
-rises at edge 4 or 5. After resets that overlap and are released apart, or a
-reset asserted before the engine is ready after another, the ready edges are
-not specified beyond ``m_axi_rready`` rising before ``s_axis_tready``.
+rises at edge 4 or 5. In every other case of resets that overlap and are
+released apart, or of a reset asserted before the engine is ready after
+another, the ready edges are not specified beyond ``m_axi_rready`` rising
+before ``s_axis_tready``.
 
 The memory side is ready at the ``mc_clk`` edge at which ``m_axi_rready``
 rises or, when reads issued before a core reset are still returning, at the
